@@ -1,0 +1,97 @@
+include = "signoff/ipe.limits.toml"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/flow/results/asap7/ipe/base/1_2_yosys.v"
+def = "build/flow/results/asap7/ipe/base/6_final.def"
+gds = "build/flow/results/asap7/ipe/base/6_final.gds"
+
+# scan_en is held here and left free in the layout flow
+[[mode]]
+name = "func"
+sdc = ["constraints/ipe_func.sdc"]
+vars = { SCAN_EN = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ipe_shift.sdc"]
+vars = { SCAN_EN = "1" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the floorplan, so the synthesized netlist has none"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arsize", "axi_arburst"]
+reason = "every burst uses 32-byte beats and INCR"
+
+[[timing.port]]
+name = ["core_rst_n", "ring_rst_n"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# in func mode the chains hold functional data, and their ports take the result port's budget
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["req_*", "res_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.61]
+output_ns = [0.0, 0.61]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each pin is asynchronous and passes the reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.apply_request", "u_cdc.apply_seen", "u_cdc.fence_fail_core", "u_cdc.stray_beat_core",
+        "u_core_reset.stable", "u_ring_reset.stable"]
+reason = "apply request and acknowledge toggles, event toggles held for 32 core cycles, and each domain's reset state"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.stage_order", "u_ring.stage_count", "u_ring.stage_desc_valid", "u_ring.stage_desc_slot",
+        "u_ring.stage_fence_count", "u_ring.stage_fence_base", "u_ring.stage_filter_base", "u_ring.stage_index_base"]
+reason = "staged apply fields, copied by the core under the synchronized apply toggle while the ring refuses staging writes"
