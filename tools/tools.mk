@@ -1,0 +1,17 @@
+# synthesis, router, simulator and equivalence checker
+
+SYNTH   ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+SIM     ?= poppy
+EQUIV   ?= eqcheck
+
+# synthesis: $(SYNTH_RUN) OUT_DIR writes OUT_DIR/$(TOP).v and OUT_DIR/stages
+SYNTH_RUN = $(SYNTH) $(PROJECT_DIR)/tools/synth.tcl
+
+# router in batch, for the flow's own reports
+PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
+
+# equivalence of a netlist with the RTL: $(EQUIV_RUN) NETLIST WORK_DIR
+EQUIV_RUN = $(PROJECT_DIR)/tools/equiv.sh
+
+export SYNTH PNR_EXE SIM EQUIV
