@@ -1,0 +1,147 @@
+PROJECT_DIR := $(CURDIR)
+include tools/tools.mk
+
+TOP       = ipe
+NUM_CORES ?= 6
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(PROJECT_DIR)/build/flow
+RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+SDC       ?= $(PROJECT_DIR)/constraints/ipe_func.sdc
+SDC_FILES  = $(wildcard $(dir $(SDC))*.sdc)
+DONT_USE_FILE ?= $(PROJECT_DIR)/tech/dont_use.txt
+RC_FILE   ?= $(PROJECT_DIR)/tech/rc.tcl
+SIGNOFF_CONFIG = signoff/ipe.toml
+
+# slow corner libraries, macros last
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS = $(foreach vt,LVT RVT SLVT, \
+              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# scan flip-flops come from the swap after the floorplan, never from synthesis or repair
+DONT_USE = $(shell sed -e 's/\#.*//' $(DONT_USE_FILE)) SDF*
+
+SYNTH_DIR = $(FLOW_WORK)/synth
+REPORTS = $(FLOW_WORK)/reports
+STAMPS = $(FLOW_WORK)/stamps
+RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/$(TOP)/base
+
+ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+         PROJECT_DIR=$(PROJECT_DIR) FLOW_WORK=$(FLOW_WORK) \
+         OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
+         SYNTH_NETLIST_FILES=$(SYNTH_DIR)/$(TOP).v SDC_FILE=$(SDC) \
+         DONT_USE_CELLS="$(DONT_USE)" LAYER_PARASITICS_FILE=$(RC_FILE) \
+         -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+EXPORT = RESULTS=$(RESULTS) REPORTS=$(REPORTS) LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
+         LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SDC=$(SDC) RC_FILE=$(RC_FILE) $(PNR_RUN) flow/export.tcl
+
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(MACRO_LEFS) $(CELL_LEFS)
+
+.PHONY: all synth floorplan place picture equiv check-floorplan check-floorplan-case early ci-flow \
+        model cts route finish signoff handoff clean-flow FORCE
+all: ci-flow
+
+# a stamp is rewritten only when the content of its inputs changes, so a stage reruns only then
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@echo "$(STAMP_WORDS_$*)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
+STAMP_WORDS_synth = $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE)
+$(STAMPS)/synth.sha: $(RTL_FILES) $(SDC_FILES) $(DONT_USE_FILE) tools/synth.tcl
+$(STAMPS)/floorplan.sha: $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(DONT_USE_FILE) $(RC_FILE) flow/config.mk \
+                         flow/core_size.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl
+$(STAMPS)/place.sha: $(STAMPS)/floorplan.sha flow/scan_stitch.tcl
+
+# synthesis
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth.sha
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR) $(REPORTS)
+	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_TOP=$(TOP) \
+	SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SDC) NUM_CORES=$(NUM_CORES) \
+	  $(SYNTH_RUN) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	python3 scripts/cell_counts.py $@ --lef $(CELL_LEFS) $(MACRO_LEFS) > $(REPORTS)/synth_cells.rpt
+	cat $(REPORTS)/synth_cells.rpt
+
+# floorplan, macros, taps, power grid and scan flip-flops
+floorplan: $(RESULTS)/2_floorplan.def
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	mkdir -p $(RESULTS) $(REPORTS)
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
+	cp $(SYNTH_DIR)/$(TOP).v $(RESULTS)/1_2_yosys.v
+	echo "source $(SDC)" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) floorplan
+	cp $(FLOW_REPORTS)/core_size.rpt $(REPORTS)/
+
+$(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb flow/export.tcl
+	STAGE=2_floorplan $(EXPORT) > $(REPORTS)/2_floorplan_export.log 2>&1 \
+	  || { tail -20 $(REPORTS)/2_floorplan_export.log; exit 1; }
+
+# global placement, scan stitching, repair and legalization
+place: $(RESULTS)/3_place.def
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
+	rm -f $(RESULTS)/3_*
+	$(ORFS) place
+	cp $(FLOW_REPORTS)/scan_chains.rpt $(REPORTS)/
+
+$(RESULTS)/3_place.def: $(RESULTS)/3_place.odb flow/export.tcl
+	STAGE=3_place $(EXPORT) > $(REPORTS)/3_place_export.log 2>&1 \
+	  || { tail -20 $(REPORTS)/3_place_export.log; exit 1; }
+	cat $(REPORTS)/3_place_summary.rpt
+
+picture: $(REPORTS)/3_place.png
+
+$(REPORTS)/3_place.png: $(RESULTS)/3_place.def flow/picture.tcl
+	DEF=$(RESULTS)/3_place.def IMAGE=$@ LEFS="$(CELL_LEFS) $(MACRO_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/picture.tcl > $(REPORTS)/picture.log 2>&1 \
+	  || { tail -20 $(REPORTS)/picture.log; exit 1; }
+
+# the stitched netlist against the RTL
+equiv: $(FLOW_WORK)/equiv/passed
+
+$(FLOW_WORK)/equiv/passed: $(RESULTS)/3_place.def $(STAMPS)/synth.sha tools/equiv.sh
+	rm -f $@
+	EQUIV_TOP=$(TOP) EQUIV_SOURCES="$(RTL_FILES)" EQUIV_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	EQUIV_STAGES=$(SYNTH_DIR)/stages NUM_CORES=$(NUM_CORES) \
+	  $(EQUIV_RUN) $(RESULTS)/3_place.v $(FLOW_WORK)/equiv
+	touch $@
+
+check-floorplan: $(RESULTS)/3_place.def
+	$(CHECK_FLOORPLAN) --config flow/config.mk \
+	  --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_place.def
+
+# the check must reject its known-bad case
+check-floorplan-case:
+	! $(CHECK_FLOORPLAN) --config tests/cases/floorplan_bad/config.mk \
+	  --floorplan tests/cases/floorplan_bad/placed.def --placed tests/cases/floorplan_bad/placed.def
+
+early: $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
+
+ci-flow: synth floorplan place check-floorplan equiv early
+
+model:
+	model/murphi/run.sh
+
+cts route finish signoff handoff:
+	@echo "$@: this stage is not in the flow yet"
+	@exit 1
+
+clean-flow:
+	rm -rf $(FLOW_WORK)

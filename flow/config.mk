@@ -1,0 +1,56 @@
+export DESIGN_NAME     = ipe
+export DESIGN_NICKNAME = ipe
+export PLATFORM        = asap7
+
+# cell lists of the technology set-up
+TECH_CELLS ?= $(PROJECT_DIR)/tech/cells.mk
+include $(TECH_CELLS)
+
+# netlist, constraints and libraries
+export SYNTH_NETLIST_FILES ?= $(FLOW_WORK)/synth/ipe.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/ipe_func.sdc
+export LAYER_PARASITICS_FILE ?= $(PROJECT_DIR)/tech/rc.tcl
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export PRE_FLOORPLAN_TCL       = $(PROJECT_DIR)/flow/core_size.tcl
+export CORE_UTILIZATION_TARGET = 0.54
+export CORE_ASPECT_TARGET      = 1.6
+# repair, clock tree and hold buffers of the trial run through the clock tree
+export CORE_BUFFER_AREA_UM2    = 930
+export CORE_MARGIN_UM          = 2.16
+export POST_FLOORPLAN_TCL      = $(PROJECT_DIR)/flow/scan_swap.tcl
+export IO_CONSTRAINTS          = $(PROJECT_DIR)/flow/pins.tcl
+export IO_PLACER_H             = M4
+export IO_PLACER_V             = M5
+
+# macros, with row keep-outs small enough to leave the channel rows 14 um wide for taps
+export MACRO_PLACEMENT_TCL  = $(PROJECT_DIR)/flow/macros.tcl
+export MACRO_CHANNEL_UM     = 15
+export MACRO_EAST_MARGIN_UM = 15
+export MACRO_PLACE_HALO     = 0.4 0.54
+export MACRO_ROWS_HALO_X    = 0.4
+export MACRO_ROWS_HALO_Y    = 0.54
+
+# power grid
+export PDN_TCL      = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn_check.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAINS_CORE    = 15
+export PLACE_DENSITY       = 0.45
+export SKIP_REPORT_METRICS = 1

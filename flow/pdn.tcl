@@ -1,0 +1,32 @@
+# supplies
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+# core grid, M9 straps are the block pins
+define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M9}
+add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
+add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.544} -pitch {10.8} -offset {2.0}
+add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing {1.6} -pitch {21.6} -offset {4.0}
+add_pdn_stripe -grid {core} -layer {M9} -width {1.6} -spacing {1.6} -pitch {21.6} -offset {4.0}
+add_pdn_connect -grid {core} -layers {M1 M2}
+add_pdn_connect -grid {core} -layers {M2 M5}
+add_pdn_connect -grid {core} -layers {M5 M6}
+# wider cut pitches keep the stacked vias apart by the deck's spacing rules
+add_pdn_connect -grid {core} -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid {core} -layers {M7 M8}
+add_pdn_connect -grid {core} -layers {M8 M9} -cut_pitch 0.114
+
+# macros: M5 and M6 straps over the M4 supply pins, core straps kept to half the row keep-out so they reach the last rail
+define_pdn_grid -name {macros} -voltage_domains {CORE} -macro -default -orient {R0 MY MX R180} -halo {0.2 0.27}
+add_pdn_stripe -grid {macros} -layer {M5} -width {0.12} -spacing {0.072} -pitch {4.0} -offset {1.0}
+add_pdn_stripe -grid {macros} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
+add_pdn_stripe -grid {macros} -layer {M7} -width {0.544} -spacing {0.544} -pitch {4.0} -offset {1.0}
+add_pdn_connect -grid {macros} -layers {M4 M5}
+add_pdn_connect -grid {macros} -layers {M5 M6}
+add_pdn_connect -grid {macros} -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid {macros} -layers {M7 M8}
