@@ -15,3 +15,6 @@ PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 EQUIV_RUN = $(PROJECT_DIR)/tools/equiv.sh
 
 export SYNTH PNR_EXE SIM EQUIV
+
+# four-state simulation of a file list: $(FOUR_STATE_SIM) FILE_LIST TOP
+FOUR_STATE_SIM = $(PROJECT_DIR)/tools/sim_four_state.sh
