@@ -48,7 +48,7 @@ EXPORT = RESULTS=$(RESULTS) REPORTS=$(REPORTS) LEFS="$(CELL_LEFS) $(MACRO_LEFS)"
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(MACRO_LEFS) $(CELL_LEFS)
 
-.PHONY: all synth floorplan place picture equiv check-floorplan check-floorplan-case early ci-flow \
+.PHONY: all synth floorplan place picture equiv check-floorplan check-floorplan-case early ci-flow reset-x \
         model cts route finish signoff handoff clean-flow FORCE
 all: ci-flow
 
@@ -135,6 +135,11 @@ early: $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
 
 ci-flow: synth floorplan place check-floorplan equiv early
+
+# no control output unknown after reset, and the check rejects its bad input
+reset-x:
+	SIM=$(FOUR_STATE_SIM) scripts/reset_x_check.sh
+	! SIM=$(FOUR_STATE_SIM) scripts/reset_x_check.sh --bad-input
 
 model:
 	model/murphi/run.sh

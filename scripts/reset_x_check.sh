@@ -1,0 +1,35 @@
+#!/bin/bash
+# Four-state reset check of ipe. SIM is the four-state simulator command,
+# called as "$SIM FILE_LIST TOP", and is set by the tools make include.
+# With --bad-input the variant that leaves an input unknown is run instead,
+# and the check must then fail.
+set -u
+
+if [ -z "${SIM:-}" ]; then
+  echo "reset_x_check: SIM is not set, no four-state simulation was run" >&2
+  exit 2
+fi
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=${RESET_X_DIR:-$root/build/reset_x}
+mkdir -p "$work"
+
+top=ipe_reset_x_tb
+list=$work/files.f
+ls "$root"/rtl/*.v "$root"/sim/*.v > "$list"
+echo "$root/tb/ipe_reset_x_tb.sv" >> "$list"
+if [ "${1:-}" = "--bad-input" ]; then
+  top=reset_x_bad_input
+  echo "$root/tests/cases/reset_x_bad_input.sv" >> "$list"
+fi
+
+log=$work/$top.log
+$SIM "$list" "$top" > "$log" 2>&1
+status=$?
+grep -E "RESET X (PASS|FAIL)" "$log"
+
+if [ $status -ne 0 ] || ! grep -q "^RESET X PASS" "$log"; then
+  echo "reset_x_check: $top failed (exit $status), log in $log" >&2
+  exit 1
+fi
+echo "reset_x_check: $top passed"
