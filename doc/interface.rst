@@ -12,7 +12,8 @@ Ports
 -----
 
 All ports except the ring and ``ring_rst_n`` are on ``core_clk``. Every
-output comes from a flip-flop. A transfer on a valid/ready pair happens on a
+output comes from a flip-flop, except the constants ``axi_arsize`` and
+``axi_arburst`` and, before the chains are stitched, ``scan_out``. A transfer on a valid/ready pair happens on a
 rising edge where both are high.
 
 ======================= ===== ======= ==================================================
@@ -231,10 +232,10 @@ resets synchronously.
 ============================ ==================================================
 Event                        Effect
 ============================ ==================================================
-``core_rst_n`` falls         From the third rising edge of ``core_clk`` after
+``core_rst_n`` falls         From the fourth rising edge of ``core_clk`` after
                              the fall, ``req_ready``, ``res_valid``,
                              ``axi_arvalid`` and ``axi_rready`` are low. A
-                             transfer may still complete on the first two
+                             transfer may still complete on the first three
                              edges. Every lookup in flight is dropped without
                              a result, the run table is emptied (order count
                              0) and both caches are invalidated. CORE_RESET is
@@ -243,7 +244,7 @@ Event                        Effect
 ``core_rst_n`` rises         From the third rising edge of ``core_clk`` after
                              the rise the core accepts requests again. With an
                              empty order list every lookup is not-found.
-``ring_rst_n`` falls         From the third rising edge of ``ring_clk`` after
+``ring_rst_n`` falls         From the fourth rising edge of ``ring_clk`` after
                              the fall the node forwards nothing. The staging
                              and status registers reset. The core keeps its run
                              table and caches, lookups go on, and an apply

@@ -165,17 +165,17 @@ the layout above.
 
 ``ipe_request``
 
-============================== ===== ======================================================
-Signal                         Dir   Meaning
-============================== ===== ======================================================
-``req_valid, req_key, req_tag`` in   Request port
-``req_ready``                   out  Registered; low in reset
-``accept_en``                   in   From ``ipe_runs``; low during an apply
-``ctx_free [C]``                in   From ``ipe_context``
-``alloc_valid``                 out  Write the context below this cycle
-``alloc_ctx [CW]``              out  Lowest free context
-``alloc_key [128], alloc_tag [16], alloc_hash [34]`` out
-============================== ===== ======================================================
+============================================================ ===== ======================================
+Signal                                                       Dir   Meaning
+============================================================ ===== ======================================
+``req_valid``, ``req_key``, ``req_tag``                      in    Request port
+``req_ready``                                                out   Registered, low in reset
+``accept_en``                                                in    From ``ipe_runs``, low during an apply
+``ctx_free [C]``                                             in    From ``ipe_context``
+``alloc_valid``                                              out   Write the context below this cycle
+``alloc_ctx [CW]``                                           out   Lowest free context
+``alloc_key [128]``, ``alloc_tag [16]``, ``alloc_hash [34]`` out   Fields of the new context
+============================================================ ===== ======================================
 
 ``ipe_context`` holds the table, the age matrix and the U-stage update.
 Outputs per context: ``ctx_req_valid [C]``, ``ctx_req_bank [C*3]``,

@@ -1,0 +1,281 @@
+Design review
+=============
+
+Rows R1 to R21 are the faults found in review of the plan of ``ipe`` before
+design work, and rows S1 to S5 those found in the second review. Every row
+gives the failing case, its severity, the fix, and the test or run that
+covers it. Bench runs are runs of the testbench ``ipe_tb`` selected with
+``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - Serious
+     - ``res_ready`` and ``axi_arready`` were registered and seen a cycle
+       late. With ready held high a result was sent twice and an AR issued
+       twice, and the second burst landed in a reused entry's slot or pushed
+       key beats into the pointer burst.
+     - The ready inputs drive the load enable of their output register in
+       the same cycle. Data and valid inputs stay registered behind skid
+       buffers.
+     - Bench run ``backpressure``, with ``res_ready`` and ``axi_arready``
+       held high, held low and random. The AXI protocol checker and the
+       scoreboard, which match each result tag and each AR once, run in all
+       bench runs.
+   * - R2
+     - Serious
+     - A SLVERR on key beat 5 of an index fetch freed entry 4 and its ID while
+       74 beats were still owed. A new fetch on ID 4 took the old beats,
+       marked its slot valid at the old ``rlast``, and stored keys read back
+       as not-found.
+     - A failed fetch drops its later beats and frees its entry, ID and slot
+       only at the ``rlast`` of its last burst.
+     - Bench run ``axi_errors``, with SLVERR on beat 5 of a key burst and beat
+       0 of a pointer burst while all eight entries are busy. STRAY_BEAT must
+       stay clear.
+   * - R3
+     - Serious
+     - The core read the staging registers only after draining. With results
+       held back for 20 us, a ring reset cleared the staging mid-apply and
+       the core installed empty descriptors or partly new fences.
+     - The core copies the staged bits in the cycle it sees the toggle and
+       only then acknowledges. The ring refuses staging writes until the
+       acknowledge. An apply carries one descriptor and the order list.
+     - Bench run ``ring_reset``, with a ring reset of minimum length 0 to 15
+       ``ring_clk`` cycles after the APPLY write and staging writes in that
+       window. Every later lookup must match the old or the new run set in
+       full.
+   * - R4
+     - Serious
+     - Run slot 3 was reloaded with a new run at the same DRAM addresses.
+       The descriptor was unchanged, so cached partitions and fences were
+       kept, and keys of the new run came back not-found or with a deleted
+       key's pointer.
+     - An apply invalidates all cache slots of the named run slot and
+       refetches its fences, whether or not the descriptor changed.
+     - Bench run ``apply``, in which slot 3 is warmed, its DRAM region
+       rewritten at the same bases and the slot applied again with a new
+       fence count. Every later lookup is checked against the new run. The
+       same case with an identical descriptor is planned.
+   * - R5
+     - Serious
+     - A context read the tags in cycle 99, saw the slot pending, and joined
+       in cycle 100, the cycle in which the fill woke its waiters. It was
+       never woken, and the next apply waited for it forever.
+     - The plan bypassed the second cycle of the residency lookup. This is
+       replaced by a miss port that decides in one cycle from the current
+       state, and by waking parked keys by level, which needs no bypass.
+     - Murphi pipeline model ``model/murphi/refill_pipeline.m`` in ``make
+       model``, with its counterexample as a test case. Bench
+       run ``miss_race``, in which a second key misses on a held filter or
+       pointer fill, or on a filter fill that fails, and the release of the
+       fill is swept over a range of cycles after the second key is
+       accepted.
+   * - R6
+     - Serious
+     - A seven-step search over 128 entries never compares entry 0, so a key
+       equal to a block's first key returned not-found or an older version.
+     - A search that ends with its lower bound at 0 reads entry 0 in an
+       eighth step.
+     - Bench run ``refill``, which looks up the first and last key of every
+       block of two runs against the reference model.
+   * - R7
+     - Serious
+     - In a run of 40 fences padded with its last fence, every key at or
+       above fence 39 went to partition 63, outside the run.
+     - The partition number is clamped to the fence count minus one.
+     - Bench run ``refill`` with a run of 40 fences. Fence 39 and the run's
+       largest key are looked up, and the fetch of partition 39 and the
+       pointer are checked.
+   * - R8
+     - Serious
+     - The kit's fakeram models OR each write into the old word, so a slot
+       refilled from block A to block B held A OR B, and keys of B were lost.
+     - The project's macro models replace the word on a write and return
+       X when idle. They are named as the macro models for sign-off.
+     - Bench run ``refill``, whose nine-block working sets evict filter and
+       index slots, and bench run ``apply``, which rewrites the fences of
+       slot 3. Both check all lookups against the reference model.
+   * - R9
+     - Serious
+     - Only parked keys held references, so slot 5 could be refilled with
+       another block between two reads of a key that was searching it. The
+       key returned not-found or another key's pointer.
+     - A key that hits a slot holds a reference until its last read of that
+       slot.
+     - Bench run ``refill``, with nine-block working sets, 16 keys in flight
+       and a DRAM latency of a few cycles, against the reference model.
+       Murphi message model ``model/murphi/refill_messages.m`` in ``make
+       model``.
+   * - R10
+     - Serious
+     - The plan allowed 4,000 buffers, but macro input hold (1,272 inputs at
+       50 ps), scan hold and the clock tree need about 8,000. At 16 contexts
+       the block then places about 54,000 instances, and 12 contexts, which
+       would place about 50,000, misses the throughput bar at 11.7 cycles.
+     - ``HB4xp67`` is the hold cell. The buffer allowance comes from the
+       trial run, and the context count is the one nearest 50,000 instances
+       among the counts that meet the bar. Otherwise the planned size is
+       corrected.
+     - ``make synth`` counts cells by role (``scripts/cell_counts.py``). The
+       trial run through the clock tree and hold repair at both corners is
+       ``make cts`` (planned). Bench run ``workload`` gives the rate at the
+       chosen count.
+   * - R11
+     - Serious
+     - With one central clock tap, sinks lay 220 um away, and at 0.5 ps/um of
+       buffered wire the insertion delay came to about 380 ps against 350.
+     - A trunk and an H-tree on M6 and M7 reach about 16 taps within 40 um
+       of their sinks, and the leaves are built below them.
+     - ``make cts`` (planned) on the first placed database, whose clock tree
+       report gives the largest latency at SS with derates, before the
+       floorplan freezes.
+   * - R12
+     - Serious
+     - A hand-built trunk with several hundred clock gates leaves the gated
+       branches unbalanced. On ASAP7, 72 gates gave 84 ps of skew.
+     - One gate level for all registers, all gated nets handed to the
+       tree builder, a leaf for each macro clock, and buffers inserted on
+       leaf nets after the tree.
+     - Skew and insertion delay split into gated, free and macro sinks, by
+       ``scripts/check_clock_tree.py`` in ``make checks`` (planned).
+   * - R13
+     - Serious
+     - A register behind a clock gate enabled by its write select got no
+       clock edge during reset. From an all-ones start, context 7 stayed
+       valid and sent a result that nobody had requested.
+     - The clock gate wrapper forces the clock on while its domain's
+       synchronized reset is asserted.
+     - Four-state simulation ``scripts/reset_x_check.sh``, in which no
+       control output may be unknown after reset. Bench runs ``core_reset``
+       and ``resets_random``. Gate-level simulation from all ones in
+       sign-off, in which no result, AR or ring output may appear before
+       traffic.
+   * - R14
+     - Minor
+     - The ports stay live for about three cycles after ``core_rst_n``
+       falls, so a request or AR could be accepted while the interconnect
+       was already in reset.
+     - The specification states the cycles from the pin to the ports going
+       quiet, and the interconnect port is held in reset from that cycle.
+     - Bench run ``core_reset``, with the core reset asserted in each cycle
+       around a request transfer and an AR handshake, under the protocol
+       checker.
+   * - R15
+     - Minor
+     - DECERR on a fence beat during an apply installed a run with wrong
+       fences, and its lookups returned not-found without an error.
+     - The plan left the run slot out of the order list and set a status
+       bit. This is superseded by S3.
+     - Bench run ``axi_errors``, as for S3.
+   * - R16
+     - Minor
+     - A registered ``axi_rready`` that fell with one buffer entry free let
+       two beats in, and an index fill lost eight pointers.
+     - ``axi_rready`` falls while fewer than two entries are free, counting
+       the input register.
+     - Bench run ``backpressure``, with ``rvalid`` held high through a whole
+       index fill and all 128 pointers checked.
+   * - R17
+     - Minor
+     - The residency lookup stretched the change from fences to filter and
+       from filter to index to six cycles, against the four-cycle step.
+     - Both candidate filter tags are looked up during the sixth fence step,
+       and the index tag lookup starts at the filter grant.
+     - Bench run ``step_trace``, which checks that every uncontended key
+       takes four cycles a step plus one fixed overhead.
+   * - R18
+     - Minor
+     - A woken key read the last filter word while it still sat in the write
+       buffer, and gave a false negative.
+     - A fill is complete only once its last word is written into the bank.
+     - Bench run ``refill``, with fills while other keys keep the same bank
+       busy, against the reference model.
+   * - R19
+     - Minor
+     - The first macro row put the pointer macros in a pair of their own
+       east of the index keys. In a 244 um core this left 3 um of width for
+       five macro junctions.
+     - The pointer macros stand south of their index key macros, which frees
+       about 45 um, and the floorplan script fails when the row does not fit.
+     - ``make floorplan`` on the freeze netlist, and ``make check-floorplan``
+       (``scripts/check_floorplan.py``) in CI, which fails when the macros,
+       their orientation or the pin sides break the floorplan rules. ``make
+       check-floorplan-case`` shows it failing on a bad floorplan.
+   * - R20
+     - Minor
+     - M6 and M8 are both horizontal, so the planned grid fed M6 from M9
+       only through narrow M5 stacks.
+     - M7 power straps.
+     - The sign-off grid check (``check_power_grid`` on each supply net) and
+       the sign-off IR check, fed at the M9 pins.
+   * - R21
+     - Minor
+     - Staging all eight descriptors in the ring domain made the ring chain
+       about 850 flops long, against about 650 in each core chain.
+     - An apply carries one descriptor, which shrinks the ring domain to a
+       few hundred flops.
+     - ``make place`` reports each chain's length after stitching. The scan
+       shift simulation through every chain is
+       ``scripts/check_scan_shift.py`` in ``make checks`` (planned).
+   * - S1
+     - Serious
+     - A second apply overwrote one that had been acknowledged but not yet
+       finished.
+     - The core leaves a new toggle pending while an apply is in progress,
+       so the ring keeps refusing staging writes.
+     - Bench run ``apply``, with two applies back to back while results are
+       held and staging writes refused in between.
+   * - S2
+     - Serious
+     - A slot found by the early tag lookup was replaced before the context
+       took its reference.
+     - The chosen slot is rechecked against the current tag and state in U,
+       and the reference is taken there. Victim choice excludes slots
+       referenced in the same cycle, and a miss is allocated only when its
+       candidate is needed.
+     - Murphi pipeline model in ``make model``. Bench runs ``refill``,
+       ``miss_race`` and ``random`` reach the case only through their
+       traffic. No directed bench case exists, because the ports cannot force
+       a victim choice in a given cycle.
+   * - S3
+     - Serious
+     - A failed fence fetch left the new run out of the order list, so
+       lookups of its keys returned stale pointers from older runs.
+     - The run slot stays in the order list marked failed, and lookups that
+       reach it end with ``res_error`` until a later successful apply of that
+       slot.
+     - Bench run ``axi_errors``, with a fence beat error during an apply,
+       lookups of the failed slot, and a clean reload of that slot.
+   * - S4
+     - Serious
+     - A key that joined a fetch after the fetch had failed waited forever.
+     - Slots become FAILED at the final ``rlast`` and parked keys wake by
+       level, so a key that joins a failed fetch ends with ``res_error``.
+     - Murphi message model in ``make model``. Bench run ``axi_errors``, in
+       which a second key joins a filter fill after its error beat, and bench
+       run ``miss_race``.
+   * - S5
+     - Serious
+     - The index block layout was left open, and the packed layout let a
+       burst cross a 4 KB boundary.
+     - Keys lie at the index base + 2,048p and pointers at the index base +
+       131,072 + 512p.
+     - The AXI protocol checker, present in all bench runs, fails any AR that
+       is unaligned or crosses 4 KB.
+
+Changes from the plan
+---------------------
+
+Two findings changed the design away from the fix given in the plan. R15 is
+superseded by S3, so a run slot whose fence fetch failed stays in the order
+list instead of being left out. R5's two-cycle residency lookup with bypasses
+is replaced by a one-cycle miss port and waking by level, which needs no
+bypass.

@@ -1,0 +1,598 @@
+Specification
+=============
+
+Design
+------
+
+``ipe`` is the index probe engine of a key-value SSD controller. It takes a
+16-byte key with a 16-bit tag, walks up to eight sorted runs newest first, and
+returns the key's 32-bit flash page pointer, not-found, or an error. The
+block is built on ASAP7 at 900 MHz (period 1.111 ns), which is the 3,600 MT/s
+NAND interface rate divided by four. It has about 50,000 placed instances and
+twelve SRAM macros.
+
+The block is one flat level. A flat level was chosen because 50,000
+instances fit one sign-off run, and because the critical paths run between
+the context table and all eight banks, where a partition boundary would cut
+them.
+Because there is no hierarchy, no flat-timing script across levels is
+needed, and the static IR drop limit belongs to this level alone.
+
+The port behaviour is specified in the interface chapter and the unit
+contract in the microarchitecture chapter. Both take precedence over this
+chapter where they differ. The refill, residency and apply protocol and the
+results of its Murphi models are described in the refill protocol chapter.
+
+Figures that rest on the abstract SRAM models (``fakeram_256x128`` and
+``fakeram7_256x32``, whose Liberty views are typical-only) are marked as
+estimates. Measured results are kept in the README and in the run records.
+
+Lookup
+------
+
+A lookup visits the runs of the installed order list, newest first. Each run
+costs up to three searches.
+
+1. A binary search over the run's 64 fence keys picks the filter partition
+   ``p``, the index of the largest fence that is not above the key, clamped to
+   the run's fence count minus one. It always takes six steps.
+2. The H3 hash of the key, computed once at intake, selects one 128-bit word
+   of partition ``p`` and four bit positions in it. If any of the four bits is
+   0, the key is not in the run and the lookup moves to the next run.
+3. On a positive, a binary search over the 128 sorted keys of index block
+   ``p`` either finds the key, and the pointer stored beside it is returned,
+   or the lookup moves to the next run. Because seven steps do not compare
+   entry 0, a search that ends with the lower bound still at 0 reads entry 0 in an
+   eighth step.
+
+After the last run the result is not-found. Results leave in completion
+order, and the tags are opaque to the engine. A partition or block that is not
+resident is fetched by the refill tracker, and the key is parked until the
+fill is complete.
+
+A run with fewer than 64 fences repeats its last fence up to fence 63, and an
+index block with fewer than 128 keys repeats its last entry. The clamp in
+step 1 keeps keys at or above the last real fence inside the run.
+
+Units
+-----
+
+=================== ==========================================================
+Module              Function
+=================== ==========================================================
+``ipe``             Ports, wrappers and unit instances
+``ipe_request``     Request skid buffer, two-stage H3 hash, context allocation
+``ipe_context``     Context table of ``CONTEXTS`` entries, age matrix and the
+                    U-stage update
+``ipe_arbiter``     Oldest-first grant for one bank, eight instances sharing
+                    one age matrix
+``ipe_bank_pipe``   Stage registers, chunked compare or bit test, and refill
+                    writes for one 256x128 bank (index pipes also drive their
+                    pointer bank)
+``ipe_fence_map``   Bank and word of each fence
+``ipe_residency``   Tags and states of the eight filter and eight index
+                    slots, the two miss ports and victim choice
+``ipe_refill``      Eight fetch entries, AXI read master, beat steering into
+                    the banks and fill completion
+``ipe_runs``        Run table, order list and the apply sequence
+``ipe_result``      Selection of finished contexts and the result register
+``ipe_ring``        Ring node, staging and status registers on ``ring_clk``
+``ipe_cdc``         Apply handshake, status return and reset-state
+                    synchronizers
+``sram_256x128``,   Wrappers of the two macros. Access is blocked while
+``sram_256x32``     ``scan_en`` is high.
+``clock_gate``      Wrapper of the ASAP7 ICG cell
+``sync_2ff``,       Two-flop synchronizer and reset synchronizer
+``reset_sync``
+=================== ==========================================================
+
+A context holds at most one bank access, residency lookup or refill wait at a
+time. In any cycle at most one source therefore writes a given context entry,
+and the multi-ported write of the table is a one-hot select per entry.
+
+Memories
+--------
+
+=========================== =================== ============================= ========================================
+Instances                   Macro               Contents                      Organization
+=========================== =================== ============================= ========================================
+``u_fence0``, ``u_fence1``  fakeram_256x128     Fences of the eight run       32 fences of each run slot in each bank,
+                                                slots                         placed by the fence map
+``u_filter0``,              fakeram_256x128     Filter cache, eight 1 KB      Slots 0 to 3 in bank 0, slots 4 to 7 in
+``u_filter1``                                   slots                         bank 1, 64 words each
+``u_ikey0`` to ``u_ikey3``  fakeram_256x128     Index keys, eight blocks of   Slots 2k and 2k+1 in bank k
+                                                128
+``u_iptr0`` to ``u_iptr3``  fakeram7_256x32     Pointers                      Same address as ``u_ikey`` k, read with
+                                                                              every index key read
+=========================== =================== ============================= ========================================
+
+Every macro is single-ported. A search read has priority over a refill write
+to the same bank, and a write that has waited four cycles takes the next bank
+cycle. The read data is valid only in the cycle after the read, and each
+pipeline captures what it needs in that cycle.
+
+The kit's Verilog models of both macros OR each write into the old word, and
+no refill survives that. The project simulates the macros with models
+in ``sim/``, which replace the word on a write and return X when no read was
+made, and names them as the macro models for sign-off.
+
+Fence map
+~~~~~~~~~
+
+The fence search reads fence 32 first, then one of 16 and 48, and so on down
+to an odd fence in the sixth step. The fence map (``ipe_fence_map``) assigns
+each fence a bank and a 5-bit word, so that every six-step search reads
+each fence bank exactly three times. The macro address is the run slot
+followed by that word, so each run slot owns 32 words of each bank.
+
+======= ==================================== ====== ===========
+Step    Fences                               Bank   Words
+======= ==================================== ====== ===========
+1       32                                   0      31
+2       16, 48                               1      29, 30
+3       8, 24, 40, 56                        0      27 to 30
+4       4, 12, 20 up to 60                   1      21 to 28
+5       2, 6, 10, 14, 18                     0      22 to 26
+5       22, 26, 30 up to 62                  1      10 to 20
+6       odd fences 1 to 19                   1      0 to 9
+6       odd fences 21 to 63                  0      0 to 21
+none    0                                    1      31
+======= ==================================== ====== ===========
+
+Words are assigned in fence order within each row. Steps 1 to 4 alternate
+between the banks. The fences of steps 5 and 6 of one search lie in the same
+group of four (fence 4k+2, then 4k+1 or 4k+3), and the split at fence 20 puts
+the two steps in opposite banks. Fence 0 is stored but never read, because a
+key below fence 1 ends the search with the lower bound at 0 in either case.
+
+Pipeline
+--------
+
+A search step takes four cycles from bank grant to the same context's next
+request, with no contention.
+
+====== ======================================================================
+Stage  Work
+====== ======================================================================
+G      The bank arbiter grants one context. Its key, address and context
+       number are registered beside the macro.
+A      The address is presented to the macro. Residency tags are compared
+       for the candidate slots that the step carries.
+R      The macro reads. The key is compared with the read word in eight
+       16-bit chunks and the chunk flags are registered. A filter probe
+       registers the AND of its four bits instead.
+U      The chunk flags are merged, the chosen slot is rechecked against the
+       current tag and state, and the context updates its bounds and
+       registers its next request.
+====== ======================================================================
+
+The 128-bit compare is split between R and U, and no stage carries both the
+macro read and a full magnitude compare. The four-cycle step also holds
+across the change from fences to filter and from filter to index. At the
+sixth fence step the address narrows ``p`` to two candidates, whose filter
+tags are looked up during A and R, and U picks one. A filter probe looks up
+the index tag of its partition in the same way.
+
+Throughput and latency
+----------------------
+
+With all partitions and blocks resident and each key found in the third run,
+one lookup uses these bank reads:
+
+============== ====================== ===================================
+Banks          Reads per lookup       Reads per bank per lookup
+============== ====================== ===================================
+Fence, two     18                     9
+Filter, two    3                      1.5 on average
+Index, four    7, all in one bank     1.75 on average
+============== ====================== ===================================
+
+The fence banks bound the rate at 9 cycles per lookup. A cycle model of the
+arbitration with oldest-first grants gives 9.8 cycles per lookup at 16
+contexts, 11.7 at 12 and 9.1 at 24. The bar is 10 cycles per lookup, so the
+margin at 16 contexts is small. No stage may add a cycle to the step loop,
+and the fence map must keep the two fence banks balanced.
+
+The uncontended latency of such a lookup is about 118 cycles. Of these, 112
+are the 28 search steps (three fence searches, three filter probes and seven
+index steps) and the rest are intake, hash and result. With ``CONTEXTS`` keys
+in flight the rate cannot be better than 118 / ``CONTEXTS`` cycles per lookup,
+which is 7.4 at 16 contexts and 9.8 at 12. Below about 12 contexts the rate is
+therefore bound by latency rather than by the banks.
+
+The testbench's workload run measures the rate for a sustained stream of
+third-run hits after the caches are warm and prints it as ``FIGURE
+cycles_per_lookup``.
+
+Clocks and modes
+----------------
+
+=============== ================== ================== ==================
+Clock           Pin                ``func`` period    ``shift`` period
+=============== ================== ================== ==================
+``core_clk``    South-west corner  1.111 ns           10 ns
+``ring_clk``    South edge         10 ns              10 ns
+=============== ================== ================== ==================
+
+The two clocks are asynchronous to each other. The AXI port and all lookup
+logic run on ``core_clk``. Only the ring node, its staging and status
+registers and one side of each crossing run on ``ring_clk``. In ``shift``
+mode ``scan_en`` is 1 by case analysis. Clock uncertainty is 35 ps for setup
+and 10 ps for hold on both clocks in both modes.
+
+The crossings are the apply toggle and its acknowledge, the status events
+from the core, and the reset state of each domain. Each passes a ``sync_2ff``
+in the receiving domain. The staged descriptor and order list are held
+stable by the ring node from the toggle to the acknowledge and are copied by
+the core in the cycle it sees the toggle.
+
+Resets
+------
+
+Each domain has an active-low reset pin, ``core_rst_n`` and
+``ring_rst_n``. The pin is taken as asynchronous and passes a ``reset_sync``
+in that domain, after which all registers reset synchronously. The clock
+gate wrapper forces the clock on while its domain's synchronized reset is
+asserted, which lets gated registers reset too. Each domain's reset state is also
+synchronized into the other domain.
+
+No port accepts a transfer while the logic behind it is in reset.
+``req_ready``, ``res_valid``, ``axi_arvalid`` and ``axi_rready`` are low in
+core reset, and the ring node forwards nothing in ring reset. The two
+synchronizer stages and the synchronous reset of the port registers take
+three edges, so the ports are quiet from the fourth rising edge of the
+domain's clock after the pin falls. The core accepts requests again from the
+third edge after the pin rises. The exact
+cycles are given in the interface chapter under Resets.
+
+======================= ======================================================
+Reset                   Effect
+======================= ======================================================
+Core reset alone        Lookups in flight are dropped without a result. The
+                        run table is emptied and both caches are invalidated.
+                        Outstanding AXI reads are forgotten, so the
+                        interconnect port must be held in reset from the
+                        cycle the ports go quiet until the core reset ends.
+                        The ring side sees CORE_RESET, refuses APPLY and
+                        cancels an apply that the core has not copied.
+Ring reset alone        The staging and status registers reset and the node
+                        forwards nothing. The core keeps its run table and
+                        caches and lookups go on. An apply that the core has
+                        already copied completes, and one not yet copied is
+                        dropped.
+Both                    Each domain behaves as it does alone.
+======================= ======================================================
+
+Each pin must be held low for at least five ``ring_clk`` periods (50 ns) in
+functional mode with both clocks running. The synchronized reset of a domain
+ends three cycles after its pin rises, so the pin must stay low until the
+other domain has seen the reset state and cleared its side of the apply
+handshake. A core reset is the longer case.
+
+=================================================== ============
+Core reset, step                                    Time
+=================================================== ============
+Pin to synchronized core reset, at most three       3.3 ns
+``core_clk`` periods
+Reset state into the ring domain, at most three     30 ns
+``ring_clk`` periods
+Ring side clears its half of the handshake, one     10 ns
+``ring_clk`` cycle
+Total                                               43.3 ns
+=================================================== ============
+
+Each synchronizer has two flop stages, and the bound of three periods allows
+one more for a first sample that comes late or resolves late.
+
+A ring reset needs three ``ring_clk`` cycles to its synchronized reset, then
+about four ``core_clk`` cycles into and through the core side, about 34.4 ns
+in all. Five ``ring_clk`` periods (50 ns) cover both cases with 6.7 ns of
+margin.
+
+Apply
+-----
+
+Firmware writes the staging registers over the ring and then writes APPLY.
+A toggle carries the apply to the core, which copies the staged bits in the
+cycle it sees the toggle and only then returns the acknowledge. The ring node
+refuses staging writes from the toggle to the acknowledge. The core samples a
+new toggle only when the previous apply is installed, so a second apply stays
+pending, and its staging stays protected, until then.
+
+After copying, the core stops intake, waits until no lookup and no fill is in
+flight, and invalidates every cache slot of the named run slot whether or not
+its values changed, because firmware may reuse a DRAM region. It then fetches
+that slot's fences, installs the order list and resumes. Lookups accepted
+before the apply see the old runs and later ones the new runs.
+
+If the fence fetch fails, FENCE_FAIL is set and the run slot is marked
+failed. The slot stays in the order list, and every lookup that reaches it
+ends with ``res_error`` until a later apply loads that slot without error.
+
+Refills
+-------
+
+A miss allocates a fetch entry and a cache slot. Each of the eight fetch
+entries has a fixed AXI ID, and beats are steered by ``axi_rid``.
+
+=================== ======= ================================================
+Fetch               Beats   Bank writes
+=================== ======= ================================================
+Filter partition    32      64 words into one filter bank
+Index block, keys   64      128 words into one index key bank
+Index block,        16      128 pointers into the matching pointer bank
+pointers
+Fences              32      64 words through the fence map
+=================== ======= ================================================
+
+A fill is complete one cycle after its last write is taken, when the word is
+in the macro, and only then does the slot become VALID. Parked keys wake by
+level on the slot state, so a key that joins in the cycle a fill completes is
+not lost. An error response marks the fetch failed, its later beats are
+dropped, and at the ``rlast`` of its last burst the entry is freed and the
+slot becomes FAILED. Keys parked on a FAILED slot end with ``res_error``.
+``axi_rready`` is registered and falls while fewer than two of the four
+buffer entries are free, counting the input register.
+
+Scan and clock gating
+---------------------
+
+The design has full scan in 16 chains. Chains 0 to 14 hold the core domain
+and are balanced by length. Chain 15 holds the ring domain, and no chain
+crosses a clock. About 10,000 core flip-flops give core chains of about 670
+flops (estimated from the flip-flop count below). The scan shift simulation
+reports each chain's length. Shift runs at 100 MHz on both clocks.
+
+Every register sits behind exactly one ``clock_gate``, including registers
+that load every cycle, whose gate has its enable tied high. Gated and free
+branches of the clock tree therefore have the same depth. ``scan_en`` drives
+the test enable of each gate, and the domain's synchronized reset forces the
+gate on. The SRAM wrappers block all macro accesses while ``scan_en`` is high.
+
+Clock tree
+----------
+
+``core_clk`` enters at the south-west corner, and all macros and most flops
+lie north and east of it. A root buffer beside the pin drives a trunk on M6
+and M7, at double width and spacing, to the centre of the register and macro
+mass. From there an H-tree on the same layers reaches about 16 taps, each
+within about 40 um of its sinks. The tree builder balances the sinks below
+the taps, with clock wires estimated on M5. Every gated net is handed to the
+tree builder, and each macro clock pin gets a leaf of its own on the register
+tree. Remaining skew is removed after the tree by buffers inserted on chosen
+leaf nets. ``ring_clk`` has a separate small tree at the south edge.
+
+=============================== ==========
+Insertion delay at SS           Budget
+=============================== ==========
+Trunk and H-tree                170 ps
+Leaves below the taps           150 ps
+Reserve                         30 ps
+Total (the target)              350 ps
+=============================== ==========
+
+The farthest sinks are the clock pins of the east index key pair, about
+370 um of Manhattan distance from the pin (the core's 246 + 154 um less the
+east margin and a macro width). With taps within 40 um of their sinks, the
+farthest tap is about 330 um from the pin, which at about 0.5 ps/um of
+buffered wire gives the 170 ps of the trunk and H-tree. These are estimates
+until the first clock tree is built. A single central tap was rejected because it left sinks
+220 um away and an insertion of about 380 ps. The skew target is 80 ps at
+every corner.
+
+Power grid and IR drop
+----------------------
+
+Signals use M1 to M7, and M8 and M9 carry power. The grid has followpin
+rails on M1 and M2, straps on M5 and M6 (also over the macros, to reach their
+M4 supply pins), straps on M7, and a mesh on M8 and M9. The M9 straps are the
+block's supply pins. M6 and M8 are both horizontal, so the M7 straps are what
+carries current from M8 down to M6.
+
+=================== ======= =========== ============
+Macro               Count   Power each  Total
+=================== ======= =========== ============
+fakeram_256x128     8       2.5 mW      20 mW
+fakeram7_256x32     4       1.0 mW      4 mW
+=================== ======= =========== ============
+
+These figures are estimates for an access every cycle, since the macro models
+are abstract. The IR analysis applies them to all twelve macros, which bounds the
+macro current from above, and adds the standard-cell power of the workload
+run. The static drop must stay within 2% of the supply on each rail, measured
+from the M9 pins. The sign-off IR check measures it.
+
+Floorplan
+---------
+
+The core is sized at RTL freeze for 54% utilization, counting standard cells,
+taps and macros, from a netlist that already holds the scan flops and from
+the trial run's buffer count.
+
+======================================= ==================
+Item                                    Area
+======================================= ==================
+Standard cells (estimate)               7,800 um2
+8 x fakeram_256x128, 16.72 x 84.0 um    11,236 um2
+4 x fakeram7_256x32, 8.36 x 42.0 um     1,404 um2
+Total                                   20,440 um2
+Core at 54%                             37,850 um2
+======================================= ==================
+
+At an aspect ratio of 1.6:1, long east-west, the core is about 246 um wide
+(the square root of 1.6 x 37,850 um2) and 154 um high.
+
+The eight 256x128 macros stand in one row along the north edge of the core,
+as four facing pairs with a 15 um channel between the two macros of a pair.
+The macro pins are all on one edge (M4). The west macro of each pair is
+therefore mirrored (MY), and both pin edges face the channel. From west to east the pairs
+are the filters, the fences, index keys 0 and 1, and index keys 2 and 3. Each
+pair takes 2 x 16.72 + 15 = 48.4 um, so the row is about 194 um wide and
+leaves about 52 um of the core width free. The row ends at least 15 um short
+of the east core edge, which leaves room for the AXI pins and the R channel
+registers. The floorplan script fails if the row and its margins do not fit
+the core.
+
+Each pointer macro stands directly south of its index key macro, in the same
+orientation and flush with the same channel, so the index pipeline drives
+both from one address register. The key and pointer columns are then 126 um
+high, leaving 28 um of the core below them.
+
+Each bank pipeline sits in its channel, with the chunk comparators along the
+macro edge beside the read data pins. The band south of the row holds the
+logic in the order of the data flow, from west to east:
+
+* Request intake, hash and result at the west edge beside their pins.
+* The context table and arbiters in the middle, under the fence pair and
+  west of the pointer macros, so that the key reaches every channel (about
+  100 um away at most) in one cycle.
+* The residency tags and refill tracker in the east, between the AXI pins and
+  the index and pointer banks.
+* The ring node and crossings at the south edge beside the ring pins.
+
+=========================== ======== =============================================
+Interface                   Edge     Pins
+=========================== ======== =============================================
+Request and result          West     198
+AXI read                    East     322
+Ring                        South    18
+Clocks and resets           South    4, ``core_clk`` at the south-west corner
+Scan                        South    33
+=========================== ======== =============================================
+
+The west edge gives about 0.8 um per pin and the east edge about 0.5 um, both
+many times the 48 nm track pitch of M4.
+
+Timing budget
+-------------
+
+Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+The macros have typical views only and are derated by a further 10%, which
+takes the macro clock-to-output from 218 ps to 240 ps. The period less the
+setup uncertainty leaves 1,076 ps per stage. The largest stage costs are
+estimated as follows.
+
+====== ==================================================== ==========
+Stage  Path                                                 Estimate
+====== ==================================================== ==========
+G      Age arbiter, 16:1 key select, about 100 um to the    400 ps
+       channel
+R      Macro clock-to-output (240 ps derated), 16-bit       400 ps
+       compare
+U      Flag merge, about 100 um back to the table, bounds   420 ps
+       and midpoint, fence map
+====== ==================================================== ==========
+
+A path that exceeds 1.05 times the period at placement is fixed in the RTL,
+not by the flow. Flip-flops and clock buffers are LVT, logic is RVT and LVT,
+and SLVT is used only where timing needs it.
+
+Port delays are counted from the mean clock arrival at the registers. Every
+input, the clock ports included, is driven by ``BUFx4_ASAP7_75t_R``, and every
+output drives 5 fF.
+
+============ =================== ================== ===========================
+Interface    Input delay         Output delay       Left inside the block, less
+                                                    the setup uncertainty
+============ =================== ================== ===========================
+Request      500 ps              450 ps             576 ps in, 626 ps out
+and result
+AXI          610 ps              610 ps             466 ps
+Ring         4 ns of 10 ns       4 ns of 10 ns      5.97 ns
+============ =================== ================== ===========================
+
+Outputs come straight from flip-flops, and data and valid inputs go straight
+into a flip-flop (a two-entry skid buffer on the request and R channels). The
+ready inputs ``res_ready`` and ``axi_arready`` drive the load enable of their
+channel's output register in the same cycle, one mux level after the pin,
+because a registered ready would repeat or drop a transfer. No combinational
+path runs from an input to an output. ``axi_arsize`` and ``axi_arburst`` are
+constant.
+
+Cell estimate and context count
+-------------------------------
+
+================================== =========== ================
+Unit                               Flip-flops  Placed instances
+================================== =========== ================
+Context table with key select      4,300       17,000
+Bank pipelines and arbiters        2,300       11,500
+Request and hash                   500         3,500
+Residency and refill               1,900       8,500
+Runs, result, ring and crossings   1,400       5,000
+Clock tree, hold and repair                    8,000
+buffers
+Total at 16 contexts               10,400      54,000
+================================== =========== ================
+
+The buffer allowance is dominated by hold repair. The macro inputs need about
+50 ps of hold at all corners, and shift paths need more. The hold cell is
+``HB4xp67``, about 50 ps at FF, so about one cell per macro input is
+expected. The allowance is taken from the trial run through the clock tree
+and hold repair at both corners, not from this table.
+
+``CONTEXTS`` can be set from 8 to 24. It is chosen, after the trial run, as
+the count whose placed instance count is nearest 50,000 among the counts that
+meet the throughput bar. At 12 contexts the cycle model misses the bar, so 16
+is expected. If the chosen count still misses 50,000 instances, the planned
+size is corrected, and no logic is added or removed to reach it.
+
+Targets
+-------
+
+The timing targets apply at the corners given under Timing budget.
+
+================================================ =========================================
+Target                                           The specification's limit
+================================================ =========================================
+Core clock                                       900 MHz (1.111 ns)
+Clock uncertainty                                35 ps setup, 10 ps hold
+Port delays                                      As in the timing budget above
+Clock skew                                       At most 80 ps
+Clock insertion delay                            At most 350 ps
+SLVT cells                                       At most 35% of instances, LVT and RVT free
+Static IR drop                                   At most 2% per rail
+Delay correlation, 1,000 worst setup paths       Estimate after global routing within 5% of
+                                                 extracted delay at the median and within
+                                                 10% at the 95th percentile
+Clock-tree-stage margin                          No endpoint that meets it fails after
+                                                 extraction
+Throughput                                       At most 10 cycles per lookup
+Outline                                          About 1.6:1, long east-west, from 54%
+                                                 starting utilization
+Pins and layers                                  Edges as in the floorplan, signals on M1
+                                                 to M7, power on M8 and M9
+================================================ =========================================
+
+The sign-off command measures timing, skew, insertion delay and IR drop. The
+project's scripts measure the SLVT share, the two correlation figures, the
+skew split by gated, free and macro sinks, and the floorplan and scan targets.
+The testbench's workload run measures the throughput.
+
+Decisions from the second review
+--------------------------------
+
+The second review's findings changed the design as follows.
+
+* A second apply cannot overwrite one that has been acknowledged but not
+  finished. The core leaves a new toggle pending while an apply is in
+  progress, so the ring keeps refusing staging writes.
+* A slot found by the early tag lookup in A and R can be replaced before it
+  is referenced. The chosen slot is therefore rechecked against the current
+  tag and state in U, and the reference is taken there. Victim choice
+  excludes slots referenced in the same cycle, and a miss is allocated only
+  when the candidate is needed.
+* A failed fence fetch leaves the run slot in the order list, marked failed,
+  and lookups that reach it end with ``res_error`` until a later successful
+  apply of that slot. The plan had left the slot out of the order list, so
+  keys that the new run held fell through to older runs and returned stale
+  pointers.
+* Slots become FAILED at the final ``rlast`` and parked keys wake by level, so
+  a key that joins a fetch after it failed ends with ``res_error`` rather than
+  waiting forever.
+* The index block layout is fixed so that no burst crosses 4 KB. Keys lie at
+  the index base + 2,048p and pointers at the index base + 131,072 + 512p.
+
+The residency lookup now decides in one cycle at a miss port, and parked keys
+wake by level. This replaces the plan's two-cycle lookup with bypasses from
+the completing fill and the previous allocation, which is no longer needed.
