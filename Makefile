@@ -48,7 +48,7 @@ EXPORT = RESULTS=$(RESULTS) REPORTS=$(REPORTS) LEFS="$(CELL_LEFS) $(MACRO_LEFS)"
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(MACRO_LEFS) $(CELL_LEFS)
 
-.PHONY: all synth floorplan place picture equiv check-floorplan check-floorplan-case early ci-flow reset-x \
+.PHONY: all synth floorplan place picture readme-picture equiv check-floorplan check-floorplan-case early ci-flow ci reset-x \
         model cts route finish signoff handoff clean-flow FORCE
 all: ci-flow
 
@@ -112,6 +112,12 @@ $(REPORTS)/3_place.png: $(RESULTS)/3_place.def flow/picture.tcl
 	  openroad -exit -no_init flow/picture.tcl > $(REPORTS)/picture.log 2>&1 \
 	  || { tail -20 $(REPORTS)/picture.log; exit 1; }
 
+# the small picture in the README: the placed picture scaled down (ImageMagick)
+readme-picture: $(REPORTS)/3_place.png
+	command -v convert > /dev/null || { apt-get update -qq && apt-get install -y -qq imagemagick; }
+	mkdir -p doc/images
+	convert $< -resize 560x -colors 48 -strip doc/images/ipe_layout.png
+
 # the stitched netlist against the RTL
 equiv: $(FLOW_WORK)/equiv/passed
 
@@ -136,12 +142,17 @@ early: $(RESULTS)/3_place.def
 
 ci-flow: synth floorplan place check-floorplan equiv early
 
+# every check of a landing, with a tally line
+ci:
+	NUM_CORES=$(NUM_CORES) scripts/ci_steps.sh
+
 # no control output unknown after reset, and the check rejects its bad input
 reset-x:
 	SIM=$(FOUR_STATE_SIM) scripts/reset_x_check.sh
 	! SIM=$(FOUR_STATE_SIM) scripts/reset_x_check.sh --bad-input
 
 model:
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	model/murphi/run.sh
 
 cts route finish signoff handoff:

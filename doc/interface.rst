@@ -118,9 +118,11 @@ ID. Data beats of one ID must return in order, and beats of different IDs
 may interleave. ``axi_arvalid`` stays high with stable fields until
 ``axi_arready``. ``axi_rready`` may be low for any number of cycles.
 
-A beat with ``axi_rresp`` other than OKAY marks its fetch failed. The
+The engine counts the beats of each burst and does not use ``axi_rlast``,
+so the interconnect must return exactly ``axi_arlen + 1`` beats for every
+address. A beat with ``axi_rresp`` other than OKAY marks its fetch failed. The
 remaining beats of that fetch are accepted and dropped. The entry and its ID
-are reused only after the ``axi_rlast`` of the fetch's last burst. A beat
+are reused only after the last beat of the fetch's last burst. A beat
 whose ID has no fetch outstanding is accepted, dropped, and sets the
 STRAY_BEAT status bit.
 

@@ -1,5 +1,5 @@
 module ipe #(
-  parameter CONTEXTS = 16,
+  parameter CONTEXTS = 13,
   parameter [7:0] RING_NODE = 8'h01
 ) (
   input  wire         core_clk,

@@ -95,3 +95,13 @@ scheme = "qualified"
 from = ["u_ring.stage_order", "u_ring.stage_count", "u_ring.stage_desc_valid", "u_ring.stage_desc_slot",
         "u_ring.stage_fence_count", "u_ring.stage_fence_base", "u_ring.stage_filter_base", "u_ring.stage_index_base"]
 reason = "staged apply fields, copied by the core under the synchronized apply toggle while the ring refuses staging writes"
+
+# the macro models are abstract, so each macro takes the specification's
+# estimate at an access every cycle on top of its Liberty power
+[power]
+macro_mw = { fakeram_256x128 = 2.5, fakeram7_256x32 = 1.0 }
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "the refill tracker counts the beats of every burst it requested, so the last-beat flag adds nothing"

@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# runs every check of a landing in order and prints the tally line
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${NUM_CORES:-8}
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "-- $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    echo "-- $name: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+step "sign-off lock, design, bench and mutants" \
+  signoff run signoff/ipe.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci-function
+step "four-state reset check and its bad input" make reset-x
+step "synthesis, floorplan and placement" make NUM_CORES="$threads" synth floorplan place
+step "floorplan and scan targets" make check-floorplan
+step "floorplan check rejects its bad case" make check-floorplan-case
+step "placed netlist equivalent to the RTL" make NUM_CORES="$threads" equiv
+step "early sign-off on the placed design" make early
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
