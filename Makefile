@@ -49,7 +49,7 @@ EXPORT = RESULTS=$(RESULTS) REPORTS=$(REPORTS) LEFS="$(CELL_LEFS) $(MACRO_LEFS)"
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(MACRO_LEFS) $(CELL_LEFS)
 
 .PHONY: all synth floorplan place picture readme-picture equiv check-floorplan check-floorplan-case early ci-flow ci reset-x \
-        model cts route finish signoff handoff clean-flow FORCE
+        model handoff clean-flow FORCE
 all: ci-flow
 
 # a stamp is rewritten only when the content of its inputs changes, so a stage reruns only then
@@ -155,9 +155,12 @@ model:
 	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	model/murphi/run.sh
 
-cts route finish signoff handoff:
-	@echo "$@: this stage is not in the flow yet"
-	@exit 1
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# hand-off views
+handoff: views
+
+# clock tree, routing, ECO, views, own checks and sign-off
+include flow/backend.mk

@@ -83,7 +83,7 @@ if {$pointer_y - $core_ly < $east_margin} {
 
 foreach place $places {
   lassign $place role place_x place_y orient
-  place_macro -macro_name [[find_macro $role] getName] -location [list $place_x $place_y] -orientation $orient -exact
+  place_macro -macro_name [[find_macro $role] getName] -location [list $place_x $place_y] -orientation $orient
 }
 
 foreach inst [$block getInsts] {

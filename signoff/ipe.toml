@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/flow/results/asap7/ipe/base/1_2_yosys.v"
-def = "build/flow/results/asap7/ipe/base/6_final.def"
-gds = "build/flow/results/asap7/ipe/base/6_final.gds"
+def = "build/flow/results/asap7/ipe/eco/6_final.def"
+gds = "build/flow/results/asap7/ipe/eco/6_final.gds"
 
 # scan_en is held here and left free in the layout flow
 [[mode]]

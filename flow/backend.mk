@@ -1,0 +1,167 @@
+TECH_CELLS = $(PROJECT_DIR)/tech/cells.mk
+tech_cell = $(shell sed -n 's/^export $(1) *= *//p' $(TECH_CELLS))
+
+FAST_LIBS = $(foreach vt,LVT RVT SLVT, \
+              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+TAP_CELL = $(call tech_cell,TAP_CELL_NAME)
+
+# rows hold all three thresholds, and a gap beside a cell takes filler of its own implant
+FILL_CELLS = $(foreach cell,$(call tech_cell,FILL_CELLS),$(cell) $(cell:_R=_L) $(cell:_R=_SL))
+PHYSICAL_CELLS = $(TAP_CELL) $(FILL_CELLS)
+
+# clock tree, from the technology set-up's clock buffers in SLVT, because the LVT tree misses the
+# 350 ps insertion cap at SS by about 25 ps on this die
+CLOCK_BUFFERS ?= $(patsubst %_L,%_SL,$(call tech_cell,CTS_BUF_LIST))
+CTS_SETTINGS = \
+  SKIP_CTS_REPAIR_TIMING=1 \
+  PRE_CTS_TCL=$(PROJECT_DIR)/flow/cts.tcl \
+  POST_CTS_TCL=$(PROJECT_DIR)/flow/post_cts.tcl \
+  BACKEND_SDC=$(SDC) \
+  CLOCK_TREE_PORT=core_clk \
+  CLOCK_RING_PORT=ring_clk \
+  CLOCK_TREE_TAPS=16 \
+  CLOCK_ROOT_BUFFER=$(patsubst %_L,%_SL,$(call tech_cell,CLOCK_ROOT_BUFFER)) \
+  CLOCK_HTREE_BUFFER=BUFx24_ASAP7_75t_SL \
+  CLOCK_TAP_BUFFER=BUFx24_ASAP7_75t_SL \
+  CLOCK_GATE_ROOT_BUFFER=BUFx24_ASAP7_75t_SL \
+  CLOCK_GATE_CELL=ICGx4_ASAP7_75t_SL \
+  CLOCK_MACRO_BUFFER=BUFx12f_ASAP7_75t_L \
+  CLOCK_TREE_MAX_SKEW=50 \
+  CLOCK_TREE_MAX_SLEW=60 \
+  CLOCK_SKEW_WINDOW=50 \
+  CLOCK_SKEW_STEP=15 \
+  CLOCK_SKEW_BUFFER=BUFx16f_ASAP7_75t_L \
+  CTS_BUF_LIST="$(CLOCK_BUFFERS)" \
+  HOLD_BUF_CELL=$(call tech_cell,HOLD_BUF_CELL)
+
+# global and detailed route
+ROUTE_SETTINGS = \
+  PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/global_route.tcl \
+  POST_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/post_global_route.tcl \
+  CLOCK_TRUNK_LAYERS=M6-M7 \
+  NET_LAYERS_TCL=$(PROJECT_DIR)/tools/net_layers.tcl \
+  SKIP_INCREMENTAL_REPAIR=1 \
+  MAX_REPAIR_ANTENNAS_ITER_GRT=5 \
+  MAX_REPAIR_ANTENNAS_ITER_DRT=5 \
+  FILL_CELLS="$(FILL_CELLS)"
+
+BACKEND_SETTINGS = $(CTS_SETTINGS) $(ROUTE_SETTINGS)
+
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/eco
+STAGE_REPORTS = $(FLOW_WORK)/reports/asap7/$(TOP)/base
+VIEWS       = $(FLOW_WORK)/views
+CHECKS      = $(FLOW_WORK)/checks
+SIGNOFF_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/$(TOP)/parasitics
+SCAN_SIM ?= $(PROJECT_DIR)/tools/scan_sim.sh
+
+.PHONY: cts grt route finish eco views checks check-cases signoff
+
+# clock tree, then setup and hold repair against the built tree
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/timing_tables.tcl \
+                      tech/cells.mk tech/margins.tcl tech/rc.tcl
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) $(BACKEND_SETTINGS) do-cts
+	cat $(STAGE_REPORTS)/clock_tree.rpt $(STAGE_REPORTS)/4_cts_summary.rpt
+
+# global route with its repairs and antenna repair
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/post_global_route.tcl tools/net_layers.tcl
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) $(BACKEND_SETTINGS) do-5_1_grt
+	cat $(STAGE_REPORTS)/5_1_grt_summary.rpt
+
+# detailed route and fill cells
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(ORFS) $(BACKEND_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, report and GDS
+finish: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/6_*
+	$(ORFS) $(BACKEND_SETTINGS) do-finish
+	$(ORFS) $(BACKEND_SETTINGS) do-gds
+
+# ECO round on the routed database, with the sign-off extraction where there is one
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/$(TOP)/eco
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	DATABASE=$(RESULTS)/6_final.odb OUT=$(ECO_RESULTS) REPORTS=$(REPORTS) \
+	SPEF_DIR=$(SIGNOFF_SPEF_DIR) SPEF_SLOW=SS SPEF_FAST=FF TAP_CELL=$(TAP_CELL) \
+	SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" RCX_RULES=$(RCX_RULES) \
+	SDC=$(SDC) FILL_CELLS="$(FILL_CELLS)" HOLD_BUF_CELL=$(call tech_cell,HOLD_BUF_CELL) \
+	PROJECT_DIR=$(PROJECT_DIR) \
+	  $(PNR_RUN) flow/eco.tcl > $(REPORTS)/eco.log 2>&1 || { tail -30 $(REPORTS)/eco.log; exit 1; }
+	$(ORFS) $(BACKEND_SETTINGS) FLOW_VARIANT=eco do-gds
+	grep -E '^(setup|hold|repaired)' $(REPORTS)/eco_summary.rpt
+
+# hand-off views, each corner and mode in a session of its own
+views: $(VIEWS)/$(TOP).gds
+
+$(VIEWS)/$(TOP).gds: $(ECO_RESULTS)/6_final.gds flow/views.tcl $(SDC) constraints/ipe_shift.sdc
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/sdc
+	for file in constraints/*.sdc; do grep -v '^ *set_driving_cell' $$file > $(VIEWS)/sdc/$$(basename $$file); done
+	for view in slow:func fast:func slow:shift; do \
+	  corner=$${view%:*}; mode=$${view#*:}; \
+	  libs="$(SLOW_LIBS) $(MACRO_LIBS)"; \
+	  if [ $$corner = fast ]; then libs="$(FAST_LIBS) $(MACRO_LIBS)"; fi; \
+	  DATABASE=$(ECO_RESULTS)/6_final.odb VIEWS=$(VIEWS) CORNER=$$corner MODE=$$mode LIBS="$$libs" \
+	  RCX_RULES=$(RCX_RULES) TOP=$(TOP) PHYSICAL_CELLS="$(PHYSICAL_CELLS)" \
+	    $(PNR_RUN) flow/views.tcl > $(VIEWS)/views_$${corner}_$$mode.log 2>&1 \
+	    || { tail -30 $(VIEWS)/views_$${corner}_$$mode.log; exit 1; }; \
+	done
+	cp $(ECO_RESULTS)/6_final.gds $@
+	ls -l $(VIEWS)
+
+# the project's own checks on the final database
+checks: $(VIEWS)/$(TOP).gds scripts/check_clock_tree.py scripts/check_vt_share.py \
+        scripts/check_correlation.py scripts/check_stage_margin.py scripts/check_scan_shift.py
+	rm -rf $(CHECKS) && mkdir -p $(CHECKS)
+	DATABASE=$(ECO_RESULTS)/6_final.odb OUT=$(CHECKS) SDC=$(SDC) \
+	SPEF_SLOW=$(VIEWS)/$(TOP)_slow.spef SPEF_FAST=$(VIEWS)/$(TOP)_fast.spef \
+	SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" PROJECT_DIR=$(PROJECT_DIR) \
+	  $(PNR_RUN) flow/final_tables.tcl > $(CHECKS)/final_tables.log 2>&1 \
+	  || { tail -30 $(CHECKS)/final_tables.log; exit 1; }
+	status=0; \
+	python3 scripts/check_clock_tree.py $(CHECKS)/clock_sinks.csv || status=1; \
+	python3 scripts/check_vt_share.py $(VIEWS)/$(TOP).v || status=1; \
+	python3 scripts/check_correlation.py $(CHECKS)/global_route_paths.csv $(CHECKS)/worst_paths.csv || status=1; \
+	python3 scripts/check_stage_margin.py --margins tech/margins.tcl \
+	  $(STAGE_REPORTS)/4_cts_endpoints.csv $(CHECKS)/endpoints.csv || status=1; \
+	python3 scripts/check_scan_shift.py --netlist $(VIEWS)/$(TOP).v --chains $(REPORTS)/scan_chains.rpt \
+	  --work $(CHECKS)/scan --libs $(SLOW_LIBS) --simulator $(SCAN_SIM) || status=1; \
+	exit $$status
+
+# each check must fail on its bad case
+check-cases:
+	rm -rf $(CHECKS)/cases && mkdir -p $(CHECKS)/cases
+	! python3 scripts/check_clock_tree.py tests/cases/clock_skew_bad.csv
+	! python3 scripts/check_vt_share.py tests/cases/vt_share_bad.v
+	! python3 scripts/check_correlation.py tests/cases/correlation_bad/global_route.csv tests/cases/correlation_bad/extracted.csv
+	! python3 scripts/check_stage_margin.py --margins tech/margins.tcl tests/cases/stage_margin_bad/cts.csv \
+	  tests/cases/stage_margin_bad/extracted.csv
+	! python3 scripts/check_scan_shift.py --netlist tests/cases/scan_broken/ipe.v \
+	  --chains tests/cases/scan_broken/scan_chains.rpt --work $(CHECKS)/cases/scan --libs $(SLOW_LIBS) \
+	  --simulator $(SCAN_SIM)
+
+# from a clean checkout to GDS, then the sign-off command and the checks above
+signoff:
+	$(MAKE) ci-flow
+	$(MAKE) cts grt route finish eco views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status

@@ -1,0 +1,265 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# the tree is built and timed with clock wires on M5
+set_wire_rc -clock -layer M5
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  foreach name {CLK clk CK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  utl::error FLW 945 "net [$net getName] has no driver"
+}
+
+proc new_buffer {name master_name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 941 "clock buffer $master_name not found"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], round($x)))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], round($y)))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# the wrapper's ICGx1 is too weak for a leaf tree of 170 registers or a macro clock pin
+set gate_master [$db findMaster $::env(CLOCK_GATE_CELL)]
+if {$gate_master eq "NULL"} {
+  utl::error FLW 944 "clock gate $::env(CLOCK_GATE_CELL) not found"
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
+# placement pulls every gate towards the clock pin; each goes back to the centre of its registers
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "BLOCK"} {
+      lassign [pin_xy $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count > 0} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    incr moved
+  }
+}
+puts "clock gates moved to their registers: $moved"
+
+# macro clock pins come off before the tree builder and go back on after it, their gates moved beside the pin
+set ::macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set iterm [clock_input $inst]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 942 "macro [$inst getName] has no connected clock pin"
+  }
+  set net [$iterm getNet]
+  lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+  $iterm disconnect
+
+  lassign [pin_xy $iterm] pin_x pin_y
+  set box [$inst getBBox]
+  set side [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -1 : 1}]
+  set gate [[net_driver $net] getInst]
+  set gate_x [expr {$side < 0 ? [$box xMin] - 2 * [[$gate getMaster] getWidth] : [$box xMax] + [[$gate getMaster] getWidth]}]
+  $gate setLocation $gate_x $pin_y
+  $gate setPlacementStatus PLACED
+}
+puts "macro clock pins taken off: [llength $::macro_clock_pins]"
+
+# sinks of the core clock port
+set port [$block findBTerm $::env(CLOCK_TREE_PORT)]
+set root_net [$port getNet]
+set sinks {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks [list $iterm {*}[pin_xy $iterm]]
+  }
+}
+set tap_count $::env(CLOCK_TREE_TAPS)
+set levels [expr {int(round(log($tap_count) / log(2)))}]
+if {[llength $sinks] < $tap_count} {
+  utl::error FLW 943 "[llength $sinks] sinks on $::env(CLOCK_TREE_PORT), fewer than $tap_count taps"
+}
+
+# split the sinks at the median, across x first and then across y
+set groups [list $sinks]
+for {set level 0} {$level < $levels} {incr level} {
+  set index [expr {$level % 2 == 0 ? 1 : 2}]
+  set split {}
+  foreach group $groups {
+    set sorted [lsort -integer -index $index $group]
+    set half [expr {[llength $sorted] / 2}]
+    lappend split [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+  }
+  set groups $split
+}
+
+proc centroid {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $group {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+# every branch point at the midpoint of its two children, so both arms are equally long
+set nodes [list [lmap group $groups {centroid $group}]]
+while {[llength [lindex $nodes 0]] > 1} {
+  set upper {}
+  foreach {first second} [lindex $nodes 0] {
+    lappend upper [list [expr {([lindex $first 0] + [lindex $second 0]) / 2}] \
+                        [expr {([lindex $first 1] + [lindex $second 1]) / 2}]]
+  }
+  set nodes [linsert $nodes 0 $upper]
+}
+
+# root buffer beside the pin, trunk to the top of the H-tree
+set pin_box [$port getBBox]
+set root [new_buffer clock_root $::env(CLOCK_ROOT_BUFFER) [$pin_box xMin] [[$block getCoreArea] yMin]]
+[$root findITerm A] connect $root_net
+set trunk [new_clock_net clock_trunk]
+[$root findITerm Y] connect $trunk
+set tree_nets [list $trunk]
+set tree_insts [list $root]
+
+# buffers stand on every second level of the H-tree and at the taps; the levels between are wire junctions
+set drivers [list $trunk]
+for {set level 0} {$level <= $levels} {incr level} {
+  set buffered [expr {$level == $levels || ($levels - $level) % 2 == 0}]
+  set next {}
+  set index 0
+  foreach node [lindex $nodes $level] {
+    set parent [lindex $drivers [expr {$index / ([llength [lindex $nodes $level]] / [llength $drivers])}]]
+    if {!$buffered} {
+      lappend next $parent
+      incr index
+      continue
+    }
+    if {$level == $levels} {
+      set name clock_tap_$index
+      set master $::env(CLOCK_TAP_BUFFER)
+    } else {
+      set name clock_h${level}_$index
+      set master $::env(CLOCK_HTREE_BUFFER)
+    }
+    set buffer [new_buffer $name $master {*}$node]
+    [$buffer findITerm A] connect $parent
+    set net [new_clock_net ${name}_out]
+    [$buffer findITerm Y] connect $net
+    lappend next $net
+    lappend tree_insts $buffer
+    if {$level < $levels} {
+      lappend tree_nets $net
+    }
+    incr index
+  }
+  set drivers $next
+}
+
+# sinks move from the port net to their tap
+set tap_nets $drivers
+set report [open $::env(REPORTS_DIR)/clock_taps.rpt w]
+puts $report [format "%-12s %5s %9s %9s %9s" tap sinks x_um y_um farthest_um]
+foreach group $groups net $tap_nets {
+  set tap [[lindex [$net getITerms] 0] getInst]
+  lassign [pin_xy [$tap findITerm Y]] tap_x tap_y
+  set farthest 0
+  foreach sink $group {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $net
+    set farthest [expr {max($farthest, abs($x - $tap_x) + abs($y - $tap_y))}]
+  }
+  puts $report [format "%-12s %5d %9.2f %9.2f %9.2f" [$tap getName] [llength $group] \
+    [microns $tap_x] [microns $tap_y] [microns $farthest]]
+}
+close $report
+
+# trunk and H-tree at double width and spacing on the upper layers
+create_ndr -name clock_trunk -width {M1:M5 *1 M6:M7 *2 M8:M9 *1} -spacing {M1:M5 *1 M6:M7 *2 M8:M9 *1}
+foreach net $tree_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+foreach inst $tree_insts {
+  $inst setDoNotTouch 1
+}
+foreach net $tree_nets {
+  $net setDoNotTouch 1
+}
+
+# the taps drive their gates directly, because the tree builder puts a root buffer of its own on every net it
+# is given; it builds every gated net and the ring clock
+set clock_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+      lappend clock_nets [$net getName]
+    }
+  }
+}
+lappend clock_nets [[[$block findBTerm $::env(CLOCK_RING_PORT)] getNet] getName]
+puts "clock nets for the tree builder: [llength $clock_nets]"
+
+set ::env(CTS_ARGS) [list -clk_nets [join $clock_nets " "] \
+  -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CLOCK_GATE_ROOT_BUFFER) \
+  -max_skew $::env(CLOCK_TREE_MAX_SKEW) -max_slew $::env(CLOCK_TREE_MAX_SLEW) -apply_ndr none]

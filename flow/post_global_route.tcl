@@ -1,0 +1,27 @@
+source $::env(PROJECT_DIR)/flow/timing_tables.tcl
+source $::env(PROJECT_DIR)/tech/margins.tcl
+set reports $::env(REPORTS_DIR)
+
+# repairs on the global routes, in place of the flow's own, so that hold takes the hold cell alone
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# the routes move the sink arrivals, so the leaves are balanced once more before timing repair
+global_route -start_incremental
+balance_leaves 1 {}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin $::setup_margin(grt) -repair_tns 100 -verbose
+repair_hold $::env(HOLD_BUF_CELL) $::hold_margin(grt)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+write_clock_sinks $reports/5_1_grt_clock_sinks.csv
+write_summary $reports/5_1_grt_summary.rpt
