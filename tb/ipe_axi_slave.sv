@@ -67,6 +67,8 @@ module ipe_axi_slave (
       return 1'b0;
     if (bursts[i].hold && bursts[i].beat == bursts[i].length && !hold_release)
       return 1'b0;
+    if (bursts[i].beat == bursts[i].length && bursts[i].address inside {hold_list})
+      return 1'b0;
     return 1'b1;
   endfunction
 
@@ -119,6 +121,8 @@ module ipe_axi_slave (
       if (stray_active) begin
         stray_active = 1'b0;
         strays_sent++;
+        if (bursts.size() != 0)
+          strays_in_fills++;
       end else if (current >= 0) begin
         if (bursts[current].hold && bursts[current].beat == bursts[current].length - 1)
           hold_reached = 1'b1;

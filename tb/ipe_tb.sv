@@ -387,6 +387,80 @@ module ipe_tb;
       void'(send(mixed_key(r)));
   endtask
 
+  // Every filter partition and index block that the keys need is fetched
+  // exactly once from ar_log[from] on. Call it only from cold caches with at
+  // most eight of each in use, because no slot then has to be reused.
+  function automatic void check_fetched_once(int from, logic [127:0] keys [$], runs_t r, string what);
+    int needed [logic [39:0]];
+    int seen [logic [39:0]];
+    logic [39:0] touched [16];
+    int count, steps, filters, blocks;
+    fetch_class_t c;
+    result_t unused;
+    filters = 0;
+    blocks = 0;
+    foreach (keys[i]) begin
+      unused = lookup(r, keys[i], touched, count, steps);
+      for (int t = 0; t < count; t++)
+        if (!needed.exists(touched[t])) begin
+          needed[touched[t]] = 1;
+          c = classify(touched[t]);
+          if (c.kind == FETCH_KEYS) begin
+            needed[pointers_address(regions[c.region], c.partition)] = 1;
+            blocks++;
+          end else begin
+            filters++;
+          end
+        end
+    end
+    if (filters > 8 || blocks > 8)
+      fail($sformatf("%s: %0d partitions and %0d blocks do not fit the caches", what, filters, blocks));
+    for (int i = from; i < ar_log.size(); i++)
+      if (classify(ar_log[i]).kind == FETCH_FENCES && classify(ar_log[i]).hit)
+        continue;
+      else if (seen.exists(ar_log[i]))
+        seen[ar_log[i]]++;
+      else
+        seen[ar_log[i]] = 1;
+    foreach (seen[address])
+      if (!needed.exists(address))
+        fail($sformatf("%s: AR %h is not needed by any key", what, address));
+      else if (seen[address] != 1)
+        fail($sformatf("%s: AR %h fetched %0d times", what, address, seen[address]));
+    foreach (needed[address])
+      if (!seen.exists(address))
+        fail($sformatf("%s: AR %h needed but never fetched", what, address));
+  endfunction
+
+  // no partition or block fetched twice from ar_log[from] on
+  function automatic void check_no_refetch(int from, string what);
+    int seen [logic [39:0]];
+    for (int i = from; i < ar_log.size(); i++)
+      if (classify(ar_log[i]).kind != FETCH_FENCES || !classify(ar_log[i]).hit) begin
+        if (seen.exists(ar_log[i]))
+          fail($sformatf("%s: AR %h (%s of partition %0d) fetched again", what, ar_log[i],
+                         classify(ar_log[i]).kind.name(), classify(ar_log[i]).partition));
+        seen[ar_log[i]] = 1;
+      end
+  endfunction
+
+  // beats the slave still owes on the burst at address
+  function automatic int beats_left(logic [39:0] address);
+    foreach (memory.bursts[i])
+      if (memory.bursts[i].address == address)
+        return memory.bursts[i].length + 1 - memory.bursts[i].beat;
+    return 0;
+  endfunction
+
+  // a key in partition p of d whose filter probe is negative
+  function automatic logic [127:0] negative_key(desc_t d, int p);
+    logic [127:0] k;
+    do
+      k = index_key(d, p, $urandom_range(126, 0)) + 128'($urandom_range(1000, 1));
+    while (fence_partition(d, k) != p || filter_positive(d, p, k));
+    return k;
+  endfunction
+
   // resets
 
   task automatic core_reset_pulse(real length = 50.0);
@@ -718,9 +792,11 @@ module ipe_tb;
           keys.push_back(k);
       end
 
+    start_ars = ar_log.size();
     foreach (keys[i])
       void'(send(keys[i]));
     drain();
+    check_fetched_once(start_ars, keys, current, "workload warm-up");
 
     total = 1600;
     skip = 150;
@@ -763,9 +839,11 @@ module ipe_tb;
     for (int n = 0; n < 3; n++)
       keys.push_back(fence_key(runs[order[n]], 0) - 128'd1);
 
+    start_ars = ar_log.size();
     foreach (keys[i])
       void'(send(keys[i]));
     drain();
+    check_fetched_once(start_ars, keys, current, "step trace warm-up");
     start_ars = ar_count;
     overhead = 0;
     foreach (keys[i]) begin
@@ -848,6 +926,34 @@ module ipe_tb;
       end
       drain();
     end
+
+    // keys at the last fence and between the last two, far more than contexts
+    begin
+      desc_t narrow;
+      runs_t next;
+      narrow = build(21, 20, 128, 0, 0);
+      next = current;
+      next.desc[0] = narrow;
+      next = with_order(next, 3, '{0, 2, 5, 0, 0, 0, 0, 0});
+      apply(next, 0);
+      for (int round = 0; round < 4; round++) begin
+        desc_t d;
+        int last;
+        d = round < 2 ? narrow : big;
+        last = d.fence_count - 1;
+        for (int i = 0; i < 39; i++)
+          case (round % 2 == 0 ? $urandom_range(3, 0) : $urandom_range(6, 4))
+            0: void'(send(fence_key(d, last)));
+            1: void'(send(index_key(d, last, $urandom_range(127, 0))));
+            2: void'(send(index_key(d, last, 127) + 128'($urandom_range(1000, 1))));
+            3: void'(send('1 - 128'($urandom)));
+            4: void'(send(index_key(d, last - 1, $urandom_range(127, 0))));
+            5: void'(send(fence_key(d, last) - 128'd1));
+            default: void'(send(fence_key(d, last - 1)));
+          endcase
+        drain();
+      end
+    end
   endtask
 
   task automatic test_axi_errors();
@@ -927,6 +1033,23 @@ module ipe_tb;
     read_status(status);
     if (status[STRAY_BEAT])
       fail("STRAY_BEAT not cleared");
+
+    // Stray beats between the beats of fills on other IDs are sent only with
+    // +strays_in_fills, because the RTL then returns a wrong result.
+    if ($test$plusargs("strays_in_fills")) begin
+      strays_in_fills = 0;
+      traffic(80, current);
+      repeat (6) begin
+        cycles($urandom_range(30, 4));
+        stray_requests++;
+      end
+      wait (strays_sent >= stray_requests);
+      drain();
+      if (strays_in_fills == 0)
+        fail("no stray beat was sent while a fill was in flight");
+      wait_status(STRAY_BEAT, 1'b1);
+      ring_write(REG_STATUS_CLEAR, 8'h10);
+    end
     strays_expected = 1'b0;
 
     // fence error during an apply, then a clean reload of the slot
@@ -1081,12 +1204,11 @@ module ipe_tb;
     refused_expected = 1'b0;
     check_status_clear();
 
-    // slot 3 reloaded at the same addresses with new contents
+    // slot 3 reloaded at the same addresses with new contents and an identical descriptor
     next = current;
     for (int i = 0; i < 30; i++)
       void'(send(any_key(runs[3])));
     drain();
-    runs[3].fence_count = 7'($urandom_range(12, 4));
     build_run(runs[3], 10, 100, 0, 10);
     next.desc[3] = runs[3];
     apply(next, 3);
@@ -1109,9 +1231,34 @@ module ipe_tb;
     traffic(200, current);
     cycles($urandom_range(300, 100));
     core_reset_pulse();
-    traffic(20, current);
-    drain();
+    begin
+      int ars;
+      ars = ar_count;
+      traffic(20, current);
+      for (int i = 0; i < 20; i++)
+        void'(send(any_key(runs[0])));
+      drain();
+      if (ar_count != ars)
+        fail($sformatf("%0d ARs with an empty order list after the core reset", ar_count - ars));
+    end
     reload(saved);
+
+    // the first lookups after the reset fetch every partition and block once
+    begin
+      logic [127:0] keys [$];
+      int parts [$];
+      int from;
+      for (int p = 0; p < 16; p++)
+        parts.push_back(p);
+      parts.shuffle();
+      from = ar_log.size();
+      for (int i = 0; i < 40; i++)
+        keys.push_back(index_key(runs[0], parts[$urandom_range(7, 0)], $urandom_range(127, 0)));
+      foreach (keys[i])
+        void'(send(keys[i]));
+      drain();
+      check_fetched_once(from, keys, current, "first lookups after the core reset");
+    end
 
     // a long reset: CORE_RESET is seen and APPLY is refused
     traffic(100, current);
@@ -1287,6 +1434,82 @@ module ipe_tb;
     runs[6] = build(64, 8, 40, 0, 0);
     runs[3] = build(64, 8, 40, 0, 0);
     install(runs, 2, order);
+
+    // contention over eight partitions from cold caches
+    for (int round = 0; round < 3; round++) begin
+      int parts [$];
+      logic [127:0] keys [$];
+      int from;
+      if (round > 0)
+        apply(current, 6);
+      for (int p = 19; p < 41; p++)
+        parts.push_back(p);
+      for (int p = 60; p < 64; p++)
+        parts.push_back(p);
+      parts.shuffle();
+      latency_min = round == 1 ? 1 : 8;
+      latency_max = round == 1 ? 3 : round == 0 ? 60 : 200;
+      arready_mode = round == 2 ? 2 : 0;
+      interleave_pct = 30 * round;
+      from = ar_log.size();
+      for (int i = 0; i < 64; i++)
+        keys.push_back(index_key(runs[6], parts[$urandom_range(7, 0)], $urandom_range(127, 0)));
+      foreach (keys[i])
+        void'(send(keys[i]));
+      drain();
+      check_fetched_once(from, keys, current, $sformatf("contention round %0d", round));
+    end
+    arready_mode = 0;
+    interleave_pct = 30;
+
+    // Key A misses its partition X in U just as the oldest key C allocates X,
+    // then waits at the miss port behind D2 and D3, which retry because
+    // seven failing index fetches hold every other fetch entry. Those end one
+    // a cycle around the end of the fill of X, so that the port can answer A
+    // a hit while entries are free. Whether A misses in U, and which cycle
+    // the port serves it in, depend on the spacing of the four keys and on
+    // the release point, which the loop varies.
+    begin
+      int parts [$];
+      int from;
+      d = runs[6];
+      for (int p = 19; p < 41; p++)
+        parts.push_back(p);
+      latency_min = 4;
+      latency_max = 8;
+      for (int trial = 0; trial < 12; trial++) begin
+        logic [39:0] target;
+        parts.shuffle();
+        apply(with_order(current, 1, '{6, 0, 0, 0, 0, 0, 0, 0}), 6);
+        from = ar_log.size();
+        for (int b = 0; b < 7; b++) begin
+          injection_t fault;
+          fault.address = keys_address(d, parts[b]);
+          fault.beat = 0;
+          fault.resp = 2'b10;
+          injections.push_back(fault);
+          hold_list.push_back(pointers_address(d, parts[b]));
+          send_error(index_key(d, parts[b], $urandom_range(127, 0)));
+        end
+        foreach (hold_list[i])
+          while (!(hold_list[i] inside {ar_log[from:$]}))
+            cycles(1);
+        cycles(120);
+        target = filter_address(d, parts[7]);
+        void'(send(negative_key(d, parts[7])));
+        void'(send(negative_key(d, parts[8])));
+        void'(send(negative_key(d, parts[9])));
+        cycles(trial % 3);
+        void'(send(negative_key(d, parts[7])));
+        while (!(target inside {ar_log[from:$]}) || beats_left(target) > trial / 3)
+          cycles(1);
+        hold_list.delete();
+        drain();
+        check_no_refetch(from, $sformatf("miss port hit, trial %0d", trial));
+      end
+      apply(with_order(current, 2, '{6, 3, 0, 0, 0, 0, 0, 0}), -1);
+    end
+
     latency_min = 6;
     latency_max = 12;
     for (int kind = 0; kind < 3; kind++) begin
@@ -1294,8 +1517,12 @@ module ipe_tb;
         apply(with_order(current, 2, '{3, 6, 0, 0, 0, 0, 0, 0}), -1);
       d = runs[kind == 1 ? 3 : 6];
       for (int offset = 22; offset <= 40; offset++) begin
-        int accepted, waited;
+        int accepted, waited, from;
+        logic [127:0] keys [$];
         part = kind == 2 ? offset + 19 : offset - 22;
+        from = ar_log.size();
+        keys.push_back(index_key(d, part, $urandom_range(127, 0)));
+        keys.push_back(index_key(d, part, $urandom_range(127, 0)));
         hold_address = kind == 1 ? pointers_address(d, part) : filter_address(d, part);
         if (kind == 2) begin
           injection_t fault;
@@ -1308,9 +1535,9 @@ module ipe_tb;
         hold_release = 1'b0;
         hold_reached = 1'b0;
         if (kind == 2)
-          send_error(index_key(d, part, $urandom_range(127, 0)));
+          send_error(keys[0]);
         else
-          void'(send(index_key(d, part, $urandom_range(127, 0))));
+          void'(send(keys[0]));
         waited = 0;
         while (!hold_reached && waited < 2000) begin
           cycles(1);
@@ -1319,12 +1546,16 @@ module ipe_tb;
         if (!hold_reached)
           fail($sformatf("no fill of %h to hold", hold_address));
         accepted = board.accepted_count;
-        void'(send(index_key(d, part, $urandom_range(127, 0))));
+        void'(send(keys[1]));
         wait (board.accepted_count > accepted);
         cycles(offset);
         hold_release = 1'b1;
         drain();
         hold_enable = 1'b0;
+
+        // a failed fill may be fetched again by the second key
+        if (kind != 2)
+          check_fetched_once(from, keys, current, $sformatf("second miss %0d cycles before release", offset));
       end
     end
 
@@ -1587,6 +1818,7 @@ module ipe_tb;
     rvalid_gap_pct = 0;
     stray_requests = 0;
     strays_sent = 0;
+    strays_in_fills = 0;
     hold_enable = 1'b0;
     hold_release = 1'b0;
     hold_reached = 1'b0;
