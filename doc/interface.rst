@@ -13,8 +13,8 @@ Ports
 
 All ports except the ring and ``ring_rst_n`` are on ``core_clk``. Every
 output comes from a flip-flop, except the constants ``axi_arsize`` and
-``axi_arburst`` and, before the chains are stitched, ``scan_out``. A transfer on a valid/ready pair happens on a
-rising edge where both are high.
+``axi_arburst`` and, before the chains are stitched, ``scan_out``. A
+transfer on a valid/ready pair happens on a rising edge where both are high.
 
 ======================= ===== ======= ==================================================
 Port                    Dir   Width   Function
@@ -267,8 +267,9 @@ Scan
 
 ``scan_en`` high shifts the sixteen chains, ``scan_in[n]`` to
 ``scan_out[n]``. Chains 0 to 14 hold the core domain and chain 15 the ring
-domain. In functional mode ``scan_en`` must be low. Before the chains are
-stitched, ``scan_out`` is low.
+domain. In functional mode ``scan_en`` must be low, and ``scan_out`` shows
+the last flip-flop of each chain, which has no functional meaning. In the
+RTL, before the chains are stitched, ``scan_out`` is low.
 
 Order and collisions
 --------------------

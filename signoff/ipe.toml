@@ -92,8 +92,9 @@ reason = "apply request and acknowledge toggles, event toggles held for 32 core 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.stage_order", "u_ring.stage_count", "u_ring.stage_desc_valid", "u_ring.stage_desc_slot",
-        "u_ring.stage_fence_count", "u_ring.stage_fence_base", "u_ring.stage_filter_base", "u_ring.stage_index_base"]
+from = ["u_ring.g_order[*].slot", "u_ring.stage_count", "u_ring.stage_desc_valid", "u_ring.stage_desc_slot",
+        "u_ring.stage_fence_count", "u_ring.g_base[*].fence_byte", "u_ring.g_base[*].filter_byte",
+        "u_ring.g_base[*].index_byte"]
 reason = "staged apply fields, copied by the core under the synchronized apply toggle while the ring refuses staging writes"
 
 # the macro models are abstract, so each macro takes the specification's

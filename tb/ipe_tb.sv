@@ -156,9 +156,10 @@ module ipe_tb;
     if (checks_on && core_rst_n === 1'b1) begin
       if (axi_arsize !== 3'b101 || axi_arburst !== 2'b01)
         fail($sformatf("axi_arsize %b axi_arburst %b", axi_arsize, axi_arburst));
-      if (scan_out !== 16'h0)
-        fail($sformatf("scan_out %h in functional mode", scan_out));
     end
+
+  // scan_out is not checked: once the chains are stitched it shows the last
+  // flip-flop of each chain, which has no meaning in functional mode
 
   // requests are taken again from the third edge after a core reset
   logic first_access_check;
