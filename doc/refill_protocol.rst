@@ -68,7 +68,10 @@ decided here.
 6. A failed index fetch still issues its pointer burst, because the entry and
    ID are reused only after the final beat of that burst.
 7. A beat is stray when its entry is free or has already received every beat
-   of the bursts issued so far.
+   of the bursts whose address the interconnect accepted on an earlier edge.
+   The beat is classified as it leaves the input register, and the result
+   travels with it through the buffer, so a stray beat still waiting there
+   is never counted as data of a fetch that reuses its ID later.
 8. A fetch entry is busy from the cycle after its start to the cycle of its
    done report.
 

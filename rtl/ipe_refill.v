@@ -90,10 +90,13 @@ module ipe_refill (
   reg [7:0] main_sent;
   reg [7:0] pointer_sent;
   reg [7:0] failed;
+  reg [7:0] main_accepted;
+  reg [7:0] pointer_accepted;
   reg [1:0] kind [0:7];
   reg [2:0] slot [0:7];
   reg [8:0] tag [0:7];
   reg [6:0] count [0:7];
+  reg [6:0] received [0:7];
 
   reg       done_valid;
   reg [2:0] done_entry;
@@ -161,6 +164,7 @@ module ipe_refill (
   reg [2:0]  ar_id;
   reg [39:0] ar_addr;
   reg [7:0]  ar_len;
+  reg        ar_pointer;
 
   clock_gate u_gate_ar (
     .clk     (clk),
@@ -176,11 +180,13 @@ module ipe_refill (
       ar_id <= 3'd0;
       ar_addr <= 40'd0;
       ar_len <= 8'd0;
+      ar_pointer <= 1'b0;
     end else begin
       ar_valid <= issue;
       ar_id <= issue_entry;
       ar_addr <= issue_addr;
       ar_len <= issue_len;
+      ar_pointer <= issue_pointer;
     end
   end
 
@@ -215,6 +221,30 @@ module ipe_refill (
     end
   end
 
+  // classify each beat as it enters the buffer, against the bursts whose AR
+  // was accepted before it, because a stray can wait in the buffer while its
+  // entry is released and reused
+  wire [7:0] beat_wanted;
+  generate
+    for (e = 0; e < 8; e = e + 1) begin : g_wanted
+      reg [6:0] accepted_beats;
+      always @* begin
+        if (!main_accepted[e]) begin
+          accepted_beats = 7'd0;
+        end else if (kind[e] != KIND_INDEX) begin
+          accepted_beats = 7'd32;
+        end else if (!pointer_accepted[e]) begin
+          accepted_beats = 7'd64;
+        end else begin
+          accepted_beats = 7'd80;
+        end
+      end
+      assign beat_wanted[e] = busy[e] & (received[e] < accepted_beats);
+    end
+  endgenerate
+
+  wire in_expected = beat_wanted[in_id];
+
   // four-entry beat buffer
   reg  [1:0]   write_pointer;
   reg  [1:0]   read_pointer;
@@ -222,6 +252,7 @@ module ipe_refill (
   wire [255:0] buffer_data [0:3];
   wire [2:0]   buffer_id [0:3];
   wire [3:0]   buffer_error;
+  wire [3:0]   buffer_expected;
 
   genvar b;
   generate
@@ -230,6 +261,7 @@ module ipe_refill (
       reg [255:0] data;
       reg [2:0]   id;
       reg         error;
+      reg         expected;
 
       clock_gate u_gate_entry (
         .clk     (clk),
@@ -244,16 +276,19 @@ module ipe_refill (
           data <= 256'd0;
           id <= 3'd0;
           error <= 1'b0;
+          expected <= 1'b0;
         end else begin
           data <= in_data;
           id <= in_id;
           error <= in_error;
+          expected <= in_expected;
         end
       end
 
       assign buffer_data[b] = data;
       assign buffer_id[b] = id;
       assign buffer_error[b] = error;
+      assign buffer_expected[b] = expected;
     end
   endgenerate
 
@@ -269,20 +304,7 @@ module ipe_refill (
   wire         head_is_index = (head_kind == KIND_INDEX);
   wire         head_is_pointer = head_is_index & head_count[6];
 
-  reg  [6:0]   head_sent_beats;
-  always @* begin
-    if (!main_sent[head_entry]) begin
-      head_sent_beats = 7'd0;
-    end else if (!head_is_index) begin
-      head_sent_beats = 7'd32;
-    end else if (!pointer_sent[head_entry]) begin
-      head_sent_beats = 7'd64;
-    end else begin
-      head_sent_beats = 7'd80;
-    end
-  end
-
-  wire head_expected = busy[head_entry] & (head_count < head_sent_beats);
+  wire head_expected = buffer_expected[read_pointer];
   wire head_final = head_count == (head_is_index ? 7'd79 : 7'd31);
   wire head_stray = head_valid & ~head_expected;
   wire head_drop = head_valid & head_expected & (head_error | failed[head_entry]);
@@ -380,6 +402,12 @@ module ipe_refill (
   wire       next_in_valid = in_load;
   reg        stray;
 
+  // AR acceptance is applied a cycle late to keep a beat taken on the edge of
+  // its own ID's AR handshake a stray
+  reg        ar_accepted;
+  reg  [2:0] ar_accepted_entry;
+  reg        ar_accepted_pointer;
+
   always @(posedge free_clk) begin
     if (!rst_n) begin
       rready <= 1'b0;
@@ -389,6 +417,9 @@ module ipe_refill (
       buffered <= 3'd0;
       word <= 3'd0;
       stray <= 1'b0;
+      ar_accepted <= 1'b0;
+      ar_accepted_entry <= 3'd0;
+      ar_accepted_pointer <= 1'b0;
       done_valid <= 1'b0;
       done_entry <= 3'd0;
       done_ok <= 1'b0;
@@ -399,6 +430,9 @@ module ipe_refill (
       read_pointer <= read_pointer + {1'b0, pop};
       buffered <= stored;
       stray <= head_stray;
+      ar_accepted <= axi_arvalid & axi_arready;
+      ar_accepted_entry <= ar_id;
+      ar_accepted_pointer <= ar_pointer;
       if (write_pop) begin
         word <= 3'd0;
       end else if (out_load) begin
@@ -416,6 +450,9 @@ module ipe_refill (
       wire allocate = start & new_entry[e];
       wire release_entry = done_valid & (done_entry == e);
       wire at_head = pop & ~head_stray & (head_entry == e);
+      wire at_input = in_valid & in_expected & (in_id == e);
+      wire main_accept = ar_accepted & (ar_accepted_entry == e) & ~ar_accepted_pointer;
+      wire pointer_accept = ar_accepted & (ar_accepted_entry == e) & ar_accepted_pointer;
 
       always @(posedge free_clk) begin
         if (!rst_n) begin
@@ -423,19 +460,25 @@ module ipe_refill (
           main_sent[e] <= 1'b0;
           pointer_sent[e] <= 1'b0;
           failed[e] <= 1'b0;
+          main_accepted[e] <= 1'b0;
+          pointer_accepted[e] <= 1'b0;
           kind[e] <= KIND_FILTER;
           slot[e] <= 3'd0;
           tag[e] <= 9'd0;
           count[e] <= 7'd0;
+          received[e] <= 7'd0;
         end else if (allocate) begin
           busy[e] <= 1'b1;
           main_sent[e] <= 1'b0;
           pointer_sent[e] <= 1'b0;
           failed[e] <= 1'b0;
+          main_accepted[e] <= 1'b0;
+          pointer_accepted[e] <= 1'b0;
           kind[e] <= fence_start ? KIND_FENCE : {1'b0, fetch_kind};
           slot[e] <= fetch_slot;
           tag[e] <= fence_start ? {fence_run, 6'd0} : fetch_tag;
           count[e] <= 7'd0;
+          received[e] <= 7'd0;
         end else begin
           if (release_entry) begin
             busy[e] <= 1'b0;
@@ -445,6 +488,15 @@ module ipe_refill (
           end
           if (issue_taken & issue_onehot[e] & issue_pointer) begin
             pointer_sent[e] <= 1'b1;
+          end
+          if (main_accept) begin
+            main_accepted[e] <= 1'b1;
+          end
+          if (pointer_accept) begin
+            pointer_accepted[e] <= 1'b1;
+          end
+          if (at_input) begin
+            received[e] <= received[e] + 7'd1;
           end
           if (at_head) begin
             count[e] <= count[e] + 7'd1;
