@@ -128,7 +128,7 @@ $(FLOW_WORK)/equiv/passed: $(RESULTS)/3_place.def $(STAMPS)/synth.sha tools/equi
 	  $(EQUIV_RUN) $(RESULTS)/3_place.v $(FLOW_WORK)/equiv
 	touch $@
 
-check-floorplan: $(RESULTS)/3_place.def
+check-floorplan: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
 	$(CHECK_FLOORPLAN) --config flow/config.mk \
 	  --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_place.def
 

@@ -36,6 +36,7 @@ export IO_PLACER_V             = M5
 export MACRO_PLACEMENT_TCL  = $(PROJECT_DIR)/flow/macros.tcl
 export MACRO_CHANNEL_UM     = 15
 export MACRO_EAST_MARGIN_UM = 15
+export MACRO_PAIR_GAP_UM    = 0.432
 export MACRO_PLACE_HALO     = 0.4 0.54
 export MACRO_ROWS_HALO_X    = 0.4
 export MACRO_ROWS_HALO_Y    = 0.54

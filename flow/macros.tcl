@@ -11,6 +11,10 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set channel $::env(MACRO_CHANNEL_UM)
 set east_margin $::env(MACRO_EAST_MARGIN_UM)
 
+# backs of neighbouring pairs stay apart, since their M4 obstructions 20 nm
+# apart broke metal spacing; the row halo keeps cells out of the gap
+set pair_gap $::env(MACRO_PAIR_GAP_UM)
+
 proc find_macro {role} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -67,7 +71,7 @@ foreach pair $pairs {
     set pointer_x [snap [expr {$west_x + $key_width - $pointer_width}] $core_lx $site_width]
     lappend places [list $west_pointer $pointer_x $pointer_y MY] [list $east_pointer $east_x $pointer_y R0]
   }
-  set x [expr {$east_x + $key_width}]
+  set x [expr {$east_x + $key_width + $pair_gap}]
 }
 
 set row_end $x

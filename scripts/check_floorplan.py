@@ -183,8 +183,9 @@ def check_macros(check, config, design, masters, sites):
 
     unplaced = [r for r in roles if design["components"][macro[r]][1] not in ("PLACED", "FIXED", "FIRM")]
     check.item(not unplaced, "macros placed")
-    grid_miss = [r for r in roles if (boxes[r][0] - core[0]) % site_width or (boxes[r][1] - core[1]) % row_height]
-    check.item(not grid_miss, "macros on the site and row grid" + (f" ({' '.join(grid_miss)} off)" if grid_miss else ""))
+    # the height follows the M4 tracks of the macro pins, not the rows, so only x is held to the site grid
+    grid_miss = [r for r in roles if (boxes[r][0] - core[0]) % site_width]
+    check.item(not grid_miss, "macros on the site grid" + (f" ({' '.join(grid_miss)} off)" if grid_miss else ""))
 
     row = [r for pair in PAIRS for r in pair]
     order = sorted(row, key=lambda r: boxes[r][0])
