@@ -1035,9 +1035,8 @@ module ipe_tb;
     if (status[STRAY_BEAT])
       fail("STRAY_BEAT not cleared");
 
-    // Stray beats between the beats of fills on other IDs are sent only with
-    // +strays_in_fills, because the RTL then returns a wrong result.
-    if ($test$plusargs("strays_in_fills")) begin
+    // stray beats between the beats of fills on other IDs
+    begin
       strays_in_fills = 0;
       traffic(80, current);
       repeat (6) begin
