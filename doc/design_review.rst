@@ -61,9 +61,9 @@ covers it. Bench runs are runs of the testbench ``ipe_tb`` selected with
      - An apply invalidates all cache slots of the named run slot and
        refetches its fences, whether or not the descriptor changed.
      - Bench run ``apply``, in which slot 3 is warmed, its DRAM region
-       rewritten at the same bases and the slot applied again with a new
-       fence count. Every later lookup is checked against the new run. The
-       same case with an identical descriptor is planned.
+       rewritten at the same bases and the slot applied again with an
+       identical descriptor. Every later lookup is checked against the new
+       run.
    * - R5
      - Serious
      - A context read the tags in cycle 99, saw the slot pending, and joined
@@ -124,19 +124,20 @@ covers it. Bench runs are runs of the testbench ``ipe_tb`` selected with
        trial run, and the context count is the one nearest 50,000 instances
        among the counts that meet the bar. Otherwise the planned size is
        corrected.
-     - ``make synth`` counts cells by role (``scripts/cell_counts.py``). The
-       trial run through the clock tree and hold repair at both corners is
-       ``make cts`` (planned). Bench run ``workload`` gives the rate at the
-       chosen count.
+     - ``make synth`` counts cells by role (``scripts/cell_counts.py``), and
+       ``make grt`` counts clock, hold and repair buffers after the clock
+       tree and hold repair at both corners (run r04: 1,300 clock, 8,819
+       hold and 4,465 repair buffers). The workload run at each context
+       count chose 13 (run r02).
    * - R11
      - Serious
      - With one central clock tap, sinks lay 220 um away, and at 0.5 ps/um of
        buffered wire the insertion delay came to about 380 ps against 350.
      - A trunk and an H-tree on M6 and M7 reach about 16 taps within 40 um
        of their sinks, and the leaves are built below them.
-     - ``make cts`` (planned) on the first placed database, whose clock tree
-       report gives the largest latency at SS with derates, before the
-       floorplan freezes.
+     - ``make cts`` on the placed database reports the latency of every sink
+       group at SS with derates. Run r04: largest insertion 340.2 ps after
+       extraction (``scripts/check_clock_tree.py``).
    * - R12
      - Serious
      - A hand-built trunk with several hundred clock gates leaves the gated
@@ -145,7 +146,8 @@ covers it. Bench runs are runs of the testbench ``ipe_tb`` selected with
        tree builder, a leaf for each macro clock, and buffers inserted on
        leaf nets after the tree.
      - Skew and insertion delay split into gated, free and macro sinks, by
-       ``scripts/check_clock_tree.py`` in ``make checks`` (planned).
+       ``scripts/check_clock_tree.py`` in ``make checks``. Run r04: 54.0 ps
+       gated, 23.7 ps free, 17.9 ps macro at SS.
    * - R13
      - Serious
      - A register behind a clock gate enabled by its write select got no
@@ -223,8 +225,9 @@ covers it. Bench runs are runs of the testbench ``ipe_tb`` selected with
      - An apply carries one descriptor, which shrinks the ring domain to a
        few hundred flops.
      - ``make place`` reports each chain's length after stitching. The scan
-       shift simulation through every chain is
-       ``scripts/check_scan_shift.py`` in ``make checks`` (planned).
+       shift simulation through every chain of the final netlist is
+       ``scripts/check_scan_shift.py`` in ``make checks``. Run r04: core
+       chains of 699 and 700 flip-flops, ring chain of 159.
    * - S1
      - Serious
      - A second apply overwrote one that had been acknowledged but not yet

@@ -16,15 +16,16 @@ File                        Contents
                             flow variables
 ``tech/cell_delays.csv``    Liberty delays behind the hold and clock choices
 ``tech/rc.tcl``             ``set_layer_rc`` and ``set_wire_rc`` for M1 to M9
-``tech/rc_fit.csv``         The RC fit per layer and its residual
+``tech/rc_fit.csv``         The RC fit per layer, its residual and source
 ``tech/margins.tcl``        Setup and hold margin of each stage, in ps
 =========================== ==================================================
 
-The generator routes its sample layouts in ``build/tech``, with the router
-that ``OPENROAD_EXE`` names as in the rest of the flow, and reuses them when
-they are present. From a fresh folder it writes the same files again. The
+The generator routes its sample layouts in ``build/tech`` and reuses them
+when they are present. It routes and extracts them with the program that
+``OPENROAD_EXE`` names, which must be the flow's router, and stops if the
+variable is not set. From a fresh folder it writes the same files again. The
 stock router stops on the sample routed from M4 upward (DRT-0255 on the
-clock nets), so the generator must be run with the project's router.
+clock nets), so it cannot stand in.
 
 Cells
 -----
@@ -95,47 +96,142 @@ RC table
 --------
 
 The estimates before extraction use per-layer resistance and capacitance per
-micron fitted to OpenRCX. The platform's gcd is routed three times at 40%
-utilization and a placement density of 0.7, on M2 to M7, M4 to M7 and M6 to
-M7, so that every signal layer carries a few hundred microns. At a lower
-density the coupling term falls, and the fit would read low for a block at
-54%. Each layout is extracted with the platform's rules, and for every
-signal net the routed length on each layer and the via count on each cut
-layer are taken from the DEF. A non-negative least-squares fit then gives:
+micron, fitted to the extraction that the flow uses for its views and
+checks. The calibration layouts are the platform's gcd, placed at 40%, 55%
+and 65% utilization (placement density 0.7, 0.8 and 0.9). At each density it
+is routed three times, on M2 to M7, M4 to M7 and M6 to M7, so that every
+signal layer carries some 1,000 um. The densities bracket the block's 54%.
+The nine layouts are pooled because gcd is small. One set of three layouts
+has only 60 to 75 nets longer than 5 um, and its per-layer values move by
+up to a quarter from one density to the next.
 
-* capacitance = the sum over layers of length times C, plus a term per via and
-  a constant;
+Each layout is extracted with the platform's rules by the router that
+routed it. OpenRCX in a plain openroad session gives 5 to 8% less
+capacitance than the router's extraction on the same routed block with the
+same rules, and a table fitted to it reads low against the views by that
+much.
+
+For every signal net the routed length on each layer and the via count on
+each cut layer are taken from the DEF, and the net's total from the SPEF.
+The total includes coupling capacitance, which is about a third of the
+block's wire capacitance. A non-negative least-squares fit then gives:
+
+* capacitance = the sum over layers of length times C;
 * resistance = the sum over layers of length times R, plus a term per via.
+
+The capacitance model has no via or constant term, because the estimate has
+none. Such terms take part of every net's capacitance away from the layers
+(10% of it on the routed block), and the estimate never gives it back.
 
 ===== ======== ============== ============= ================== =================
 Layer Source   Routed (um)    R (ohm/um)    C (fF/um)          Rules C (fF/um)
 ===== ======== ============== ============= ================== =================
 M1    rules    0              31.3          0.205              0.205
-M2    fit      295            30.2          0.160              0.193
-M3    fit      390            31.4          0.118              0.198
-M4    fit      362            18.2          0.109              0.225
-M5    fit      377            19.1          0.154              0.228
-M6    fit      452            11.9          0.189              0.290
-M7    fit      369            12.6          0.163              0.285
+M2    fit      944            29.8          0.197              0.193
+M3    fit      1124           31.3          0.129              0.198
+M4    fit      1138           18.0          0.152              0.225
+M5    fit      1067           19.0          0.197              0.228
+M6    fit      1446           11.9          0.237              0.290
+M7    fit      1124           12.5          0.225              0.285
 M8    rules    0              8.45          0.224              0.224
 M9    rules    0              8.90          0.225              0.225
 ===== ======== ============== ============= ================== =================
 
-On the 64 nets longer than 5 um, the fitted capacitance is within 4.4% of the
-extracted value at the median and 16.8% at the 95th percentile. The
-resistance is within 0.2% and 0.9%, since OpenRCX takes it from one table
-per layer. The rules column is a wire at minimum spacing on both sides over
-the layer below, the densest case, which the routed nets rarely meet.
+On the 196 nets longer than 5 um, the fitted capacitance is within 6.5% of
+the extracted value at the median and 19.9% at the 95th percentile. The
+resistance is within 0.1%, since the extraction takes it from one table per
+layer. The rules column is a wire at minimum spacing on both sides over the
+layer below, the densest case, which the routed nets rarely meet.
 
 M1 carries no routed signal, and M8 and M9 carry only power, so their values
 come from the rules: resistance at minimum width, and capacitance as in the
 rules column. M8 and M9 need a resistance for the IR analysis of the flow.
-Neither the rules nor the technology LEF give the cuts a resistance, so the
-fitted via terms, near 1 ohm, only absorb the short wire pieces at each via.
-V7 and V8, which no signal uses, take the platform's own values (8.2 and
-6.3 ohm). The signal estimate (``set_wire_rc -signal``) is the
+Neither the rules nor the technology LEF give the cuts a resistance, but
+the router's extraction gives each cut one, which the fit recovers (27.7 ohm
+for V1 to V3, 20.7 ohm for V4 and V5, and 15.5 ohm for V6). V7 and V8, which
+no signal uses, take the platform's own values (8.2 and 6.3 ohm). The signal estimate (``set_wire_rc -signal``) is the
 length-weighted mean of M2 to M4, and the clock estimate is M5, where the
 leaves of the tree are routed.
+
+Calibration source
+~~~~~~~~~~~~~~~~~~
+
+The gcd samples are the default source, and a clean checkout reproduces the
+committed files from them. With ``--layout DEF --parasitics SPEF`` the
+generator fits on a routed layout and its extraction instead, for example
+``views/ipe.def`` and ``views/ipe_slow.spef`` of a flow run. The second line
+of ``tech/rc.tcl`` and ``tech/rc_fit.csv`` names the source, for a layout
+with the first 16 hex digits of the SHA-256 of both files.
+
+The block's own fit is a cross-check, not the committed table. It is tied
+to one layout of one block, while the next blocks inherit the table. It also
+reads high at global route, because the global-route estimate of a net's
+capacitance is about 10% above the same table applied to the net's detailed
+route. On the routed block of the run below it gives:
+
+===== ============= ================ ======================
+Layer Block (um)    Block C (fF/um)  Committed C (fF/um)
+===== ============= ================ ======================
+M2    81,174        0.226            0.197
+M3    129,591       0.159            0.129
+M4    98,633        0.175            0.152
+M5    96,180        0.169            0.197
+M6    94,168        0.182            0.237
+M7    42,236        0.174            0.225
+===== ============= ================ ======================
+
+Applied to the detailed routes, the committed table gives the extracted
+wire capacitance of the block's signal nets to within 2% in total. Per net,
+even the block's own fit is off by 12% at the median and 53% at the 95th
+percentile, because a net's coupling depends on its neighbours, which no
+per-layer value can follow.
+
+Clock nets are left out of every fit. On the block their wires carry about
+18% less capacitance per micron than signal wires, and the committed table
+puts the clock wire capacitance 26% above extraction. The clock tree
+stage builds on this estimate (``set_wire_rc -clock -layer M5``), so it sees
+a slower tree than the one it gets.
+
+Correlation
+~~~~~~~~~~~
+
+The correlation was measured by two complete flow runs from the same
+netlist through ``make checks``, one with the previous table (fitted to
+OpenRCX in openroad, with via and constant terms) and one with this table.
+The first run used the previous table in every stage but the ECO round,
+which reads ``tech/rc.tcl`` directly. The global-route figures of both runs
+are timed with each run's own table on its final database, and extraction
+is the router's, as in the views.
+
+================================== =============== ============ =============
+Figure                             Previous table  This table   Limit
+================================== =============== ============ =============
+Path delay error, median           7.55%           1.40%        5%
+Path delay error, 95th percentile  13.42%          5.13%        10%
+Signed median error                -7.55%          +1.25%
+Setup WNS after global route       72.3 ps         33.3 ps
+Setup WNS after extraction         -14.8 ps        29.6 ps
+Setup WNS after the ECO            3.6 ps          29.6 ps
+Hold WNS at FF after the ECO       12.4 ps         14.5 ps
+``core_clk`` insertion, largest    370.5 ps        364.3 ps     350 ps
+``core_clk`` skew                  66.2 ps         46.7 ps
+Instances                          61,771          63,961
+================================== =============== ============ =============
+
+The path delay error is taken over the 1,000 worst setup paths after
+extraction, and the signed error is the estimate less the extracted delay.
+The estimate now runs slightly high, so repair at global route is a little
+pessimistic.
+
+Sign-off extracts with OpenRCX in openroad. Timed on that extraction of the
+same final layout, the error is 3.25% at the median and 8.74% at the 95th
+percentile with this table, again with the estimate high, and 0.88% and
+2.72% with the previous table. The previous table therefore matched the
+sign-off extraction and missed the router's, and this table meets the
+limits against both, with less room against the sign-off extraction. Both runs miss the 350 ps insertion cap at SS, so the miss does
+not come from the table. The run with this table holds 796 more repair
+buffers, 286 more clock buffers and 1,157 more hold buffers, as placement
+and the clock tree now see heavier wires.
 
 Stage margins
 -------------
@@ -158,10 +254,10 @@ detailed route   0            0
 
 The setup margins are derived from the last stage upward.
 
-* Global route. A near-critical path has about ten nets and about a third of
-  its delay in wires, some 350 ps. The fit's 95th-percentile error of 16.8%
-  per net, averaged over ten independent nets, is about 5% of that wire
-  delay, or 18 ps. The margin is 20 ps.
+* Global route. On the 1,000 worst setup paths of the run above, whose
+  median delay is 813 ps, the estimate after global routing falls more than
+  10.8 ps below the extracted delay on only 5% of the paths. The margin is
+  20 ps.
 * Clock tree. Wires are still Steiner estimates, which global routing
   lengthens by detours and layer changes. About 7% more wire delay on a
   critical path adds 25 ps, for 45 ps. This is the margin that an endpoint

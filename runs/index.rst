@@ -12,7 +12,7 @@ Run   Commit       Stage reached                Placed     WNS (ps)  TNS     Hol
 ===== ============ ============================ ========== ========= ======= ====== ======== ===== ================= ============================
 r01   a5d4e83      global placement, 16 ctx     58,978     +119.4    0       n/a    n/a      n/a   8,229             First placement, 16 ctx
 r02   a5d4e83      bench workload sweep         n/a        n/a       n/a     n/a    n/a      n/a   n/a               Choice of context count
-r03   this commit  global placement, 13 ctx     51,435     +117.9    0       n/a    n/a      n/a   7,316             Placement at 13 contexts
+r03   076698f      global placement, 13 ctx     51,435     +117.9    0       n/a    n/a      n/a   7,316             Placement at 13 contexts
 ===== ============ ============================ ========== ========= ======= ====== ======== ===== ================= ============================
 
 "Placed" counts standard cells after placement, without taps and macros.

@@ -20,8 +20,22 @@ Ring scan chain                        159             159
 ====================================== =============== ===============
 
 The worst path runs from a residency slot tag through the miss decision to a
-context's ``free`` flag (894 ps of arrival against 1,012 ps required). The
-placed and stitched netlist was proved equivalent to the RTL with scan held
+context's ``free`` flag (894 ps of arrival against 1,012 ps required). From
+``build/flow/reports/3_place_paths.rpt``:
+
+.. code-block:: text
+
+   Startpoint: u_residency.g_port[0].g_slot[6].slot_tag[0]$_SDFFE_PP0P_
+   Endpoint: u_context.g_context[3].free$_SDFF_PP1_
+      148.90  148.90 ^ ...slot_tag[0]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_R)
+       24.13  411.68 ^ rebuffer4793/Y (BUFx6f_ASAP7_75t_SL)
+       67.00  891.22 ^ _082499_/Y (OAI21xp5_ASAP7_75t_L)
+              893.93   data arrival time
+      -35.00 1076.00   clock uncertainty
+      -64.21 1011.79   library setup time
+              117.87   slack (MET)
+
+The placed and stitched netlist was proved equivalent to the RTL with scan held
 off, and the floorplan check passed every item.
 
 Not run: the clock tree, hold repair, routing and extraction. The placed

@@ -2,6 +2,7 @@
 import argparse
 import bisect
 import gzip
+import hashlib
 import os
 import re
 import subprocess
@@ -194,15 +195,22 @@ def platform_via_resistance():
 
 # calibration layout
 
-DENSE = {"CORE_UTILIZATION": "40", "PLACE_DENSITY": "0.7"}
-VARIANTS = [
-    ("dense", DENSE),
-    ("dense_upper", dict(DENSE, MIN_ROUTING_LAYER="M4")),
-    ("dense_top", dict(DENSE, MIN_ROUTING_LAYER="M6")),
-]
+# three densities around the block's 54%, each routed from M2, M4 and M6 upward
+DENSITIES = [("40", "0.7"), ("55", "0.8"), ("65", "0.9")]
+LAYER_RANGES = [("", {}), ("_upper", {"MIN_ROUTING_LAYER": "M4"}), ("_top", {"MIN_ROUTING_LAYER": "M6"})]
+VARIANTS = [(f"u{utilization}{suffix}", dict(settings, CORE_UTILIZATION=utilization, PLACE_DENSITY=density))
+            for utilization, density in DENSITIES for suffix, settings in LAYER_RANGES]
+
+
+def router():
+    executable = os.environ.get("OPENROAD_EXE")
+    if not executable:
+        sys.exit("tech_setup: OPENROAD_EXE must name the flow's router, which routes and extracts the samples")
+    return executable
 
 
 def route_sample(work):
+    router()
     config = FLOW_HOME / "designs" / "asap7" / "gcd" / "config.mk"
     for variant, settings in VARIANTS:
         final = work / "results" / "asap7" / "gcd" / variant / "6_final.def"
@@ -216,7 +224,7 @@ def route_sample(work):
                                     env=dict(os.environ, TMPDIR="/tmp"))
         if result.returncode != 0 or not final.exists():
             sys.exit(f"tech_setup: the sample layout {variant} failed, see {work}/make_{variant}.log "
-                     f"(router: {os.environ.get('OPENROAD_EXE', 'the flow default')})")
+                     f"(router: {router()})")
 
 
 EXTRACT = """
@@ -235,8 +243,11 @@ def extract_sample(work, variant):
     script.write_text(EXTRACT.format(tech_lef=next((PLATFORM / "lef").glob("asap7_tech_1x_*.lef")),
                                      cell_lef=next((PLATFORM / "lef").glob("asap7sc7p5t_28_R_1x_*.lef")),
                                      def_file=folder / "6_final.def", rules=RULES, spef=spef))
+
+    # the fit must see the extraction that the flow times with, and OpenRCX in a plain openroad
+    # gives 5 to 8% less capacitance than the router's own extraction on the same layout
     with open(work / f"extract_{variant}.log", "w") as log:
-        result = subprocess.run(["openroad", "-no_init", "-exit", str(script)], cwd=work, stdout=log,
+        result = subprocess.run([router(), "-no_init", "-exit", str(script)], cwd=work, stdout=log,
                                 stderr=subprocess.STDOUT)
     if result.returncode != 0 or not spef.exists():
         sys.exit(f"tech_setup: extraction of {variant} failed, see {work}/extract_{variant}.log")
@@ -303,12 +314,15 @@ def spef_totals(path):
 def fit(samples, layers, vias):
     capacitance_rows, resistance_rows, capacitance, resistance = [], [], [], []
     for lengths, via_counts, total_cap, total_res in samples:
-        capacitance_rows.append([lengths.get(layer, 0.0) for layer in layers] + [via_counts.get(via, 0) for via in vias] + [1.0])
+        capacitance_rows.append([lengths.get(layer, 0.0) for layer in layers])
         resistance_rows.append([lengths.get(layer, 0.0) for layer in layers] + [via_counts.get(via, 0) for via in vias])
         capacitance.append(total_cap)
         resistance.append(total_res)
     a_cap, y_cap = np.array(capacitance_rows), np.array(capacitance)
     a_res, y_res = np.array(resistance_rows), np.array(resistance)
+
+    # capacitance has length terms only, as in the estimate: a via or constant term would take
+    # capacitance that no estimate gives back
     c_solution = nonnegative_least_squares(a_cap, y_cap)
     r_solution = nonnegative_least_squares(a_res, y_res)
     return c_solution, r_solution, (a_cap, y_cap), (a_res, y_res)
@@ -332,30 +346,51 @@ def residuals(a, y, solution, lengths):
     return float(np.median(np.abs(error))), float(np.percentile(np.abs(error), 95)), int(keep.sum())
 
 
-def calibrate(work):
+def file_digest(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()[:16]
+
+
+def sample_nets(def_file, spef):
+    wiring = def_wiring(def_file)
+    totals = spef_totals(spef)
+    routed = sorted(name for name, (lengths, _) in wiring.items() if sum(lengths.values()) > 0)
+    found = [name for name in routed if name in totals]
+    if not routed or len(found) < len(routed):
+        sys.exit(f"tech_setup: {len(found)} of the {len(routed)} routed nets of {def_file} are in {spef}")
+    return [wiring[name] + totals[name] for name in found]
+
+
+def gcd_samples(work):
     work.mkdir(parents=True, exist_ok=True)
     route_sample(work)
     samples = []
     for variant, _ in VARIANTS:
-        def_file, spef = extract_sample(work, variant)
-        wiring = def_wiring(def_file)
-        totals = spef_totals(spef)
-        for name, (lengths, via_counts) in sorted(wiring.items()):
-            if name in totals and sum(lengths.values()) > 0:
-                samples.append((lengths, via_counts) + totals[name])
+        samples += sample_nets(*extract_sample(work, variant))
+    utilizations = ", ".join(f"{utilization}%" for utilization, _ in DENSITIES)
+    source = f"the platform's gcd at {utilizations} utilization, each routed from M2, M4 and M6 up to M7"
+    return samples, source
+
+
+def layout_samples(def_file, spef):
+    samples = sample_nets(def_file, spef)
+    source = (f"routed layout {def_file.name} (sha256 {file_digest(def_file)}) "
+              f"with {spef.name} (sha256 {file_digest(spef)})")
+    return samples, source
+
+
+def calibrate(samples, source):
     length_by_layer = {layer: sum(sample[0].get(layer, 0.0) for sample in samples) for layer in METALS}
     layers = [layer for layer in METALS if length_by_layer[layer] >= FIT_MIN_LENGTH_UM]
     vias = sorted({via for sample in samples for via in sample[1]})
     c_solution, r_solution, cap_system, res_system = fit(samples, layers, vias)
     net_lengths = np.array([sum(sample[0].values()) for sample in samples])
     return {
+        "source": source,
         "layers": layers,
         "vias": vias,
         "length": length_by_layer,
         "nets": len(samples),
         "capacitance": dict(zip(layers, c_solution)),
-        "via_capacitance": dict(zip(vias, c_solution[len(layers):-1])),
-        "pin_offset": c_solution[-1],
         "resistance": dict(zip(layers, r_solution)),
         "via_resistance": dict(zip(vias, r_solution[len(layers):])),
         "cap_residual": residuals(*cap_system, c_solution, net_lengths),
@@ -395,7 +430,7 @@ def write_outputs(fitted, out):
     ]
     (out / "cells.mk").write_text("\n".join(make) + "\n")
 
-    rc = [f"# {STAMP}"]
+    rc = [f"# {STAMP}", f"# calibration: {fitted['source']}"]
     rc.append(f"# fitted on {fitted['nets']} routed nets: capacitance residual {fitted['cap_residual'][0]:.1f}% median, "
               f"{fitted['cap_residual'][1]:.1f}% at the 95th percentile; resistance {fitted['res_residual'][0]:.1f}% and "
               f"{fitted['res_residual'][1]:.1f}%")
@@ -421,7 +456,7 @@ def write_outputs(fitted, out):
     rc.append(f"set_wire_rc -clock -resistance {figure(clock_r)} -capacitance {figure(clock_c)}")
     (out / "rc.tcl").write_text("\n".join(rc) + "\n")
 
-    table_lines = [f"# {STAMP}", "layer,source,routed_um,resistance_kohm_per_um,capacitance_ff_per_um,rules_resistance,rules_capacitance"]
+    table_lines = [f"# {STAMP}", f"# calibration: {fitted['source']}", "layer,source,routed_um,resistance_kohm_per_um,capacitance_ff_per_um,rules_resistance,rules_capacitance"]
     for layer in METALS:
         source = "fit" if layer in fitted["layers"] else "rules"
         resistance, capacitance = (fitted["resistance"][layer], fitted["capacitance"][layer]) if source == "fit" else rules[layer]
@@ -464,10 +499,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "tech")
     parser.add_argument("--out", type=Path, default=ROOT / "tech")
+    parser.add_argument("--layout", type=Path, help="fit on this routed DEF instead of the gcd samples")
+    parser.add_argument("--parasitics", type=Path, help="SPEF extracted from --layout by the flow")
     arguments = parser.parse_args()
+    if (arguments.layout is None) != (arguments.parasitics is None):
+        parser.error("--layout and --parasitics go together")
     check_cells()
-    fitted = calibrate(arguments.work.resolve())
-    write_outputs(fitted, arguments.out)
+
+    if arguments.layout:
+        samples, source = layout_samples(arguments.layout.resolve(), arguments.parasitics.resolve())
+    else:
+        samples, source = gcd_samples(arguments.work.resolve())
+    write_outputs(calibrate(samples, source), arguments.out)
 
 
 if __name__ == "__main__":
