@@ -283,7 +283,7 @@ def check_chains(check, config, design, masters):
         return (None, None)
 
     def is_repeater(inst):
-        return re.match(r"(BUF|INV|HB)", master_of.get(inst, "")) and len(inputs(inst)) == 1
+        return re.match(r"(CK)?(BUF|INV|HB)", master_of.get(inst, "")) and len(inputs(inst)) == 1
 
     def clock_root(net):
         for _ in range(32):

@@ -21,8 +21,8 @@ step() {
   fi
 }
 
-step "sign-off lock, design, bench and mutants" \
-  signoff run signoff/ipe.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci-function
+step "sign-off lock, design, bench, mutants and coverage" \
+  signoff run signoff/ipe.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/ci-function
 step "four-state reset check and its bad input" make reset-x
 step "synthesis, floorplan and placement" make NUM_CORES="$threads" synth floorplan place
 step "floorplan and scan targets" make check-floorplan
