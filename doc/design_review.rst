@@ -217,7 +217,8 @@ covers it. Bench runs are runs of the testbench ``ipe_tb`` selected with
        only through narrow M5 stacks.
      - M7 power straps.
      - The sign-off grid check (``check_power_grid`` on each supply net) and
-       the sign-off IR check, fed at the M9 pins.
+       the sign-off IR check, fed at the M9 pins. Run r06: grid passes and
+       the static drop is 1.62 %.
    * - R21
      - Minor
      - Staging all eight descriptors in the ring domain made the ring chain

@@ -13,8 +13,14 @@ Run   Commit       Stage reached                Placed     WNS (ps)  TNS     Hol
 r01   a5d4e83      global placement, 16 ctx     58,978     +119.4    0       n/a    n/a      n/a   8,229             First placement, 16 ctx
 r02   a5d4e83      bench workload sweep         n/a        n/a       n/a     n/a    n/a      n/a   n/a               Choice of context count
 r03   076698f      global placement, 13 ctx     51,435     +117.9    0       n/a    n/a      n/a   7,316             Placement at 13 contexts
+r04   cef1492      GDS, own checks              61,375     +0.8 own  0       +13.2  316 soft 15    8,635             First pass to GDS, 13 ctx
+r05   cef1492      whole sign-off on r04        61,375     +17.4     0       +12.2  316 soft 0     8,635             First whole sign-off
+r06   c86ac40      GDS and whole sign-off       63,961     +56.0     0       +8.9   219 soft 4     8,970             Second pass and sign-off
 ===== ============ ============================ ========== ========= ======= ====== ======== ===== ================= ============================
 
 "Placed" counts standard cells after placement, without taps and macros.
-Clock tree, routing, extraction and DRC have not been run on a committed
-configuration yet, so those columns are empty.
+From r04 on, "Placed" counts every instance of the final netlist without
+taps and fill, WNS and hold are sign-off slack at SS and FF (r04 gives the
+flow's own extraction), overflow counts gcell edges over the adjusted
+capacity with free tracks left, and DRC counts markers of the sign-off deck
+in its sampled windows (r04 gives the router's own count).

@@ -1,7 +1,7 @@
 r04: first pass to GDS at 13 contexts
 =====================================
 
-Commit 5efa351's scripts (the back end of commit cef1492) on the r03
+The scripts of commit cef1492 (the back end and the macro placement) on the r03
 placement: ``make place cts grt route finish eco views``, then ``make
 checks`` on 4 threads and a whole ``signoff run signoff/ipe.toml`` on 8
 (r05). The back end took about five minutes.
