@@ -49,7 +49,7 @@ EXPORT = RESULTS=$(RESULTS) REPORTS=$(REPORTS) LEFS="$(CELL_LEFS) $(MACRO_LEFS)"
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(MACRO_LEFS) $(CELL_LEFS)
 
 .PHONY: all synth floorplan place picture readme-picture equiv check-floorplan check-floorplan-case early ci-flow ci reset-x \
-        model handoff clean-flow FORCE
+        model tech handoff clean-flow FORCE
 all: ci-flow
 
 # a stamp is rewritten only when the content of its inputs changes, so a stage reruns only then
@@ -150,6 +150,10 @@ ci:
 reset-x:
 	SIM=$(FOUR_STATE_SIM) scripts/reset_x_check.sh
 	! SIM=$(FOUR_STATE_SIM) scripts/reset_x_check.sh --bad-input
+
+# the technology set-up, regenerated from the installed kit with the project's router
+tech:
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) python3 scripts/tech_setup.py --work build/tech --out tech
 
 model:
 	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
