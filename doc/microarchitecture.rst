@@ -178,20 +178,23 @@ Signal                                                       Dir   Meaning
 ============================================================ ===== ======================================
 
 ``ipe_context`` holds the table, the age matrix and the U-stage update.
-Outputs per context: ``ctx_req_valid [C]``, ``ctx_req_bank [C*3]``,
-``ctx_req_addr [C*8]``, ``ctx_key [C*128]``, ``ctx_bits [C*28]`` (four
-7-bit filter bit positions), ``ctx_tag0 [C*9]`` and ``ctx_tag1 [C*9]`` (the
-two filter candidates on the last fence step, or the index tag on a filter
-probe), ``ctx_free [C]``, ``ctx_done [C]``, ``ctx_found [C]``,
-``ctx_error [C]``, ``ctx_ptr [C*32]``, ``ctx_rtag [C*16]``,
-``filter_ref [C]``, ``filter_ref_slot [C*3]``, ``index_ref [C]``,
-``index_ref_slot [C*3]``, ``miss_f_req [C]``, ``miss_i_req [C]``,
-``miss_tag [C*9]``, ``age [C*C]`` (bit ``i*C+j`` set when j is older than i),
-``busy`` (any context not FREE). Inputs: the allocation, ``grant [8*C]``,
-the eight U-stage results below, ``slot_state_f [16]``,
-``slot_state_i [16]``, the miss answers, ``taken [C]`` from ``ipe_result``,
-and from ``ipe_runs`` ``order [24]``, ``order_count [4]``,
-``fence_count [8*7]`` (count minus one per run slot) and ``run_failed [8]``.
+Outputs: ``bank_request [8*C]`` (context i requesting bank b in bit
+``b*C+i``), ``ctx_req_addr [C*8]``, ``ctx_key [C*128]``, ``ctx_bits [C*28]``
+(four 7-bit filter bit positions), ``ctx_tag0 [C*9]`` and ``ctx_tag1 [C*9]``
+(the two filter candidates on the last fence step, or the index tag on a
+filter probe), ``ctx_lookup [C]`` (the request carries a tag lookup),
+``refd_f [8]`` and ``refd_i [8]`` (slots referenced now, by held references,
+U-stage hits and joins, and miss answers), ``miss_f_req [C]``,
+``miss_i_req [C]``, ``miss_tag [C*9]``, ``age [C*C]`` (bit ``i*C+j`` set when
+j is older than i), ``ctx_free [C]``, ``busy``, ``ctx_done [C]``,
+``ctx_found [C]``, ``ctx_error [C]``, ``ctx_ptr [C*32]`` and
+``ctx_rtag [C*16]``. The references themselves stay inside the context.
+Inputs: the allocation, ``grant [8*C]``, the eight U-stage results below,
+``slot_state_f [16]``, ``slot_state_i [16]``, the miss answers, ``taken
+[C]`` from ``ipe_result``, and from ``ipe_runs`` ``order [24]``,
+``order_count [4]``, ``fence_count [8*7]`` (count minus one per run slot)
+and ``run_failed [8]``. ``ipe_request`` also reports ``idle``, and
+``ipe_result`` takes ``age`` to return the oldest finished context first.
 
 ``ipe_arbiter`` (eight instances)
 
