@@ -43,7 +43,7 @@ export MACRO_ROWS_HALO_Y    = 0.54
 
 # power grid
 export PDN_TCL      = $(PROJECT_DIR)/flow/pdn.tcl
-export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn_check.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/post_pdn.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER     = M2
