@@ -24,9 +24,13 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export PRE_FLOORPLAN_TCL       = $(PROJECT_DIR)/flow/core_size.tcl
 export CORE_UTILIZATION_TARGET = 0.54
 export CORE_ASPECT_TARGET      = 1.6
-# repair, clock tree and hold buffers of the trial run through the clock tree
-export CORE_BUFFER_AREA_UM2    = 930
+# repair, clock tree and hold buffers measured on the routed run r06 (repair 429, tree 479, hold 1,011,
+# resizing 24 um2)
+export CORE_BUFFER_AREA_UM2    = 1945
 export CORE_MARGIN_UM          = 2.16
+# outline frozen with the RTL, as core_size.tcl derives it from the scan netlist and the allowance above
+export CORE_WIDTH_UM           = 254.124
+export CORE_HEIGHT_UM          = 159.030
 export POST_FLOORPLAN_TCL      = $(PROJECT_DIR)/flow/scan_swap.tcl
 export IO_CONSTRAINTS          = $(PROJECT_DIR)/flow/pins.tcl
 export IO_PLACER_H             = M4
