@@ -354,31 +354,42 @@ Clock tree
 
 ``core_clk`` enters at the south-west corner, and all macros and most flops
 lie north and east of it. A root buffer beside the pin drives a trunk on M6
-and M7, at double width and spacing, to the centre of the register and macro
-mass. From there an H-tree on the same layers reaches about 16 taps, each
-within about 40 um of its sinks. The tree builder balances the sinks below
-the taps, with clock wires estimated on M5. Every gated net is handed to the
-tree builder, and each macro clock pin gets a leaf of its own on the register
-tree. Remaining skew is removed after the tree by buffers inserted on chosen
-leaf nets. ``ring_clk`` has a separate small tree at the south edge.
+and M7, at double width and spacing, to the centre of the clock gates. From
+there an H-tree on the same layers reaches 32 taps, with buffers on every
+second level. The taps stand at the centroids of a recursive median split of
+the gates, and each gate is then driven by its nearest tap. Every gated net
+is handed to the tree builder, with clock wires estimated on M5, and each
+macro clock pin gets a leaf of its own on the register tree. Remaining skew
+is removed after the tree by buffers inserted on chosen leaf nets.
+``ring_clk`` has a separate small tree at the south edge.
 
-=============================== ==========
-Insertion delay at SS           Budget
-=============================== ==========
-Trunk and H-tree                170 ps
-Leaves below the taps           150 ps
+Synthesis gives one gate to each enable, however far apart its registers
+lie. The gates of the bank pipelines and of the contexts clock 140 to 260
+registers each, some of them spread over most of the core, and their leaf
+trees were three and four levels deep. Before the H-tree is built, the core
+is therefore divided into a 6 x 6 grid, and a gate is copied into every
+grid cell that holds at least eight of its registers, with the same clock,
+enable and test enable. Registers in cells with fewer stay with the nearest
+kept cell. Each register still sits behind exactly one gate level, and the
+sign-off equivalence check compares each register's clock.
+
+=============================== ========== ===================
+Insertion delay at SS           Budget     Run r07, worst sink
+=============================== ========== ===================
+Trunk and H-tree to the tap     170 ps     224 ps
+Tap to register clock pin       150 ps     102 ps
 Reserve                         30 ps
-Total (the target)              350 ps
-=============================== ==========
+Total (the target)              350 ps     326 ps
+=============================== ========== ===================
 
 The farthest sinks are the clock pins of the east index key pair, about
-370 um of Manhattan distance from the pin (the core's 246 + 154 um less the
-east margin and a macro width). With taps within 40 um of their sinks, the
-farthest tap is about 330 um from the pin, which at about 0.5 ps/um of
-buffered wire gives the 170 ps of the trunk and H-tree. These are estimates
-until the first clock tree is built. A single central tap was rejected because it left sinks
-220 um away and an insertion of about 380 ps. The skew target is 80 ps at
-every corner.
+370 um of Manhattan distance from the pin. The budget assumed about 0.5
+ps/um of buffered wire to taps within 40 um of their sinks. A single
+central tap was rejected because it left sinks 220 um away and an insertion
+of about 380 ps. The trunk and H-tree take more than their budget, because
+the root buffer drives the trunk and the first branch as one net (54 ps of
+wire delay and a 160 ps slew at the first H-tree buffer in r07), and the gate
+copies make up for it below the taps. The skew target is 80 ps at every corner.
 
 Power grid and IR drop
 ----------------------
@@ -422,13 +433,39 @@ Core at 54%                             37,850 um2
 At an aspect ratio of 1.6:1, long east-west, the core is about 246 um wide
 (the square root of 1.6 x 37,850 um2) and 154 um high.
 
+The outline was fixed at RTL freeze from the scan netlist of the frozen RTL
+and the buffers measured on the routed run r06, and the floorplan takes it
+from the settings from then on.
+
+======================================= ==================
+Item                                    Area
+======================================= ==================
+Standard cells, flip-flops as scan      7,017 um2
+flip-flops (47,025 cells)
+Repair buffers measured in r06          429 um2
+Clock tree buffers measured in r06      479 um2
+Hold buffers measured in r06            1,011 um2
+Resizing measured in r06                24 um2
+Taps (about 6,580)                      192 um2
+Macros                                  12,640 um2
+Total                                   21,795 um2
+Core at 54%                             40,360 um2
+Core, on the site and row grid          254.124 x 159.030 um
+======================================= ==================
+
+The aspect ratio is 1.60. The measured allowance of 1,945 um2 replaces the
+930 um2 taken from the trial run through the clock tree, which had neither
+routing nor the final hold repair. The placed instance count of the routed
+block is about 64,000, not the 50,000 planned, because 13 contexts are the
+fewest that meet the throughput bar and hold repair adds about 9,000 buffers.
+
 The eight 256x128 macros stand in one row along the north edge of the core,
 as four facing pairs with a 15 um channel between the two macros of a pair.
 The macro pins are all on one edge (M4). The west macro of each pair is
 therefore mirrored (MY), and both pin edges face the channel. From west to east the pairs
 are the filters, the fences, index keys 0 and 1, and index keys 2 and 3. Each
 pair takes 2 x 16.72 + 15 = 48.4 um, so the row is about 194 um wide and
-leaves about 52 um of the core width free. The row ends at least 15 um short
+leaves about 58 um of the core width free. The row ends at least 15 um short
 of the east core edge, which leaves room for the AXI pins and the R channel
 registers. The floorplan script fails if the row and its margins do not fit
 the core.
@@ -436,7 +473,7 @@ the core.
 Each pointer macro stands directly south of its index key macro, in the same
 orientation and flush with the same channel, so the index pipeline drives
 both from one address register. The key and pointer columns are then 126 um
-high, leaving 28 um of the core below them.
+high, leaving about 33 um of the core below them (frozen outline).
 
 Each bank pipeline sits in its channel, with the chunk comparators along the
 macro edge beside the read data pins. The band south of the row holds the

@@ -17,6 +17,9 @@ PHYSICAL_CELLS = $(TAP_CELL) $(FILL_CELLS)
 # clock tree, from the technology set-up's clock buffers in SLVT, because the LVT tree misses the
 # 350 ps insertion cap at SS by about 25 ps on this die
 CLOCK_BUFFERS ?= $(patsubst %_L,%_SL,$(call tech_cell,CTS_BUF_LIST))
+# registers of one gate in a region of the core that get a copy of the gate there; 0 copies none
+CLOCK_GATE_COPY_MIN ?= 8
+CLOCK_TREE_TAPS ?= 32
 CTS_SETTINGS = \
   SKIP_CTS_REPAIR_TIMING=1 \
   PRE_CTS_TCL=$(PROJECT_DIR)/flow/cts.tcl \
@@ -24,7 +27,8 @@ CTS_SETTINGS = \
   BACKEND_SDC=$(SDC) \
   CLOCK_TREE_PORT=core_clk \
   CLOCK_RING_PORT=ring_clk \
-  CLOCK_TREE_TAPS=16 \
+  CLOCK_TREE_TAPS=$(CLOCK_TREE_TAPS) \
+  CLOCK_GATE_COPY_MIN=$(CLOCK_GATE_COPY_MIN) \
   CLOCK_ROOT_BUFFER=$(patsubst %_L,%_SL,$(call tech_cell,CLOCK_ROOT_BUFFER)) \
   CLOCK_HTREE_BUFFER=BUFx24_ASAP7_75t_SL \
   CLOCK_TAP_BUFFER=BUFx24_ASAP7_75t_SL \

@@ -123,9 +123,97 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off: [llength $::macro_clock_pins]"
 
-# sinks of the core clock port
 set port [$block findBTerm $::env(CLOCK_TREE_PORT)]
 set root_net [$port getNet]
+
+# one gate of a wide enable can clock registers all over the core, which left its leaf tree four levels deep;
+# such a gate is copied once for every region of the core that holds enough of its registers, with the same
+# clock, enable and test enable, and each copy clocks the registers of its region
+proc region_of {x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set side [expr {int(round(sqrt($::env(CLOCK_TREE_TAPS))))}]
+  set column [expr {min($side - 1, ($x - [$core xMin]) * $side / max(1, [$core dx]))}]
+  set row [expr {min($side - 1, ($y - [$core yMin]) * $side / max(1, [$core dy]))}]
+  return [list $column $row]
+}
+
+set copies 0
+set copy_min $::env(CLOCK_GATE_COPY_MIN)
+foreach iterm [$root_net getITerms] {
+  set gate [$iterm getInst]
+  if {![$iterm isInputSignal] || [[$gate getMaster] getName] ne [$gate_master getName] || $copy_min == 0} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set regions [dict create]
+  foreach sink [$gated_net getITerms] {
+    if {[$sink isInputSignal]} {
+      dict lappend regions [region_of {*}[pin_xy $sink]] $sink
+    }
+  }
+
+  # regions with too few registers join the nearest region that keeps a copy
+  set kept [dict filter $regions script {region members} {expr {[llength $members] >= $copy_min}}]
+  if {[dict size $kept] < 2} {
+    continue
+  }
+  dict for {region members} $regions {
+    if {[dict exists $kept $region]} {
+      continue
+    }
+    set nearest ""
+    set nearest_distance inf
+    foreach other [dict keys $kept] {
+      set distance [expr {abs([lindex $other 0] - [lindex $region 0]) + abs([lindex $other 1] - [lindex $region 1])}]
+      if {$distance < $nearest_distance} {
+        set nearest $other
+        set nearest_distance $distance
+      }
+    }
+    dict set kept $nearest [concat [dict get $kept $nearest] $members]
+  }
+
+  # the largest region stays on the gate, each other one gets a copy beside its registers
+  set index 0
+  set sizes [lmap region [dict keys $kept] {list [llength [dict get $kept $region]] $region}]
+  foreach entry [lsort -integer -decreasing -index 0 $sizes] {
+    set members [dict get $kept [lindex $entry 1]]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $members {
+      lassign [pin_xy $sink] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+      incr index
+      continue
+    }
+    set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$index"]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$copy findITerm $pin] connect $net
+      }
+    }
+    set copy_net [new_clock_net "[$gated_net getName]_copy$index"]
+    [$copy findITerm GCLK] connect $copy_net
+    foreach sink $members {
+      $sink disconnect
+      $sink connect $copy_net
+    }
+    incr index
+    incr copies
+  }
+}
+puts "clock gate copies: $copies"
+
+# sinks of the core clock port
 set sinks {}
 foreach iterm [$root_net getITerms] {
   if {[$iterm isInputSignal]} {
@@ -215,12 +303,35 @@ for {set level 0} {$level <= $levels} {incr level} {
   set drivers $next
 }
 
-# sinks move from the port net to their tap
+# each sink moves from the port net to its nearest tap, since the median split gives every tap the same number
+# of gates however far they lie; a tap left without sinks is removed
 set tap_nets $drivers
+set taps_xy [lmap net $tap_nets {pin_xy [[[lindex [$net getITerms] 0] getInst] findITerm Y]}]
+set groups [lmap net $tap_nets {list}]
+foreach sink $sinks {
+  lassign $sink iterm x y
+  set best 0
+  set best_distance inf
+  foreach tap_xy $taps_xy index [lsearch -all $tap_nets *] {
+    set distance [expr {abs($x - [lindex $tap_xy 0]) + abs($y - [lindex $tap_xy 1])}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  lset groups $best [concat [lindex $groups $best] [list $sink]]
+}
 set report [open $::env(REPORTS_DIR)/clock_taps.rpt w]
 puts $report [format "%-12s %5s %9s %9s %9s" tap sinks x_um y_um farthest_um]
 foreach group $groups net $tap_nets {
   set tap [[lindex [$net getITerms] 0] getInst]
+  if {[llength $group] == 0} {
+    puts $report [format "%-12s %5d removed" [$tap getName] 0]
+    set tree_insts [lsearch -all -inline -not -exact $tree_insts $tap]
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $net
+    continue
+  }
   lassign [pin_xy [$tap findITerm Y]] tap_x tap_y
   set farthest 0
   foreach sink $group {
