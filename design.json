@@ -68,7 +68,10 @@
       "+test=resets_random",
       "+test=step_trace",
       "+test=miss_race",
-      "+test=random"
+      "+test=random",
+      "+test=stray_window",
+      "+test=fence_clamp",
+      "+test=reset_slots"
     ]
   },
   "spec": "doc/specification.rst",

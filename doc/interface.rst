@@ -123,8 +123,9 @@ so the interconnect must return exactly ``axi_arlen + 1`` beats for every
 address. A beat with ``axi_rresp`` other than OKAY marks its fetch failed. The
 remaining beats of that fetch are accepted and dropped. The entry and its ID
 are reused only after the last beat of the fetch's last burst. A beat
-whose ID has no fetch outstanding is accepted, dropped, and sets the
-STRAY_BEAT status bit.
+whose ID has no burst outstanding is accepted, dropped, and sets the
+STRAY_BEAT status bit. This includes a beat that arrives on the ID of an
+index fetch after its key burst and before its pointer address is accepted.
 
 ``axi_arvalid`` and ``axi_rready`` are low in core reset. Outstanding reads
 are not tracked across a core reset, so the interconnect port must be held
@@ -240,12 +241,17 @@ Event                        Effect
                              transfer may still complete on the first three
                              edges. Every lookup in flight is dropped without
                              a result, the run table is emptied (order count
-                             0) and both caches are invalidated. CORE_RESET is
+                             0, every descriptor at base 0 with one fence) and
+                             both caches are invalidated. CORE_RESET is
                              set in the ring status, APPLY is refused, and an
                              apply not yet copied by the core is cancelled.
 ``core_rst_n`` rises         From the third rising edge of ``core_clk`` after
                              the rise the core accepts requests again. With an
-                             empty order list every lookup is not-found.
+                             empty order list every lookup is not-found. A
+                             slot named in an order list before a descriptor
+                             is applied to it searches partition 0 and index
+                             block 0 at address 0, so it finds only keys
+                             stored there.
 ``ring_rst_n`` falls         From the fourth rising edge of ``ring_clk`` after
                              the fall the node forwards nothing. The staging
                              and status registers reset. The core keeps its run

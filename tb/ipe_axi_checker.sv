@@ -71,7 +71,8 @@ module ipe_axi_checker (
         if (araddr[4:0] != 0 || {28'h0, araddr[11:0]} + 40'(32 * (arlen + 1)) > 40'd4096)
           fail($sformatf("AR %h length %0d crosses 4 KB or is unaligned", araddr, arlen));
         if (!c.hit) begin
-          fail($sformatf("AR %h matches no fetch of any run", araddr));
+          if (!unmapped_ok)
+            fail($sformatf("AR %h matches no fetch of any run", araddr));
         end else begin
           expected_length = c.kind == FETCH_KEYS ? 63 : c.kind == FETCH_POINTERS ? 15 : 31;
           if (arlen != expected_length)

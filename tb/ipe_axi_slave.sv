@@ -162,6 +162,8 @@ module ipe_axi_slave (
       endcase
       if (stray_active && arid == stray_id)
         arready = 1'b0;
+      if (ar_hold_enable && arvalid === 1'b1 && araddr == ar_hold_address)
+        arready = 1'b0;
 
       if (!(rvalid && !r_taken)) begin
         rvalid = 1'b0;
@@ -171,6 +173,13 @@ module ipe_axi_slave (
           idle[bursts[i].id] = 1'b0;
         if (arvalid === 1'b1)
           idle[arid] = 1'b0;
+
+        // a directed stray may go to an ID whose AR is held, never on the edge of its handshake
+        if (stray_target >= 0) begin
+          idle = '0;
+          idle[stray_target] = head_of(3'(stray_target)) < 0 &&
+                               !(arvalid === 1'b1 && arid == 3'(stray_target) && arready);
+        end
         if (strays_sent < stray_requests && idle != 0 && !stray_active) begin
           do
             stray_id = 3'($urandom_range(7, 0));

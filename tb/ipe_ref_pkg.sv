@@ -95,6 +95,10 @@ package ipe_ref_pkg;
   int     stray_requests;
   int     strays_sent;
   int     strays_in_fills;
+  int     stray_target = -1;
+  logic   ar_hold_enable = 1'b0;
+  logic [39:0] ar_hold_address;
+  logic   unmapped_ok = 1'b0;
   logic [39:0] hold_address;
   logic   hold_enable;
   logic   hold_release;
@@ -339,6 +343,8 @@ package ipe_ref_pkg;
     for (int n = 0; n < r.count; n++) begin
       slot = r.order[n];
       d = r.desc[slot];
+      if (!r.loaded[slot])
+        continue;
       if (r.failed[slot]) begin
         result.error = 1'b1;
         return result;
@@ -373,6 +379,8 @@ package ipe_ref_pkg;
     for (int n = 0; n < r.count; n++) begin
       slot = r.order[n];
       d = r.desc[slot];
+      if (!r.loaded[slot])
+        continue;
       p = fence_partition(d, key);
       if (filter_positive(d, p, key))
         for (int e = 0; e < 128; e++)

@@ -171,6 +171,25 @@ module ipe_tb;
         fail("req_ready low at the third edge after the core reset");
     end
 
+  // AR handshakes with their cycle, while a test asks for them
+  typedef struct {
+    longint      cycle;
+    logic [2:0]  id;
+    logic [39:0] address;
+  } ar_event_t;
+
+  ar_event_t ar_trace [$];
+  logic      ar_trace_on = 1'b0;
+
+  always @(posedge core_clk)
+    if (ar_trace_on && axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
+      ar_event_t event_record;
+      event_record.cycle = core_cycle;
+      event_record.id = axi_arid;
+      event_record.address = axi_araddr;
+      ar_trace.push_back(event_record);
+    end
+
   // test state
   string  test_name;
   runs_t  current;
@@ -745,6 +764,7 @@ module ipe_tb;
     r.count = 1;
     r.order[0] = 3'd5;
     r.desc[5] = d;
+    r.loaded[5] = 1'b1;
     x = lookup(r, k, touched, count, steps);
     if (x !== {1'b1, 1'b0, 32'hCAFE_0002} || steps != 8 || count != 2 || touched[0] != filter_address(d, 2))
       fail("model: lookup of a hand-built run");
@@ -756,6 +776,13 @@ module ipe_tb;
     x = lookup(r, 128'd120, touched, count, steps);
     if (x !== {1'b1, 1'b0, 32'hA000_0002})
       fail("model: block 0 key");
+    r.count = 2;
+    r.order[0] = 3'd2;
+    r.order[1] = 3'd5;
+    r.desc[2] = d;
+    r.failed[2] = 1'b1;
+    if (expect_result(r, 128'd120) !== {1'b1, 1'b0, 32'hA000_0002})
+      fail("model: a slot not loaded since the reset holds no keys");
     r.failed[5] = 1'b1;
     if (expect_result(r, 128'd120) !== {1'b0, 1'b1, 32'h0})
       fail("model: failed slot");
@@ -1673,10 +1700,211 @@ module ipe_tb;
     drain();
   endtask
 
+  // A beat on the ID of an index fetch whose key burst is back and whose
+  // pointer AR is held is a stray, also when another fetch's pointer AR was
+  // accepted after this fetch took its entry.
+  task automatic test_stray_window();
+    desc_t runs [8];
+    int order [8];
+    desc_t d;
+    int parts [$];
+    order[0] = 2;
+    runs[2] = build(8, 128, 128, 0, 0);
+    d = runs[2];
+    install(runs, 1, order);
+    for (int p = 0; p < 8; p++)
+      parts.push_back(p);
+    parts.shuffle();
+
+    for (int trial = 0; trial < 3; trial++) begin
+      int first, second, waited;
+      logic [2:0] id;
+      logic [7:0] status;
+      longint pointer_cycle, key_cycle;
+      first = parts[2 * trial];
+      second = parts[2 * trial + 1];
+
+      // both filters resident, so that the keys miss only on their blocks
+      void'(send(negative_key(d, first)));
+      void'(send(negative_key(d, second)));
+      drain();
+      cycles(20);
+
+      // both fetches take their entries while every AR waits
+      arready_mode = 1;
+      ar_trace.delete();
+      ar_trace_on = 1'b1;
+      for (int i = 0; i < 4; i++)
+        void'(send(index_key(d, first, $urandom_range(127, 0))));
+      wait (axi_arvalid === 1'b1);
+      for (int i = 0; i < 8; i++)
+        void'(send(index_key(d, second, 16 * i + $urandom_range(15, 0))));
+      cycles(80);
+      ar_hold_address = pointers_address(d, second);
+      ar_hold_enable = 1'b1;
+      arready_mode = 0;
+
+      waited = 0;
+      while (!(axi_arvalid === 1'b1 && axi_araddr == ar_hold_address && beats_left(keys_address(d, second)) == 0 &&
+               keys_address(d, second) inside {ar_log}) && waited < 3000) begin
+        cycles(1);
+        waited++;
+      end
+      ar_trace_on = 1'b0;
+      if (waited >= 3000) begin
+        fail($sformatf("trial %0d: no pointer AR held after its key burst returned", trial));
+        ar_hold_enable = 1'b0;
+        break;
+      end
+      id = axi_arid;
+
+      pointer_cycle = -1;
+      key_cycle = -1;
+      foreach (ar_trace[i]) begin
+        if (ar_trace[i].address == pointers_address(d, first))
+          pointer_cycle = ar_trace[i].cycle;
+        if (ar_trace[i].address == keys_address(d, second))
+          key_cycle = ar_trace[i].cycle;
+      end
+      if (pointer_cycle < 0 || key_cycle < pointer_cycle || key_cycle - pointer_cycle > 2)
+        fail($sformatf("trial %0d: key AR of the second fetch in cycle %0d, pointer AR of the first in %0d",
+                       trial, key_cycle, pointer_cycle));
+
+      // the beat is dropped at once, so STRAY_BEAT is set before the held AR goes
+      stray_target = id;
+      strays_expected = 1'b1;
+      stray_requests++;
+      wait (strays_sent >= stray_requests);
+      stray_target = -1;
+      cycles(60);
+      read_status(status);
+      if (!status[STRAY_BEAT])
+        fail($sformatf("trial %0d: STRAY_BEAT clear after a stray beat on ID %0d", trial, id));
+      ar_hold_enable = 1'b0;
+      drain();
+      ring_write(REG_STATUS_CLEAR, 8'h10);
+    end
+    strays_expected = 1'b0;
+  endtask
+
+  // Fences past the count rise through the last block instead of repeating
+  // the last fence, so the lower candidates of the last fence step can lie
+  // past the count as well. The first keys all take the lowest candidate,
+  // one in each context.
+  task automatic test_fence_clamp();
+    int counts [2] = '{21, 2};
+    int slots [2] = '{4, 1};
+    foreach (counts[n]) begin
+      desc_t runs [8];
+      int order [8];
+      desc_t d;
+      int last, from;
+      logic [127:0] below [$];
+      logic [127:0] rest [$];
+      last = counts[n] - 1;
+      runs[slots[n]] = build(counts[n], 126, 128, 0, 0);
+      d = runs[slots[n]];
+      for (int i = last + 1; i < 64; i++)
+        write_word(d.fence_base + 40'(16 * i), index_key(d, last, 2 * (i - last)));
+      order[0] = slots[n];
+      install(runs, 1, order);
+
+      for (int k = 0; k < 16; k++)
+        if (4 * k > last) begin
+          below.push_back(fence_key(d, 4 * k));
+          below.push_back(index_key(d, last, 2 * (4 * k - last) + 1));
+          rest.push_back(fence_key(d, 4 * k + 1));
+          rest.push_back(fence_key(d, 4 * k + 2));
+          rest.push_back(fence_key(d, 4 * k + 3) + 128'd1);
+        end
+      while (below.size() < 32)
+        below.push_back(below[$urandom_range(below.size() - 1, 0)]);
+      for (int e = 0; e < 128; e += 5)
+        rest.push_back(index_key(d, last, e));
+      rest.push_back(index_key(d, last, 127) + 128'd1);
+      rest.push_back('1);
+      if (last > 0)
+        rest.push_back(index_key(d, last - 1, $urandom_range(127, 0)));
+      rest.shuffle();
+
+      from = ar_log.size();
+      foreach (below[i])
+        void'(send(below[i]));
+      drain();
+      foreach (rest[i])
+        void'(send(rest[i]));
+      drain();
+      if (!(filter_address(d, last) inside {ar_log[from:$]}))
+        fail($sformatf("no fetch of partition %0d for the keys past the last fence", last));
+    end
+  endtask
+
+  // Slots named after a core reset without a descriptor hold no keys. Their
+  // fetches may go anywhere outside the runs installed before the reset.
+  task automatic test_reset_slots();
+    desc_t runs [8];
+    int order [8];
+    int slots [$];
+    runs_t next;
+    desc_t fresh;
+    int from;
+    for (int s = 0; s < 8; s++) begin
+      runs[s] = build(4, 20, 100, 0, 0);
+      slots.push_back(s);
+    end
+    slots.shuffle();
+    foreach (slots[n])
+      order[n] = slots[n];
+    install(runs, 8, order);
+    for (int s = 0; s < 8; s++)
+      for (int i = 0; i < 4; i++)
+        void'(send(index_key(runs[s], $urandom_range(3, 0), $urandom_range(127, 0))));
+    drain();
+
+    // every slot named again, none loaded
+    core_reset_pulse();
+    wait_status(CORE_RESET, 1'b0);
+    unmapped_ok = 1'b1;
+    from = ar_log.size();
+    apply(with_order(current, 8, order), -1);
+    for (int s = 0; s < 8; s++)
+      for (int i = 0; i < 4; i++)
+        void'(send(index_key(runs[s], $urandom_range(3, 0), $urandom_range(127, 0))));
+    drain();
+
+    // one slot loaded with a new run behind two emptied ones
+    fresh = build(4, 20, 100, 0, 0);
+    next = current;
+    next.desc[slots[0]] = fresh;
+    order = '{default: 0};
+    order[0] = slots[1];
+    order[1] = slots[2];
+    order[2] = slots[0];
+    next = with_order(next, 3, order);
+    apply(next, slots[0]);
+    for (int i = 0; i < 12; i++) begin
+      void'(send(index_key(runs[slots[i % 3]], $urandom_range(3, 0), $urandom_range(127, 0))));
+      void'(send(index_key(fresh, $urandom_range(3, 0), $urandom_range(127, 0))));
+    end
+    drain();
+
+    for (int i = from; i < ar_log.size(); i++) begin
+      fetch_class_t c;
+      c = classify(ar_log[i]);
+      if (c.hit)
+        foreach (runs[s])
+          if (regions[c.region].fence_base == runs[s].fence_base)
+            fail($sformatf("AR %h fetches the %s of partition %0d of the run that slot %0d held before the reset",
+                           ar_log[i], c.kind.name(), c.partition, s));
+    end
+    unmapped_ok = 1'b0;
+  endtask
+
   // each test runs in a process of its own, which keeps every compiled
   // process small.
-  string tests [11] = '{"workload", "refill", "axi_errors", "backpressure", "apply", "core_reset", "ring_reset",
-                        "resets_random", "step_trace", "miss_race", "random"};
+  string tests [14] = '{"workload", "refill", "axi_errors", "backpressure", "apply", "core_reset", "ring_reset",
+                        "resets_random", "step_trace", "miss_race", "random", "stray_window", "fence_clamp",
+                        "reset_slots"};
   logic  test_started = 1'b0;
   logic  test_done = 1'b0;
   logic  known_test;
@@ -1776,6 +2004,33 @@ module ipe_tb;
     void'($urandom(seed + 404));
     if (test_name == "random") begin
       test_random();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    void'($urandom(seed + 404));
+    if (test_name == "stray_window") begin
+      test_stray_window();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    void'($urandom(seed + 404));
+    if (test_name == "fence_clamp") begin
+      test_fence_clamp();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    void'($urandom(seed + 404));
+    if (test_name == "reset_slots") begin
+      test_reset_slots();
       test_done = 1'b1;
     end
   end
