@@ -161,11 +161,13 @@ check-cases:
 	  --chains tests/cases/scan_broken/scan_chains.rpt --work $(CHECKS)/cases/scan --libs $(SLOW_LIBS) \
 	  --simulator $(SCAN_SIM)
 
-# from a clean checkout to GDS, then the sign-off command and the checks above
+# from a clean checkout to GDS, then the sign-off command and the checks above;
+# SIGNOFF_ARGS passes options such as -j 8 --record
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) ci-flow
 	$(MAKE) cts grt route finish eco views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
