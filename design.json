@@ -69,9 +69,7 @@
       "+test=step_trace",
       "+test=miss_race",
       "+test=random",
-      "+test=stray_window",
-      "+test=fence_clamp",
-      "+test=reset_slots"
+      "+test=directed"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1900,11 +1900,21 @@ module ipe_tb;
     unmapped_ok = 1'b0;
   endtask
 
+  // three directed cases, each from an idle core after a core reset
+  task automatic test_directed();
+    test_stray_window();
+    core_reset_pulse();
+    wait_status(CORE_RESET, 1'b0);
+    test_fence_clamp();
+    core_reset_pulse();
+    wait_status(CORE_RESET, 1'b0);
+    test_reset_slots();
+  endtask
+
   // each test runs in a process of its own, which keeps every compiled
   // process small.
-  string tests [14] = '{"workload", "refill", "axi_errors", "backpressure", "apply", "core_reset", "ring_reset",
-                        "resets_random", "step_trace", "miss_race", "random", "stray_window", "fence_clamp",
-                        "reset_slots"};
+  string tests [12] = '{"workload", "refill", "axi_errors", "backpressure", "apply", "core_reset", "ring_reset",
+                        "resets_random", "step_trace", "miss_race", "random", "directed"};
   logic  test_started = 1'b0;
   logic  test_done = 1'b0;
   logic  known_test;
@@ -2011,26 +2021,8 @@ module ipe_tb;
   initial begin
     wait (test_started);
     void'($urandom(seed + 404));
-    if (test_name == "stray_window") begin
-      test_stray_window();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    void'($urandom(seed + 404));
-    if (test_name == "fence_clamp") begin
-      test_fence_clamp();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    void'($urandom(seed + 404));
-    if (test_name == "reset_slots") begin
-      test_reset_slots();
+    if (test_name == "directed") begin
+      test_directed();
       test_done = 1'b1;
     end
   end
