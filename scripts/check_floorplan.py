@@ -161,8 +161,10 @@ def check_utilization(check, config, design, masters):
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
     utilization = area / core_area
     target = float(config.get("CORE_UTILIZATION_TARGET", "0.54"))
-    check.item(target - 0.04 <= utilization <= target + 0.01,
-               f"utilization at the floorplan {100 * utilization:.1f} % (target {100 * target:.0f} % less the buffer allowance)")
+    expected = target - float(config.get("CORE_BUFFER_AREA_UM2", "0")) / core_area
+    check.item(abs(utilization - expected) <= 0.01,
+               f"utilization at the floorplan {100 * utilization:.1f} % (target {100 * target:.0f} % less the buffer "
+               f"allowance, {100 * expected:.1f} %, within 1 point)")
     plain = [n for n, (m, *_r) in design["components"].items() if re.match(r"DFF", m)]
     check.item(not plain, f"every flip-flop is a scan flip-flop at the floorplan ({len(plain)} plain)")
 
