@@ -39,7 +39,8 @@ covers it. Bench runs are runs of the testbench ``ipe_tb`` selected with
        only at the ``rlast`` of its last burst.
      - Bench run ``axi_errors``, with SLVERR on beat 5 of a key burst and beat
        0 of a pointer burst while all eight entries are busy. STRAY_BEAT must
-       stay clear.
+       stay clear. Bench run ``directed``, with a stray beat on the ID of an
+       index fetch between its key burst and its pointer address.
    * - R3
      - Serious
      - The core read the staging registers only after draining. With results
@@ -93,7 +94,9 @@ covers it. Bench runs are runs of the testbench ``ipe_tb`` selected with
      - The partition number is clamped to the fence count minus one.
      - Bench run ``refill`` with a run of 40 fences. Fence 39 and the run's
        largest key are looked up, and the fetch of partition 39 and the
-       pointer are checked.
+       pointer are checked. Bench run ``directed``, with fences past the
+       count that are not repeated and a key to every context, so that every
+       clamp of the last fence step is used.
    * - R8
      - Serious
      - The kit's fakeram models OR each write into the old word, so a slot
@@ -133,11 +136,14 @@ covers it. Bench runs are runs of the testbench ``ipe_tb`` selected with
      - Serious
      - With one central clock tap, sinks lay 220 um away, and at 0.5 ps/um of
        buffered wire the insertion delay came to about 380 ps against 350.
-     - A trunk and an H-tree on M6 and M7 reach about 16 taps within 40 um
-       of their sinks, and the leaves are built below them.
+     - A trunk and an H-tree on M6 and M7 reach 32 taps, each gate is
+       driven by its nearest tap, and a gate whose registers spread over
+       the core is copied into each region that holds eight or more of them.
+       The leaves are built below the gates.
      - ``make cts`` on the placed database reports the latency of every sink
-       group at SS with derates. Run r04: largest insertion 340.2 ps after
-       extraction (``scripts/check_clock_tree.py``).
+       group at SS. ``scripts/check_clock_tree.py`` in ``make checks``
+       after extraction. Run r06, 16 taps and no copies: 364.3 ps, over the
+       cap. Run r07: largest insertion 325.6 ps.
    * - R12
      - Serious
      - A hand-built trunk with several hundred clock gates leaves the gated
@@ -146,8 +152,8 @@ covers it. Bench runs are runs of the testbench ``ipe_tb`` selected with
        tree builder, a leaf for each macro clock, and buffers inserted on
        leaf nets after the tree.
      - Skew and insertion delay split into gated, free and macro sinks, by
-       ``scripts/check_clock_tree.py`` in ``make checks``. Run r04: 54.0 ps
-       gated, 23.7 ps free, 17.9 ps macro at SS.
+       ``scripts/check_clock_tree.py`` in ``make checks``. Run r07: 58.4 ps
+       over all sinks, 58.4 ps gated, 43.5 ps free, 19.8 ps macro at SS.
    * - R13
      - Serious
      - A register behind a clock gate enabled by its write select got no
@@ -156,8 +162,10 @@ covers it. Bench runs are runs of the testbench ``ipe_tb`` selected with
      - The clock gate wrapper forces the clock on while its domain's
        synchronized reset is asserted.
      - Four-state simulation ``scripts/reset_x_check.sh``, in which no
-       control output may be unknown after reset. Bench runs ``core_reset``
-       and ``resets_random``. Gate-level simulation from all ones in
+       control output may be unknown after reset. Bench runs ``core_reset``,
+       ``resets_random`` and ``directed`` (eight run slots named again after a
+       core reset, none of the old runs found or fetched). Gate-level
+       simulation from all ones in
        sign-off, in which no result, AR or ring output may appear before
        traffic.
    * - R14
@@ -215,10 +223,12 @@ covers it. Bench runs are runs of the testbench ``ipe_tb`` selected with
      - Minor
      - M6 and M8 are both horizontal, so the planned grid fed M6 from M9
        only through narrow M5 stacks.
-     - M7 power straps.
-     - The sign-off grid check (``check_power_grid`` on each supply net) and
-       the sign-off IR check, fed at the M9 pins. Run r06: grid passes and
-       the static drop is 1.62 %.
+     - M7 power straps. Where a macro grid strap reaches a core strap, the
+       smaller of two M6-M7 vias on one crossing is removed after the grid is
+       built, since their cuts broke the V6 spacing rule (run r06).
+     - The sign-off grid check (``check_power_grid`` on each supply net), the
+       sign-off IR check, fed at the M9 pins, and the sign-off DRC deck. Run
+       r06: grid passes and the static drop is 1.62 %, with four V6 markers.
    * - R21
      - Minor
      - Staging all eight descriptors in the ring domain made the ring chain

@@ -16,6 +16,7 @@ r03   076698f      global placement, 13 ctx     51,435     +117.9    0       n/a
 r04   cef1492      GDS, own checks              61,375     +0.8 own  0       +13.2  316 soft 15    8,635             First pass to GDS, 13 ctx
 r05   cef1492      whole sign-off on r04        61,375     +17.4     0       +12.2  316 soft 0     8,635             First whole sign-off
 r06   c86ac40      GDS and whole sign-off       63,961     +56.0     0       +8.9   219 soft 4     8,970             Second pass and sign-off
+r07   d3468da      make signoff, clean clone    62,811     +95.1     0       +13.6  101 soft 0     8,955             Freeze and sign-off pass
 ===== ============ ============================ ========== ========= ======= ====== ======== ===== ================= ============================
 
 "Placed" counts standard cells after placement, without taps and macros.
