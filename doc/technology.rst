@@ -228,8 +228,10 @@ same final layout, the error is 3.25% at the median and 8.74% at the 95th
 percentile with this table, again with the estimate high, and 0.88% and
 2.72% with the previous table. The previous table therefore matched the
 sign-off extraction and missed the router's, and this table meets the
-limits against both, with less room against the sign-off extraction. Both runs miss the 350 ps insertion cap at SS, so the miss does
-not come from the table. The run with this table holds 796 more repair
+limits against both, with less room against the sign-off extraction. Both
+runs miss the 350 ps insertion cap at SS, so the miss does not come from the
+table. It came from clock gates whose registers spread over the core, and
+the gate copies of the clock tree removed it (run r07, 325.6 ps). The run with this table holds 796 more repair
 buffers, 286 more clock buffers and 1,157 more hold buffers, as placement
 and the clock tree now see heavier wires.
 
