@@ -48,3 +48,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_cycles_per_lookup"
 max = 10.0
+
+# outline fixed at RTL freeze from 54% starting utilization (core 254.124 x 159.030 um)
+[[goal]]
+figure = "die_area_um2"
+max = 42300
