@@ -11,9 +11,10 @@ the flow repairs to. ``scripts/tech_setup.py`` writes every file under
 =========================== ==================================================
 File                        Contents
 =========================== ==================================================
-``tech/dont_use.txt``       Don't-use patterns, each with its reason
-``tech/cells.mk``           Don't-use, clock, tie, hold and filler cells as
-                            flow variables
+``tech/dont_use.txt``       Don't-use patterns, each with its reason, the
+                            clock cells last
+``tech/cells.mk``           Don't-use list, clock cells, tree buffers, tie,
+                            hold, tap and filler cells as flow variables
 ``tech/cell_delays.csv``    Liberty delays behind the hold and clock choices
 ``tech/rc.tcl``             ``set_layer_rc`` and ``set_wire_rc`` for M1 to M9
 ``tech/rc_fit.csv``         The RC fit per layer, its residual and source
@@ -59,14 +60,56 @@ Pattern                         Reason
 Cells at half and two thirds of unit drive (``xp5``, ``xp67``, ``xp75``)
 stay free, because several complex gates exist only in those sizes.
 
-Clock, tie and filler cells
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clock cells
+~~~~~~~~~~~
 
-The tree is built from LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``,
-``BUFx16f`` and ``BUFx24``), with ``BUFx24`` as the root buffer beside the
-clock pin. LVT inverters ``CKINVDCx8`` to ``CKINVDCx20`` are listed for a
-trunk built by script. Their rise and fall delays differ by less than 4 ps
-at SS into 20 fF for the buffers, which keeps duty cycle through a deep tree.
+The clock tree has cells of its own, which synthesis and data repair never
+use:
+
+* the tree buffers ``BUFx4``, ``BUFx8``, ``BUFx12f``, ``BUFx16f`` and
+  ``BUFx24`` in the tree's threshold voltage, with ``BUFx24`` also the root
+  buffer beside the clock pin
+* the clock inverters ``CKINVDC*`` in all three threshold voltages
+
+The tree's threshold voltage is one setting of the generator
+(``CLOCK_VT``). It is SLVT, because an LVT tree misses the 350 ps insertion
+cap at SS by about 25 ps on this die. The setting renames the buffers in the
+clock-cell list, in ``CTS_BUF_LIST`` and in ``CLOCK_ROOT_BUFFER`` together.
+The buffers of the other two threshold voltages stay free for repair. The
+inverters are reserved in every threshold voltage, because repair would
+otherwise size data inverters up into them.
+
+The clock cells stand at the end of ``tech/dont_use.txt``, so synthesis and
+every repair step (placement, the repair after the tree, global route and
+the ECO round) take them as don't-use. ``CLOCK_CELLS`` in ``tech/cells.mk``
+names the same patterns, and the clock tree stage frees exactly these for
+the tree builder and the tree's scripted buffers and bars them again before
+its timing repair. The macro clock buffer (``BUFx12f``) and the skew buffer
+(``BUFx16f``) that the flow inserts after the tree are LVT, so they are not
+clock cells while the tree is SLVT.
+
+No clock cell may drive a data net in the final netlist. Its output and its
+input must both lie on clock nets, which are the nets reached from a clock
+port through buffers, inverters and the clock-to-gated-clock arc of clock
+gates. The floorplan check tests this on the final DEF (option ``--final``).
+
+At SS into 20 fF from a 20 ps edge, the rise and fall delays of each SLVT
+tree buffer differ by at most 2.4 ps, which keeps the duty cycle through a
+deep tree:
+
+========= ========= =========
+Cell      Rise (ps) Fall (ps)
+========= ========= =========
+BUFx4     45.8      45.8
+BUFx8     33.8      35.3
+BUFx12f   23.3      24.2
+BUFx16f   24.2      25.8
+BUFx24    26.9      29.2
+========= ========= =========
+
+Tie, tap and filler cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
 Ties are ``TIEHIx1`` and ``TIELOx1`` and taps ``TAPCELL``, all RVT. Fill
 uses the decap cells ``DECAPx10`` to ``DECAPx1`` first and then ``FILLER``
 and ``FILLERxp5``.

@@ -14,9 +14,8 @@ TAP_CELL = $(call tech_cell,TAP_CELL_NAME)
 FILL_CELLS = $(foreach cell,$(call tech_cell,FILL_CELLS),$(cell) $(cell:_R=_L) $(cell:_R=_SL))
 PHYSICAL_CELLS = $(TAP_CELL) $(FILL_CELLS)
 
-# clock tree, from the technology set-up's clock buffers in SLVT, because the LVT tree misses the
-# 350 ps insertion cap at SS by about 25 ps on this die
-CLOCK_BUFFERS ?= $(patsubst %_L,%_SL,$(call tech_cell,CTS_BUF_LIST))
+# clock tree, from the technology set-up's clock buffers
+CLOCK_BUFFERS ?= $(call tech_cell,CTS_BUF_LIST)
 # registers of one gate in a region of the core that get a copy of the gate there; 0 copies none
 CLOCK_GATE_COPY_MIN ?= 8
 CLOCK_TREE_TAPS ?= 32
@@ -29,10 +28,10 @@ CTS_SETTINGS = \
   CLOCK_RING_PORT=ring_clk \
   CLOCK_TREE_TAPS=$(CLOCK_TREE_TAPS) \
   CLOCK_GATE_COPY_MIN=$(CLOCK_GATE_COPY_MIN) \
-  CLOCK_ROOT_BUFFER=$(patsubst %_L,%_SL,$(call tech_cell,CLOCK_ROOT_BUFFER)) \
-  CLOCK_HTREE_BUFFER=BUFx24_ASAP7_75t_SL \
-  CLOCK_TAP_BUFFER=BUFx24_ASAP7_75t_SL \
-  CLOCK_GATE_ROOT_BUFFER=BUFx24_ASAP7_75t_SL \
+  CLOCK_ROOT_BUFFER=$(call tech_cell,CLOCK_ROOT_BUFFER) \
+  CLOCK_HTREE_BUFFER=$(call tech_cell,CLOCK_ROOT_BUFFER) \
+  CLOCK_TAP_BUFFER=$(call tech_cell,CLOCK_ROOT_BUFFER) \
+  CLOCK_GATE_ROOT_BUFFER=$(call tech_cell,CLOCK_ROOT_BUFFER) \
   CLOCK_GATE_CELL=ICGx4_ASAP7_75t_SL \
   CLOCK_MACRO_BUFFER=BUFx12f_ASAP7_75t_L \
   CLOCK_TREE_MAX_SKEW=50 \
@@ -69,7 +68,7 @@ SCAN_SIM ?= $(PROJECT_DIR)/tools/scan_sim.sh
 cts: $(RESULTS)/4_cts.odb
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/timing_tables.tcl \
-                      tech/cells.mk tech/margins.tcl tech/rc.tcl
+                      flow/clock_cells.tcl tech/cells.mk tech/margins.tcl tech/rc.tcl
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) $(BACKEND_SETTINGS) do-cts
 	cat $(STAGE_REPORTS)/clock_tree.rpt $(STAGE_REPORTS)/4_cts_summary.rpt
@@ -100,14 +99,14 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 # ECO round on the routed database, with the sign-off extraction where there is one
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/clock_cells.tcl
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/$(TOP)/eco
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	DATABASE=$(RESULTS)/6_final.odb OUT=$(ECO_RESULTS) REPORTS=$(REPORTS) \
 	SPEF_DIR=$(SIGNOFF_SPEF_DIR) SPEF_SLOW=SS SPEF_FAST=FF TAP_CELL=$(TAP_CELL) \
 	SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" RCX_RULES=$(RCX_RULES) \
 	SDC=$(SDC) FILL_CELLS="$(FILL_CELLS)" HOLD_BUF_CELL=$(call tech_cell,HOLD_BUF_CELL) \
-	PROJECT_DIR=$(PROJECT_DIR) \
+	DONT_USE_CELLS="$(DONT_USE)" CLOCK_CELLS="$(call tech_cell,CLOCK_CELLS)" PROJECT_DIR=$(PROJECT_DIR) \
 	  $(PNR_RUN) flow/eco.tcl > $(REPORTS)/eco.log 2>&1 || { tail -30 $(REPORTS)/eco.log; exit 1; }
 	$(ORFS) $(BACKEND_SETTINGS) FLOW_VARIANT=eco do-gds
 	grep -E '^(setup|hold|repaired)' $(REPORTS)/eco_summary.rpt

@@ -371,6 +371,9 @@ foreach inst [$block getInsts] {
 lappend clock_nets [[[$block findBTerm $::env(CLOCK_RING_PORT)] getNet] getName]
 puts "clock nets for the tree builder: [llength $clock_nets]"
 
+source $::env(PROJECT_DIR)/flow/clock_cells.tcl
+free_clock_cells
+
 set ::env(CTS_ARGS) [list -clk_nets [join $clock_nets " "] \
   -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CLOCK_GATE_ROOT_BUFFER) \
   -max_skew $::env(CLOCK_TREE_MAX_SKEW) -max_slew $::env(CLOCK_TREE_MAX_SLEW) -apply_ndr none]

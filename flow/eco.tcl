@@ -11,6 +11,9 @@ foreach lib $::env(FAST_LIBS) {
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
+source $::env(PROJECT_DIR)/flow/clock_cells.tcl
+reserve_clock_cells
+
 # extraction reaches the timer only through a SPEF file
 proc extract_and_read {spef} {
   define_process_corner -ext_model_index 0 X

@@ -52,6 +52,9 @@ source $::env(BACKEND_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source $::env(PROJECT_DIR)/flow/clock_cells.tcl
+reserve_clock_cells
+
 repair_timing -setup -setup_margin $::setup_margin(cts) -repair_tns 100 -verbose
 
 repair_hold $::env(HOLD_BUF_CELL) $::hold_margin(cts)

@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PAIRS = [("filter0", "filter1"), ("fence0", "fence1"), ("ikey0", "ikey1"), ("ikey2", "ikey3")]
@@ -81,7 +85,10 @@ def sections(text, name):
 def read_def(path):
     with open(path) as handle:
         text = handle.read()
-    design = {"components": {}, "pins": {}, "nets": {}, "rows": []}
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "declared": {}}
+    for name in ("COMPONENTS", "PINS", "NETS"):
+        count = re.search(r"^\s*%s\s+(\d+)\s*;" % name, text, re.M)
+        design["declared"][name] = int(count.group(1)) if count else None
     design["dbu"] = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     die = [int(v) for v in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)", text).groups()]
     design["die"] = die
@@ -371,29 +378,113 @@ def check_chains(check, config, design, masters):
     check.item(lengths and max(lengths) - min(lengths) <= 1, f"core chains balanced, {min(lengths or [0])} to {max(lengths or [0])} long")
 
 
+def check_clock_cells(check, design, masters, clock_cells, clock_ports):
+    nets = design["nets"]
+    parsed = {"COMPONENTS": len(design["components"]), "PINS": len(design["pins"]), "NETS": len(nets)}
+    for section, count in parsed.items():
+        declared = design["declared"][section]
+        check.item(declared is not None and declared == count,
+                   f"final {section} read in full ({count} of {declared if declared is not None else 'no'} declared)")
+    master_of = {n: c[0] for n, c in design["components"].items()}
+    pins_of = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            pins_of.setdefault(inst, {})[pin] = net
+
+    def pins(inst, direction):
+        declared = masters[master_of[inst]]["pins"]
+        return [net for pin, net in pins_of.get(inst, {}).items() if declared.get(pin) == direction]
+
+    def is_repeater(master):
+        declared = list(masters[master]["pins"].values())
+        return re.match(r"(CK)?(BUF|INV|HB)", master) and declared.count("INPUT") == 1 and declared.count("OUTPUT") == 1
+
+    # clock nets, reached from the clock ports through buffers, inverters and the CLK to GCLK arc of clock gates
+    todo = []
+    for port in clock_ports:
+        net = design["pins"].get(port, {}).get("net")
+        check.item(net in nets, f"clock port {port} drives a net of the final netlist")
+        todo.append(net)
+    clock = set()
+    while todo:
+        net = todo.pop()
+        if net is None or net in clock:
+            continue
+        clock.add(net)
+        for inst, pin in nets.get(net, []):
+            if inst == "PIN":
+                continue
+            master = master_of[inst]
+            if master.startswith("ICG") and pin == "CLK":
+                todo.append(pins_of[inst].get("GCLK"))
+            elif is_repeater(master) and masters[master]["pins"].get(pin) == "INPUT":
+                todo.extend(pins(inst, "OUTPUT"))
+
+    reserved = sorted(inst for inst, master in master_of.items()
+                      if any(fnmatch.fnmatchcase(master, pattern) for pattern in clock_cells))
+    on_data = []
+    for inst in reserved:
+        outputs, inputs = pins(inst, "OUTPUT"), pins(inst, "INPUT")
+        if not outputs or not inputs or any(net not in clock for net in outputs + inputs):
+            on_data.append(inst)
+    masters_on_data = {}
+    for inst in on_data:
+        masters_on_data[master_of[inst]] = masters_on_data.get(master_of[inst], 0) + 1
+    summary = ", ".join(f"{count} {master}" for master, count in sorted(masters_on_data.items()))
+    check.item(not on_data, f"{len(reserved)} clock-only cells on {len(clock)} clock nets, {len(on_data)} on data nets"
+               + (f" ({summary})" if on_data else ""))
+    for inst in on_data:
+        outputs = " ".join(pins(inst, "OUTPUT")) or "nothing"
+        print(f"      {inst} {master_of[inst]} drives {outputs}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--floorplan", required=True, help="DEF after the floorplan")
-    parser.add_argument("--placed", required=True, help="DEF after placement")
-    parser.add_argument("--config", required=True, help="flow settings")
+    parser.add_argument("--floorplan", help="DEF after the floorplan")
+    parser.add_argument("--placed", help="DEF after placement")
+    parser.add_argument("--config", help="flow settings")
+    parser.add_argument("--final", help="DEF of the final database, for the clock-only cell rule")
+    parser.add_argument("--cells", default=str(ROOT / "tech" / "cells.mk"), help="cell lists of the technology set-up")
+    parser.add_argument("--clock-ports", nargs="+", default=["core_clk", "ring_clk"])
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
+    placement = [args.floorplan, args.placed, args.config]
+    if any(placement) and not all(placement):
+        parser.error("--floorplan, --placed and --config go together")
+    if not any(placement) and not args.final:
+        parser.error("nothing to check: give --floorplan, --placed and --config, or --final")
 
-    config = read_config(args.config)
-    masters, sites = read_lefs(args.lef)
-    floorplan = read_def(args.floorplan)
-    placed = read_def(args.placed)
-    unknown = sorted({c[0] for d in (floorplan, placed) for c in d["components"].values() if c[0] not in masters})
+    designs = {}
+    try:
+        masters, sites = read_lefs(args.lef)
+        if all(placement):
+            config = read_config(args.config)
+            designs["floorplan"] = read_def(args.floorplan)
+            designs["placed"] = read_def(args.placed)
+        if args.final:
+            clock_cells = read_config(args.cells).get("CLOCK_CELLS", "").split()
+            designs["final"] = read_def(args.final)
+    except OSError as error:
+        print(f"FAIL  cannot read {error.filename}: {error.strerror}")
+        return 1
+    if args.final and not clock_cells:
+        print(f"FAIL  no CLOCK_CELLS in {args.cells}")
+        return 1
+    unknown = sorted({c[0] for d in designs.values() for c in d["components"].values() if c[0] not in masters})
     if unknown:
         print("FAIL  masters without LEF: " + " ".join(unknown[:5]))
         return 1
 
     check = Check()
-    check_settings(check, config, placed)
-    check_utilization(check, config, floorplan, masters)
-    check_macros(check, config, placed, masters, sites)
-    check_pins(check, placed)
-    check_chains(check, config, placed, masters)
+    if all(placement):
+        placed = designs["placed"]
+        check_settings(check, config, placed)
+        check_utilization(check, config, designs["floorplan"], masters)
+        check_macros(check, config, placed, masters, sites)
+        check_pins(check, placed)
+        check_chains(check, config, placed, masters)
+    if args.final:
+        check_clock_cells(check, designs["final"], masters, clock_cells, args.clock_ports)
     print(f"{check.failures} failed")
     return 1 if check.failures else 0
 

@@ -125,15 +125,28 @@ DONT_USE = [
     ("HB3xp67_ASAP7_75t_*", "smaller delay cell, hold repair uses HB4xp67 alone"),
 ]
 
+# the tree's buffers in its own threshold voltage and every clock inverter are kept for the clock tree, so
+# synthesis and data repair never use them
+# an LVT tree misses the 350 ps insertion cap at SS by about 25 ps on this die
+CLOCK_VT = "SLVT"
 CLOCK_BUFFERS = ["BUFx4", "BUFx8", "BUFx12f", "BUFx16f", "BUFx24"]
-CLOCK_INVERTERS = ["CKINVDCx8", "CKINVDCx12", "CKINVDCx16", "CKINVDCx20"]
 CLOCK_ROOT = "BUFx24"
+CLOCK_INVERTERS = "CKINVDC*"
 HOLD_BUFFER = "HB4xp67"
 FILLERS = ["DECAPx10", "DECAPx6", "DECAPx4", "DECAPx2", "DECAPx1", "FILLER", "FILLERxp5"]
 
 
 def matches(pattern, name):
     return re.fullmatch(pattern.replace("*", ".*"), name) is not None
+
+
+def clock_tree_cell(cell):
+    return f"{cell}_ASAP7_75t_{VT_SUFFIX[CLOCK_VT]}"
+
+
+def clock_cells():
+    buffers = CLOCK_BUFFERS + [CLOCK_ROOT] * (CLOCK_ROOT not in CLOCK_BUFFERS)
+    return [clock_tree_cell(cell) for cell in buffers] + [f"{CLOCK_INVERTERS}_ASAP7_75t_*"]
 
 
 def check_cells():
@@ -143,11 +156,19 @@ def check_cells():
     for pattern, _ in DONT_USE:
         if not any(matches(pattern, name) for name in names):
             sys.exit(f"tech_setup: don't-use pattern {pattern} matches no cell of the kit")
-    for cell in CLOCK_BUFFERS + CLOCK_INVERTERS + [HOLD_BUFFER, "TIEHIx1", "TIELOx1"]:
+    for cell in [HOLD_BUFFER, "TIEHIx1", "TIELOx1"]:
         if f"{cell}_ASAP7_75t_L" not in names:
             sys.exit(f"tech_setup: {cell} is not in the kit's LVT libraries")
         if any(matches(pattern, f"{cell}_ASAP7_75t_L") for pattern, _ in DONT_USE):
             sys.exit(f"tech_setup: {cell} is on the don't-use list")
+
+    # a clock cell barred for another reason could never be freed for the tree
+    for pattern in clock_cells():
+        found = [name for name in names if matches(pattern, name)]
+        if not found:
+            sys.exit(f"tech_setup: clock cell {pattern} is not in the kit")
+        if any(matches(barred, name) for barred, _ in DONT_USE for name in found):
+            sys.exit(f"tech_setup: clock cell {pattern} is on the don't-use list")
     lef = read_text(next((PLATFORM / "lef").glob("asap7sc7p5t_28_R_1x_*.lef")))
     for cell in FILLERS:
         if f"MACRO {cell}_ASAP7_75t_R" not in lef:
@@ -156,8 +177,8 @@ def check_cells():
 
 def clock_cell_table():
     rows = []
-    for cell in CLOCK_BUFFERS + CLOCK_INVERTERS:
-        rise, fall = buffer_delay(invbuf_library("LVT", "SS"), f"{cell}_ASAP7_75t_L", 20.0, 20.0)
+    for cell in CLOCK_BUFFERS:
+        rise, fall = buffer_delay(invbuf_library(CLOCK_VT, "SS"), clock_tree_cell(cell), 20.0, 20.0)
         rows.append((cell, rise, fall))
     return rows
 
@@ -411,17 +432,16 @@ def write_outputs(fitted, out):
     lines = [f"# {STAMP}"]
     for pattern, reason in DONT_USE:
         lines.append(f"{pattern}  # {reason}")
+    for pattern in clock_cells():
+        lines.append(f"{pattern}  # clock tree only, freed for the tree builder and the tree scripts")
     (out / "dont_use.txt").write_text("\n".join(lines) + "\n")
-
-    def lvt(cells):
-        return " ".join(f"{cell}_ASAP7_75t_L" for cell in cells)
 
     make = [
         f"# {STAMP}",
-        "export DONT_USE_CELLS = " + " ".join(pattern for pattern, _ in DONT_USE),
-        f"export CTS_BUF_LIST = {lvt(CLOCK_BUFFERS)}",
-        f"export CLOCK_ROOT_BUFFER = {CLOCK_ROOT}_ASAP7_75t_L",
-        f"export CLOCK_INVERTERS = {lvt(CLOCK_INVERTERS)}",
+        "export DONT_USE_CELLS = " + " ".join([pattern for pattern, _ in DONT_USE] + clock_cells()),
+        "export CLOCK_CELLS = " + " ".join(clock_cells()),
+        "export CTS_BUF_LIST = " + " ".join(clock_tree_cell(cell) for cell in CLOCK_BUFFERS),
+        f"export CLOCK_ROOT_BUFFER = {clock_tree_cell(CLOCK_ROOT)}",
         "export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_R H",
         "export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_R L",
         f"export HOLD_BUF_CELL = {HOLD_BUFFER}_ASAP7_75t_R",
@@ -471,8 +491,8 @@ def write_outputs(fitted, out):
     macro_pin, hold_rows = hold_buffer_figures()
     report = [f"# {STAMP}", f"# FF delays at 10 ps input slew into one fakeram input ({macro_pin:.3f} fF)", "cell,vt,rise_ps,fall_ps"]
     report += [f"{cell},{vt},{rise:.1f},{fall:.1f}" for cell, vt, rise, fall in hold_rows]
-    report.append("# SS LVT delays at 20 ps input slew into 20 fF")
-    report += [f"{cell},LVT,{rise:.1f},{fall:.1f}" for cell, rise, fall in clock_cell_table()]
+    report.append(f"# SS {CLOCK_VT} delays at 20 ps input slew into 20 fF")
+    report += [f"{cell},{CLOCK_VT},{rise:.1f},{fall:.1f}" for cell, rise, fall in clock_cell_table()]
     (out / "cell_delays.csv").write_text("\n".join(report) + "\n")
 
     (out / "margins.tcl").write_text(MARGINS.format(stamp=STAMP))
