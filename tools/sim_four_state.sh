@@ -1,2 +1,5 @@
 #!/bin/sh
-exec poppy sim -f "$1" --top "$2" --seed "${SEED:-1}"
+list=$1
+top=$2
+shift 2
+exec poppy sim -f "$list" --top "$top" --seed "${SEED:-1}" "$@"
