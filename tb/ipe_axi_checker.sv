@@ -65,14 +65,13 @@ module ipe_axi_checker (
       if (arvalid && arready) begin
         fetch_class_t c;
         int expected_length;
-        c = classify(araddr);
+        c = classify_burst(araddr, arlen);
         if (arsize != 3'b101 || arburst != 2'b01)
           fail($sformatf("AR size %b burst %b", arsize, arburst));
         if (araddr[4:0] != 0 || {28'h0, araddr[11:0]} + 40'(32 * (arlen + 1)) > 40'd4096)
           fail($sformatf("AR %h length %0d crosses 4 KB or is unaligned", araddr, arlen));
         if (!c.hit) begin
-          if (!unmapped_ok)
-            fail($sformatf("AR %h matches no fetch of any run", araddr));
+          fail($sformatf("AR %h matches no fetch of any run", araddr));
         end else begin
           expected_length = c.kind == FETCH_KEYS ? 63 : c.kind == FETCH_POINTERS ? 15 : 31;
           if (arlen != expected_length)
@@ -87,8 +86,9 @@ module ipe_axi_checker (
           end else begin
             if (owed[arid].size() != 0 || (awaiting_pointers[arid] && !keys_failed[arid]))
               fail($sformatf("AR %h reuses id %0d before the last rlast of its fetch", araddr, arid));
+            // emptied slots all search region 0, so its addresses may be fetched for several slots at once
             for (int id = 0; id < 8; id++)
-              if (busy(3'(id)) && fetch_address[id] == araddr && id != arid)
+              if (busy(3'(id)) && fetch_address[id] == araddr && id != arid && c.region != 0)
                 fail($sformatf("AR %h fetched twice at once (ids %0d and %0d)", araddr, id, arid));
             fetch_address[arid] = araddr;
             awaiting_pointers[arid] = c.kind == FETCH_KEYS;

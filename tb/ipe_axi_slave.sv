@@ -97,7 +97,7 @@ module ipe_axi_slave (
       b.error_beat = -1;
       b.error_resp = 2'b00;
       b.hold = hold_enable && araddr == hold_address;
-      c = classify(araddr);
+      c = classify_burst(araddr, arlen);
       if (c.hit && c.kind == FETCH_POINTERS)
         b.fetch = keys_address(regions[c.region], c.partition);
       if (c.hit && c.kind == FETCH_KEYS)
@@ -128,7 +128,7 @@ module ipe_axi_slave (
           hold_reached = 1'b1;
         if (bursts[current].beat == bursts[current].length) begin
           if (bursts[current].address != bursts[current].fetch || bursts[current].error_beat < 0 ||
-              classify(bursts[current].address).kind != FETCH_KEYS)
+              classify_burst(bursts[current].address, 8'(bursts[current].length)).kind != FETCH_KEYS)
             poison_close(bursts[current].fetch);
           bursts.delete(current);
           current = -1;

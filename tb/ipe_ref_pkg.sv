@@ -22,6 +22,7 @@ package ipe_ref_pkg;
   };
 
   localparam logic [39:0] POINTER_OFFSET = 40'd131072;
+  localparam logic [31:0] RESET_POINTER = 32'h0000_5e70;
 
   // the ports are quiet from this edge after a reset pin falls, so that a
   // transfer can complete only on the edges before it.
@@ -75,6 +76,7 @@ package ipe_ref_pkg;
   logic [127:0] key_pool [$];
   logic [127:0] ghost_pool [$];
   logic [39:0]  next_free = 40'h3_1000_0000;
+  logic [127:0] reset_key;
 
   // configurations seen by the scoreboard
   runs_t  configs [$];
@@ -98,7 +100,7 @@ package ipe_ref_pkg;
   int     stray_target = -1;
   logic   ar_hold_enable = 1'b0;
   logic [39:0] ar_hold_address;
-  logic   unmapped_ok = 1'b0;
+  logic   reset_region_open = 1'b0;
   logic [39:0] hold_address;
   logic   hold_enable;
   logic   hold_release;
@@ -283,6 +285,30 @@ package ipe_ref_pkg;
     regions.push_back(d);
   endfunction
 
+  // A core reset leaves every descriptor at base 0 with one fence, so region
+  // 0 is a one-fence run at address 0. Its fences, filter words and keys
+  // share the same bytes, which all hold one key whose own probe is positive.
+  function automatic void build_reset_region();
+    desc_t d;
+    logic [127:0] key;
+    logic [33:0] h;
+    int n;
+    n = 0;
+    do begin
+      key = filler(36'(n));
+      h = h3(key);
+      n++;
+    end while (!(key[h[12:6]] & key[h[19:13]] & key[h[26:20]] & key[h[33:27]]));
+    for (int w = 0; w < 128; w++)
+      write_word(40'(16 * w), key);
+    for (int e = 0; e < 128; e++)
+      write_pointer(POINTER_OFFSET + 40'(4 * e), RESET_POINTER);
+    reset_key = key;
+    d = '0;
+    d.fence_count = 7'd1;
+    regions.push_front(d);
+  endfunction
+
   // reference lookup
 
   function automatic int fence_partition(desc_t d, logic [127:0] key);
@@ -342,9 +368,7 @@ package ipe_ref_pkg;
     steps = 0;
     for (int n = 0; n < r.count; n++) begin
       slot = r.order[n];
-      d = r.desc[slot];
-      if (!r.loaded[slot])
-        continue;
+      d = r.loaded[slot] ? r.desc[slot] : regions[0];
       if (r.failed[slot]) begin
         result.error = 1'b1;
         return result;
@@ -378,9 +402,7 @@ package ipe_ref_pkg;
     int slot, p;
     for (int n = 0; n < r.count; n++) begin
       slot = r.order[n];
-      d = r.desc[slot];
-      if (!r.loaded[slot])
-        continue;
+      d = r.loaded[slot] ? r.desc[slot] : regions[0];
       p = fence_partition(d, key);
       if (filter_positive(d, p, key))
         for (int e = 0; e < 128; e++)
@@ -417,6 +439,8 @@ package ipe_ref_pkg;
     logic [39:0] offset;
     c = '0;
     foreach (regions[i]) begin
+      if (i == 0 && !reset_region_open)
+        continue;
       c.region = i;
       if (address == regions[i].fence_base) begin
         c.hit = 1'b1;
@@ -446,6 +470,16 @@ package ipe_ref_pkg;
       end
     end
     c.hit = 1'b0;
+    return c;
+  endfunction
+
+  // fences, filter partition 0 and index block 0 of region 0 start at one
+  // address, where the burst length tells them apart
+  function automatic fetch_class_t classify_burst(logic [39:0] address, logic [7:0] length);
+    fetch_class_t c;
+    c = classify(address);
+    if (c.hit && c.region == 0 && c.kind == FETCH_FENCES)
+      c.kind = length == 8'd63 ? FETCH_KEYS : FETCH_FILTER;
     return c;
   endfunction
 

@@ -92,22 +92,57 @@ module ipe_tb;
   real ring_period = 10.0;
   real ring_phase = 3.37;
   real ring_stretch = 0.0;
+  real core_rise = 0.0;
+  real core_rise_due = 0.0;
+  real ring_rise = 0.0;
+  real ring_rise_due = 0.0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     core_clk = 1'b0;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    core_rise_due = core_period / 2.0;
+    forever begin
+      #(core_period / 2.0) core_clk = ~core_clk;
+      if (core_clk) begin
+        core_rise = $realtime;
+        core_rise_due = $realtime + core_period;
+      end
+    end
   end
 
   initial begin
     ring_clk = 1'b0;
     #(ring_phase);
+    ring_rise_due = $realtime + ring_period / 2.0;
     forever begin
       #(ring_period / 2.0) ring_clk = 1'b1;
+      ring_rise = $realtime;
+      ring_rise_due = $realtime + ring_period + ring_stretch;
       #(ring_period / 2.0 + ring_stretch) ring_clk = 1'b0;
       ring_stretch = 0.0;
     end
   end
+
+  // A reset pin that changes at the time of a rising edge of its clock races
+  // the first synchronizer flop, and the edge that sees it first is then
+  // undefined. The reset tasks move such a change a quarter period later.
+  function automatic logic on_edge(real rise, real rise_due);
+    return $realtime - rise < 0.01 || (rise_due - $realtime < 0.01 && $realtime - rise_due < 0.01);
+  endfunction
+
+  task automatic drive_core_reset(logic value);
+`ifndef RESET_ON_CLOCK_EDGE
+    while (on_edge(core_rise, core_rise_due))
+      #(core_period / 4.0);
+`endif
+    core_rst_n = value;
+  endtask
+
+  task automatic drive_ring_reset(logic value);
+    while (on_edge(ring_rise, ring_rise_due))
+      #(ring_period / 4.0);
+    ring_rst_n = value;
+  endtask
 
   // request stream
   typedef struct {
@@ -484,7 +519,7 @@ module ipe_tb;
   // resets
 
   task automatic core_reset_pulse(real length = 50.0);
-    core_rst_n = 1'b0;
+    drive_core_reset(1'b0);
     fork
       begin
         @(posedge core_clk);
@@ -494,7 +529,7 @@ module ipe_tb;
       end
       #(length);
     join
-    core_rst_n = 1'b1;
+    drive_core_reset(1'b1);
     first_access_check = 1'b1;
 
     configs.push_back(empty_runs());
@@ -507,9 +542,9 @@ module ipe_tb;
   endtask
 
   task automatic ring_reset_pulse(real length = 50.0);
-    ring_rst_n = 1'b0;
+    drive_ring_reset(1'b0);
     #(length);
-    ring_rst_n = 1'b1;
+    drive_ring_reset(1'b1);
     foreach (shadow_known[i])
       shadow_known[i] = 1'b0;
   endtask
@@ -780,9 +815,10 @@ module ipe_tb;
     r.order[0] = 3'd2;
     r.order[1] = 3'd5;
     r.desc[2] = d;
-    r.failed[2] = 1'b1;
     if (expect_result(r, 128'd120) !== {1'b1, 1'b0, 32'hA000_0002})
-      fail("model: a slot not loaded since the reset holds no keys");
+      fail("model: a slot not loaded since the reset passes other keys on");
+    if (expect_result(r, reset_key) !== {1'b1, 1'b0, RESET_POINTER})
+      fail("model: a slot not loaded since the reset searches address 0");
     r.failed[5] = 1'b1;
     if (expect_result(r, 128'd120) !== {1'b0, 1'b1, 32'h0})
       fail("model: failed slot");
@@ -1702,51 +1738,91 @@ module ipe_tb;
 
   // A beat on the ID of an index fetch whose key burst is back and whose
   // pointer AR is held is a stray, also when another fetch's pointer AR was
-  // accepted after this fetch took its entry.
+  // accepted after this fetch's key AR. The IDs are the design's choice:
+  // fills held at their last beat keep one to six entries busy, one of them
+  // is let go while the key AR of block x waits, and block o then misses.
+  // A trial counts when the AR channel shows a pointer AR on another ID
+  // accepted between the key AR of x and its held pointer AR.
   task automatic test_stray_window();
     desc_t runs [8];
     int order [8];
     desc_t d;
-    int parts [$];
+    logic [7:0] covered;
     order[0] = 2;
     runs[2] = build(8, 128, 128, 0, 0);
     d = runs[2];
     install(runs, 1, order);
-    for (int p = 0; p < 8; p++)
-      parts.push_back(p);
-    parts.shuffle();
+    covered = '0;
 
-    for (int trial = 0; trial < 3; trial++) begin
-      int first, second, waited;
+    for (int trial = 0; trial < 18 && $countones(covered) < 6; trial++) begin
+      int parts [$];
+      int busy, x, o, released, from, waited;
       logic [2:0] id;
       logic [7:0] status;
-      longint pointer_cycle, key_cycle;
-      first = parts[2 * trial];
-      second = parts[2 * trial + 1];
+      logic key_seen, window;
+      busy = 1 + trial % 6;
+      parts.delete();
+      for (int p = 0; p < 8; p++)
+        parts.push_back(p);
+      parts.shuffle();
+      x = parts[0];
+      o = parts[1];
 
-      // both filters resident, so that the keys miss only on their blocks
-      void'(send(negative_key(d, first)));
-      void'(send(negative_key(d, second)));
+      // cold caches, then the filters of x and o resident
+      apply(current, 2);
+      void'(send(negative_key(d, x)));
+      void'(send(negative_key(d, o)));
       drain();
-      cycles(20);
 
-      // both fetches take their entries while every AR waits
+      // busy entries
+      from = ar_log.size();
+      for (int i = 0; i < busy; i++) begin
+        hold_list.push_back(filter_address(d, parts[2 + i]));
+        void'(send(negative_key(d, parts[2 + i])));
+      end
+      waited = 0;
+      while (ar_log.size() - from < busy && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+
+      // the key AR of x waits alone
       arready_mode = 1;
       ar_trace.delete();
       ar_trace_on = 1'b1;
-      for (int i = 0; i < 4; i++)
-        void'(send(index_key(d, first, $urandom_range(127, 0))));
-      wait (axi_arvalid === 1'b1);
-      for (int i = 0; i < 8; i++)
-        void'(send(index_key(d, second, 16 * i + $urandom_range(15, 0))));
+      void'(send(index_key(d, x, $urandom_range(63, 0))));
+      void'(send(index_key(d, x, 64 + $urandom_range(63, 0))));
+      waited = 0;
+      while (!(axi_arvalid === 1'b1 && axi_araddr == keys_address(d, x)) && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+      if (waited >= 2000) begin
+        fail($sformatf("trial %0d: no key AR of block %0d", trial, x));
+        arready_mode = 0;
+        ar_trace_on = 1'b0;
+        hold_list.delete();
+        break;
+      end
+      id = axi_arid;
+
+      released = $urandom_range(busy - 1, 0);
+      hold_list.delete(released);
+      waited = 0;
+      while (beats_left(filter_address(d, parts[2 + released])) != 0 && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+      cycles(20);
+      void'(send(index_key(d, o, $urandom_range(127, 0))));
       cycles(80);
-      ar_hold_address = pointers_address(d, second);
+
+      ar_hold_address = pointers_address(d, x);
       ar_hold_enable = 1'b1;
       arready_mode = 0;
-
       waited = 0;
-      while (!(axi_arvalid === 1'b1 && axi_araddr == ar_hold_address && beats_left(keys_address(d, second)) == 0 &&
-               keys_address(d, second) inside {ar_log}) && waited < 3000) begin
+      while (!(axi_arvalid === 1'b1 && axi_araddr == ar_hold_address && beats_left(keys_address(d, x)) == 0 &&
+               keys_address(d, x) inside {ar_log[from:$]}) && waited < 3000) begin
         cycles(1);
         waited++;
       end
@@ -1754,95 +1830,117 @@ module ipe_tb;
       if (waited >= 3000) begin
         fail($sformatf("trial %0d: no pointer AR held after its key burst returned", trial));
         ar_hold_enable = 1'b0;
+        hold_list.delete();
         break;
       end
-      id = axi_arid;
 
-      pointer_cycle = -1;
-      key_cycle = -1;
-      foreach (ar_trace[i]) begin
-        if (ar_trace[i].address == pointers_address(d, first))
-          pointer_cycle = ar_trace[i].cycle;
-        if (ar_trace[i].address == keys_address(d, second))
-          key_cycle = ar_trace[i].cycle;
-      end
-      if (pointer_cycle < 0 || key_cycle < pointer_cycle || key_cycle - pointer_cycle > 2)
-        fail($sformatf("trial %0d: key AR of the second fetch in cycle %0d, pointer AR of the first in %0d",
-                       trial, key_cycle, pointer_cycle));
+      key_seen = 1'b0;
+      window = 1'b0;
+      foreach (ar_trace[i])
+        if (ar_trace[i].address == keys_address(d, x))
+          key_seen = 1'b1;
+        else if (key_seen && ar_trace[i].id != id && classify(ar_trace[i].address).kind == FETCH_POINTERS)
+          window = 1'b1;
 
       // the beat is dropped at once, so STRAY_BEAT is set before the held AR goes
-      stray_target = id;
-      strays_expected = 1'b1;
-      stray_requests++;
-      wait (strays_sent >= stray_requests);
-      stray_target = -1;
-      cycles(60);
-      read_status(status);
-      if (!status[STRAY_BEAT])
-        fail($sformatf("trial %0d: STRAY_BEAT clear after a stray beat on ID %0d", trial, id));
+      if (window) begin
+        stray_target = id;
+        strays_expected = 1'b1;
+        stray_requests++;
+        wait (strays_sent >= stray_requests);
+        stray_target = -1;
+        cycles(60);
+        read_status(status);
+        if (!status[STRAY_BEAT])
+          fail($sformatf("trial %0d: STRAY_BEAT clear after a stray beat on ID %0d", trial, id));
+        covered[id] = 1'b1;
+      end
       ar_hold_enable = 1'b0;
+      hold_list.delete();
       drain();
-      ring_write(REG_STATUS_CLEAR, 8'h10);
+      if (window)
+        ring_write(REG_STATUS_CLEAR, 8'h10);
     end
+    if ($countones(covered) < 6)
+      fail($sformatf("stray windows seen on IDs %b only", covered));
     strays_expected = 1'b0;
   endtask
 
-  // Fences past the count rise through the last block instead of repeating
-  // the last fence, so the lower candidates of the last fence step can lie
-  // past the count as well. The first keys all take the lowest candidate,
-  // one in each context.
-  task automatic test_fence_clamp();
-    int counts [2] = '{21, 2};
-    int slots [2] = '{4, 1};
-    foreach (counts[n]) begin
-      desc_t runs [8];
-      int order [8];
-      desc_t d;
-      int last, from;
-      logic [127:0] below [$];
-      logic [127:0] rest [$];
-      last = counts[n] - 1;
-      runs[slots[n]] = build(counts[n], 126, 128, 0, 0);
-      d = runs[slots[n]];
-      for (int i = last + 1; i < 64; i++)
-        write_word(d.fence_base + 40'(16 * i), index_key(d, last, 2 * (i - last)));
-      order[0] = slots[n];
-      install(runs, 1, order);
-
-      for (int k = 0; k < 16; k++)
-        if (4 * k > last) begin
-          below.push_back(fence_key(d, 4 * k));
-          below.push_back(index_key(d, last, 2 * (4 * k - last) + 1));
-          rest.push_back(fence_key(d, 4 * k + 1));
-          rest.push_back(fence_key(d, 4 * k + 2));
-          rest.push_back(fence_key(d, 4 * k + 3) + 128'd1);
-        end
-      while (below.size() < 32)
-        below.push_back(below[$urandom_range(below.size() - 1, 0)]);
-      for (int e = 0; e < 128; e += 5)
-        rest.push_back(index_key(d, last, e));
-      rest.push_back(index_key(d, last, 127) + 128'd1);
-      rest.push_back('1);
-      if (last > 0)
-        rest.push_back(index_key(d, last - 1, $urandom_range(127, 0)));
-      rest.shuffle();
-
-      from = ar_log.size();
-      foreach (below[i])
-        void'(send(below[i]));
-      drain();
-      foreach (rest[i])
-        void'(send(rest[i]));
-      drain();
-      if (!(filter_address(d, last) inside {ar_log[from:$]}))
-        fail($sformatf("no fetch of partition %0d for the keys past the last fence", last));
+  // no AR from ar_log[from] on reads a region of the runs given
+  function automatic void check_old_runs(int from, desc_t old [$]);
+    for (int i = from; i < ar_log.size(); i++) begin
+      fetch_class_t c;
+      c = classify(ar_log[i]);
+      if (c.hit)
+        foreach (old[n])
+          if (regions[c.region].fence_base == old[n].fence_base)
+            fail($sformatf("AR %h fetches the %s of partition %0d of a run installed before the core reset",
+                           ar_log[i], c.kind.name(), c.partition));
     end
+  endfunction
+
+  // A slot emptied by a core reset searches with one fence. The keys are the
+  // fences of the 64-fence run that the slot held, so that the candidates of
+  // the last fence step lie past the count. The first keys all take the
+  // lowest candidate, and they are sent while the fill of partition 0 is
+  // held until req_ready has stayed low, so that every context holds one.
+  task automatic test_fence_clamp();
+    desc_t runs [8];
+    int order [8];
+    desc_t d;
+    desc_t old [$];
+    logic [127:0] keys [$];
+    int slot, from, low, waited;
+    slot = $urandom_range(7, 0);
+    runs[slot] = build(64, 2, 8, 0, 0);
+    d = runs[slot];
+    old.push_back(d);
+    order[0] = slot;
+    install(runs, 1, order);
+
+    // a request is taken only once the fences are in, which the reset must not cut
+    void'(send(fence_key(d, 0)));
+    drain();
+    core_reset_pulse();
+    wait_status(CORE_RESET, 1'b0);
+    reset_region_open = 1'b1;
+    from = ar_log.size();
+    apply(with_order(current, 1, order), -1);
+
+    hold_list.push_back(filter_address(regions[0], 0));
+    low = 0;
+    waited = 0;
+    while (low < 200 && waited < 5000) begin
+      if (pending.size() < 2)
+        void'(send(fence_key(d, 4 * (1 + waited % 15))));
+      cycles(1);
+      low = req_ready === 1'b0 ? low + 1 : 0;
+      waited++;
+    end
+    if (low < 200)
+      fail("req_ready never stayed low while the fill of partition 0 was held");
+    hold_list.delete();
+    drain();
+
+    for (int i = 1; i < 64; i++)
+      keys.push_back(fence_key(d, i));
+    keys.push_back(fence_key(d, 63) + 128'd1);
+    keys.push_back(reset_key);
+    keys.push_back('1);
+    keys.shuffle();
+    foreach (keys[i])
+      void'(send(keys[i]));
+    drain();
+    check_old_runs(from, old);
+    reset_region_open = 1'b0;
   endtask
 
-  // Slots named after a core reset without a descriptor hold no keys. Their
-  // fetches may go anywhere outside the runs installed before the reset.
+  // After a core reset every slot is named without a descriptor, then one
+  // slot is loaded behind two emptied ones. No AR may read a region of the
+  // runs installed before the reset.
   task automatic test_reset_slots();
     desc_t runs [8];
+    desc_t old [$];
     int order [8];
     int slots [$];
     runs_t next;
@@ -1850,6 +1948,7 @@ module ipe_tb;
     int from;
     for (int s = 0; s < 8; s++) begin
       runs[s] = build(4, 20, 100, 0, 0);
+      old.push_back(runs[s]);
       slots.push_back(s);
     end
     slots.shuffle();
@@ -1861,18 +1960,17 @@ module ipe_tb;
         void'(send(index_key(runs[s], $urandom_range(3, 0), $urandom_range(127, 0))));
     drain();
 
-    // every slot named again, none loaded
     core_reset_pulse();
     wait_status(CORE_RESET, 1'b0);
-    unmapped_ok = 1'b1;
+    reset_region_open = 1'b1;
     from = ar_log.size();
     apply(with_order(current, 8, order), -1);
     for (int s = 0; s < 8; s++)
       for (int i = 0; i < 4; i++)
         void'(send(index_key(runs[s], $urandom_range(3, 0), $urandom_range(127, 0))));
+    void'(send(reset_key));
     drain();
 
-    // one slot loaded with a new run behind two emptied ones
     fresh = build(4, 20, 100, 0, 0);
     next = current;
     next.desc[slots[0]] = fresh;
@@ -1886,21 +1984,13 @@ module ipe_tb;
       void'(send(index_key(runs[slots[i % 3]], $urandom_range(3, 0), $urandom_range(127, 0))));
       void'(send(index_key(fresh, $urandom_range(3, 0), $urandom_range(127, 0))));
     end
+    void'(send(reset_key));
     drain();
-
-    for (int i = from; i < ar_log.size(); i++) begin
-      fetch_class_t c;
-      c = classify(ar_log[i]);
-      if (c.hit)
-        foreach (runs[s])
-          if (regions[c.region].fence_base == runs[s].fence_base)
-            fail($sformatf("AR %h fetches the %s of partition %0d of the run that slot %0d held before the reset",
-                           ar_log[i], c.kind.name(), c.partition, s));
-    end
-    unmapped_ok = 1'b0;
+    check_old_runs(from, old);
+    reset_region_open = 1'b0;
   endtask
 
-  // three directed cases, each from an idle core after a core reset
+  // three directed cases, each after a core reset
   task automatic test_directed();
     test_stray_window();
     core_reset_pulse();
@@ -2085,14 +2175,15 @@ module ipe_tb;
     accept_high = 0;
     current_index = 0;
     current = configs[0];
+    build_reset_region();
     model_check();
 
     // both resets from the start, checks once they have acted
     #45.0;
     checks_on = 1'b1;
     #20.0;
-    ring_rst_n = 1'b1;
-    core_rst_n = 1'b1;
+    drive_ring_reset(1'b1);
+    drive_core_reset(1'b1);
     @(negedge core_clk);
     axi_reset = 1'b0;
     ring.wait_first_access();
