@@ -16,5 +16,5 @@ EQUIV_RUN = $(PROJECT_DIR)/tools/equiv.sh
 
 export SYNTH PNR_EXE SIM EQUIV
 
-# four-state simulation of a file list: $(FOUR_STATE_SIM) FILE_LIST TOP
+# four-state simulation of a file list: $(FOUR_STATE_SIM) FILE_LIST TOP [PLUSARGS]
 FOUR_STATE_SIM = $(PROJECT_DIR)/tools/sim_four_state.sh
