@@ -14,11 +14,21 @@ TAP_CELL = $(call tech_cell,TAP_CELL_NAME)
 FILL_CELLS = $(foreach cell,$(call tech_cell,FILL_CELLS),$(cell) $(cell:_R=_L) $(cell:_R=_SL))
 PHYSICAL_CELLS = $(TAP_CELL) $(FILL_CELLS)
 
-# clock tree, from the technology set-up's clock buffers
+# clock tree, from the technology set-up's clock cells
 CLOCK_BUFFERS ?= $(call tech_cell,CTS_BUF_LIST)
 # registers of one gate in a region of the core that get a copy of the gate there; 0 copies none
 CLOCK_GATE_COPY_MIN ?= 8
 CLOCK_TREE_TAPS ?= 32
+# root, trunk and H-tree buffer, faster than the largest one at these loads, with its repeater distance for a
+# 45 ps slew aim at SS (scripts/clock_repeater.py), and the gates that a tap may drive
+CLOCK_HTREE_BUFFER ?= $(filter BUFx16f%,$(CLOCK_BUFFERS))
+CLOCK_REPEATER_UM ?= 99
+CLOCK_TAP_MAX_SINKS ?= 16
+# leaf clusters of the tree builder, and leaf buffers that a gate may drive without the builder's root buffer
+CLOCK_LEAF_SINKS ?= 64
+CLOCK_LEAF_DIAMETER_UM ?= 60
+CLOCK_GATE_MAX_LEAVES ?= 3
+CLOCK_TREE_MAX_SKEW ?= 50
 CTS_SETTINGS = \
   SKIP_CTS_REPAIR_TIMING=1 \
   PRE_CTS_TCL=$(PROJECT_DIR)/flow/cts.tcl \
@@ -28,13 +38,18 @@ CTS_SETTINGS = \
   CLOCK_RING_PORT=ring_clk \
   CLOCK_TREE_TAPS=$(CLOCK_TREE_TAPS) \
   CLOCK_GATE_COPY_MIN=$(CLOCK_GATE_COPY_MIN) \
-  CLOCK_ROOT_BUFFER=$(call tech_cell,CLOCK_ROOT_BUFFER) \
-  CLOCK_HTREE_BUFFER=$(call tech_cell,CLOCK_ROOT_BUFFER) \
+  CLOCK_REPEATER_UM=$(CLOCK_REPEATER_UM) \
+  CLOCK_TAP_MAX_SINKS=$(CLOCK_TAP_MAX_SINKS) \
+  CLOCK_LEAF_SINKS=$(CLOCK_LEAF_SINKS) \
+  CLOCK_LEAF_DIAMETER_UM=$(CLOCK_LEAF_DIAMETER_UM) \
+  CLOCK_GATE_MAX_LEAVES=$(CLOCK_GATE_MAX_LEAVES) \
+  CLOCK_ROOT_BUFFER=$(CLOCK_HTREE_BUFFER) \
+  CLOCK_HTREE_BUFFER=$(CLOCK_HTREE_BUFFER) \
   CLOCK_TAP_BUFFER=$(call tech_cell,CLOCK_ROOT_BUFFER) \
   CLOCK_GATE_ROOT_BUFFER=$(call tech_cell,CLOCK_ROOT_BUFFER) \
   CLOCK_GATE_CELL=ICGx4_ASAP7_75t_SL \
   CLOCK_MACRO_BUFFER=BUFx12f_ASAP7_75t_L \
-  CLOCK_TREE_MAX_SKEW=50 \
+  CLOCK_TREE_MAX_SKEW=$(CLOCK_TREE_MAX_SKEW) \
   CLOCK_TREE_MAX_SLEW=60 \
   CLOCK_SKEW_WINDOW=50 \
   CLOCK_SKEW_STEP=15 \
@@ -62,13 +77,16 @@ CHECKS      = $(FLOW_WORK)/checks
 SIGNOFF_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/$(TOP)/parasitics
 SCAN_SIM ?= $(PROJECT_DIR)/tools/scan_sim.sh
 
-.PHONY: cts grt route finish eco views checks check-cases signoff
+.PHONY: cts grt route finish eco views checks power-groups check-cases signoff
 
 # clock tree, then setup and hold repair against the built tree
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/timing_tables.tcl \
-                      flow/clock_cells.tcl tech/cells.mk tech/margins.tcl tech/rc.tcl
+STAMP_WORDS_cts = $(BACKEND_SETTINGS)
+$(STAMPS)/cts.sha: flow/cts.tcl flow/post_cts.tcl flow/timing_tables.tcl flow/clock_cells.tcl \
+                   tech/cells.mk tech/margins.tcl tech/rc.tcl
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) $(BACKEND_SETTINGS) do-cts
 	cat $(STAGE_REPORTS)/clock_tree.rpt $(STAGE_REPORTS)/4_cts_summary.rpt
@@ -130,7 +148,10 @@ $(VIEWS)/$(TOP).gds: $(ECO_RESULTS)/6_final.gds flow/views.tcl $(SDC) constraint
 	ls -l $(VIEWS)
 
 # the project's own checks on the final database
-checks: $(VIEWS)/$(TOP).gds scripts/check_clock_tree.py scripts/check_vt_share.py \
+# insertion budget at SS by stage, ps: root to tap, tap to gate, gate to register
+CLOCK_STAGE_BUDGET ?= 250 20 90
+checks: $(VIEWS)/$(TOP).gds scripts/check_clock_tree.py scripts/check_clock_stages.py scripts/check_vt_share.py \
+        scripts/check_floorplan.py flow/clock_stages.tcl \
         scripts/check_correlation.py scripts/check_stage_margin.py scripts/check_scan_shift.py
 	rm -rf $(CHECKS) && mkdir -p $(CHECKS)
 	DATABASE=$(ECO_RESULTS)/6_final.odb OUT=$(CHECKS) SDC=$(SDC) \
@@ -138,9 +159,16 @@ checks: $(VIEWS)/$(TOP).gds scripts/check_clock_tree.py scripts/check_vt_share.p
 	SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" PROJECT_DIR=$(PROJECT_DIR) \
 	  $(PNR_RUN) flow/final_tables.tcl > $(CHECKS)/final_tables.log 2>&1 \
 	  || { tail -30 $(CHECKS)/final_tables.log; exit 1; }
+	DATABASE=$(ECO_RESULTS)/6_final.odb OUT=$(CHECKS) SDC=$(SDC) SPEF_SLOW=$(VIEWS)/$(TOP)_slow.spef \
+	SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	  $(PNR_RUN) flow/clock_stages.tcl > $(CHECKS)/clock_stages.log 2>&1 \
+	  || { tail -30 $(CHECKS)/clock_stages.log; exit 1; }
 	status=0; \
 	python3 scripts/check_clock_tree.py $(CHECKS)/clock_sinks.csv || status=1; \
+	python3 scripts/check_clock_stages.py $(CHECKS)/clock_stages.csv $(CHECKS)/clock_tree_nets.csv \
+	  --budget $(CLOCK_STAGE_BUDGET) || status=1; \
 	python3 scripts/check_vt_share.py $(VIEWS)/$(TOP).v || status=1; \
+	$(CHECK_FLOORPLAN) --final $(ECO_RESULTS)/6_final.def || status=1; \
 	python3 scripts/check_correlation.py $(CHECKS)/global_route_paths.csv $(CHECKS)/worst_paths.csv || status=1; \
 	python3 scripts/check_stage_margin.py --margins tech/margins.tcl \
 	  $(STAGE_REPORTS)/4_cts_endpoints.csv $(CHECKS)/endpoints.csv || status=1; \
@@ -148,10 +176,20 @@ checks: $(VIEWS)/$(TOP).gds scripts/check_clock_tree.py scripts/check_vt_share.p
 	  --work $(CHECKS)/scan --libs $(SLOW_LIBS) --simulator $(SCAN_SIM) || status=1; \
 	exit $$status
 
+# power by group at SS on the final database, with its extraction
+power-groups: $(VIEWS)/$(TOP).gds flow/power_groups.tcl
+	mkdir -p $(CHECKS)
+	DATABASE=$(ECO_RESULTS)/6_final.odb SDC=$(SDC) SPEF_SLOW=$(VIEWS)/$(TOP)_slow.spef SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	  $(PNR_RUN) flow/power_groups.tcl > $(CHECKS)/power_groups.log 2>&1 || { tail -30 $(CHECKS)/power_groups.log; exit 1; }
+	grep -A 10 '^Group' $(CHECKS)/power_groups.log
+
 # each check must fail on its bad case
 check-cases:
 	rm -rf $(CHECKS)/cases && mkdir -p $(CHECKS)/cases
 	! python3 scripts/check_clock_tree.py tests/cases/clock_skew_bad.csv
+	! python3 scripts/check_clock_stages.py tests/cases/clock_slew_bad/stages.csv tests/cases/clock_slew_bad/nets.csv
+	! $(CHECK_FLOORPLAN) --final tests/cases/clock_cell_bad.def > $(CHECKS)/cases/clock_cells.log
+	grep -q "^FAIL  .*, 2 on data nets" $(CHECKS)/cases/clock_cells.log
 	! python3 scripts/check_vt_share.py tests/cases/vt_share_bad.v
 	! python3 scripts/check_correlation.py tests/cases/correlation_bad/global_route.csv tests/cases/correlation_bad/extracted.csv
 	! python3 scripts/check_stage_margin.py --margins tech/margins.tcl tests/cases/stage_margin_bad/cts.csv \
@@ -169,4 +207,5 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) bench-four-state || status=1; \
 	exit $$status

@@ -173,11 +173,14 @@ foreach iterm [$root_net getITerms] {
     dict set kept $nearest [concat [dict get $kept $nearest] $members]
   }
 
+  set parts [dict values $kept]
+  if {[llength $parts] < 2} {
+    continue
+  }
+
   # the largest region stays on the gate, each other one gets a copy beside its registers
   set index 0
-  set sizes [lmap region [dict keys $kept] {list [llength [dict get $kept $region]] $region}]
-  foreach entry [lsort -integer -decreasing -index 0 $sizes] {
-    set members [dict get $kept [lindex $entry 1]]
+  foreach members [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $parts] {
     set sum_x 0
     set sum_y 0
     foreach sink $members {
@@ -260,7 +263,7 @@ while {[llength [lindex $nodes 0]] > 1} {
   set nodes [linsert $nodes 0 $upper]
 }
 
-# root buffer beside the pin, trunk to the top of the H-tree
+# root buffer beside the pin
 set pin_box [$port getBBox]
 set root [new_buffer clock_root $::env(CLOCK_ROOT_BUFFER) [$pin_box xMin] [[$block getCoreArea] yMin]]
 [$root findITerm A] connect $root_net
@@ -269,10 +272,73 @@ set trunk [new_clock_net clock_trunk]
 set tree_nets [list $trunk]
 set tree_insts [list $root]
 
-# buffers stand on every second level of the H-tree and at the taps; the levels between are wire junctions
-set drivers [list $trunk]
+proc distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# trunk repeaters at equal steps up from the root and then across to the top of the H-tree, none farther
+# apart than the repeater distance
+set repeat [expr {$::env(CLOCK_REPEATER_UM) * $dbu}]
+lassign [pin_xy [$root findITerm Y]] root_x root_y
+set top [lindex $nodes 0 0]
+set trunk_length [distance [list $root_x $root_y] $top]
+set steps [expr {max(1, int(ceil(double($trunk_length) / $repeat)))}]
+set rise [expr {abs([lindex $top 1] - $root_y)}]
+set parent $trunk
+for {set step 1} {$step < $steps} {incr step} {
+  set along [expr {double($step) * $trunk_length / $steps}]
+  if {$along <= $rise} {
+    set point [list $root_x [expr {$root_y + ([lindex $top 1] > $root_y ? $along : -$along)}]]
+  } else {
+    set across [expr {$along - $rise}]
+    set point [list [expr {$root_x + ([lindex $top 0] > $root_x ? $across : -$across)}] [lindex $top 1]]
+  }
+  set buffer [new_buffer clock_trunk_$step $::env(CLOCK_HTREE_BUFFER) {*}$point]
+  [$buffer findITerm A] connect $parent
+  set parent [new_clock_net clock_trunk_${step}_out]
+  [$buffer findITerm Y] connect $parent
+  lappend tree_insts $buffer
+  lappend tree_nets $parent
+}
+puts [format "clock trunk: %.1f um, %d repeaters" [microns $trunk_length] [expr {$steps - 1}]]
+
+# a level between the top and the taps stays a wire junction only while every net through it keeps within the
+# repeater distance from its driver and within twice that distance of wire in all; the lowest levels, whose
+# arms are shortest, are judged first
+proc arm {nodes level index} {
+  return [distance [lindex $nodes $level $index] [lindex $nodes [expr {$level - 1}] [expr {$index / 2}]]]
+}
+set junctions {}
+for {set level [expr {$levels - 1}]} {$level >= 1} {incr level -1} {
+  if {[lsearch $junctions [expr {$level + 1}]] >= 0} {
+    continue
+  }
+  set longest_path 0
+  set most_wire 0
+  foreach driver_index [lsearch -all [lindex $nodes [expr {$level - 1}]] *] {
+    set wire 0
+    foreach index [list [expr {2 * $driver_index}] [expr {2 * $driver_index + 1}]] {
+      set upper [arm $nodes $level $index]
+      set wire [expr {$wire + $upper}]
+      foreach below [list [expr {2 * $index}] [expr {2 * $index + 1}]] {
+        set lower [arm $nodes [expr {$level + 1}] $below]
+        set wire [expr {$wire + $lower}]
+        set longest_path [expr {max($longest_path, $upper + $lower)}]
+      }
+    }
+    set most_wire [expr {max($most_wire, $wire)}]
+  }
+  puts [format "H-tree level %d as a junction: path up to %.1f um, net wire up to %.1f um" $level \
+    [microns $longest_path] [microns $most_wire]]
+  if {$longest_path <= $repeat && $most_wire <= 2 * $repeat} {
+    lappend junctions $level
+  }
+}
+puts "H-tree levels left as wire junctions: $junctions"
+
+set drivers [list $parent]
 for {set level 0} {$level <= $levels} {incr level} {
-  set buffered [expr {$level == $levels || ($levels - $level) % 2 == 0}]
+  set buffered [expr {[lsearch $junctions $level] < 0}]
   set next {}
   set index 0
   foreach node [lindex $nodes $level] {
@@ -303,23 +369,32 @@ for {set level 0} {$level <= $levels} {incr level} {
   set drivers $next
 }
 
-# each sink moves from the port net to its nearest tap, since the median split gives every tap the same number
-# of gates however far they lie; a tap left without sinks is removed
+# each sink moves from the port net to the nearest tap that has room left, since the median split gives every
+# tap the same number of gates however far they lie, and a tap with too many gates breaks the clock slew limit;
+# a tap left without sinks is removed
 set tap_nets $drivers
 set taps_xy [lmap net $tap_nets {pin_xy [[[lindex [$net getITerms] 0] getInst] findITerm Y]}]
-set groups [lmap net $tap_nets {list}]
-foreach sink $sinks {
+set pairs {}
+foreach sink $sinks sink_index [lsearch -all $sinks *] {
   lassign $sink iterm x y
-  set best 0
-  set best_distance inf
-  foreach tap_xy $taps_xy index [lsearch -all $tap_nets *] {
-    set distance [expr {abs($x - [lindex $tap_xy 0]) + abs($y - [lindex $tap_xy 1])}]
-    if {$distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
+  foreach tap_xy $taps_xy tap_index [lsearch -all $tap_nets *] {
+    lappend pairs [list [distance [list $x $y] $tap_xy] $sink_index $tap_index]
   }
-  lset groups $best [concat [lindex $groups $best] [list $sink]]
+}
+set room [lrepeat [llength $tap_nets] $::env(CLOCK_TAP_MAX_SINKS)]
+set placed {}
+set groups [lmap net $tap_nets {list}]
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair length sink_index tap_index
+  if {[dict exists $placed $sink_index] || [lindex $room $tap_index] == 0} {
+    continue
+  }
+  dict set placed $sink_index $tap_index
+  lset room $tap_index [expr {[lindex $room $tap_index] - 1}]
+  lset groups $tap_index [concat [lindex $groups $tap_index] [list [lindex $sinks $sink_index]]]
+}
+if {[dict size $placed] != [llength $sinks]} {
+  utl::error FLW 946 "taps hold [dict size $placed] of [llength $sinks] sinks, raise CLOCK_TAP_MAX_SINKS"
 }
 set report [open $::env(REPORTS_DIR)/clock_taps.rpt w]
 puts $report [format "%-12s %5s %9s %9s %9s" tap sinks x_um y_um farthest_um]
@@ -345,8 +420,9 @@ foreach group $groups net $tap_nets {
 }
 close $report
 
-# trunk and H-tree at double width and spacing on the upper layers
-create_ndr -name clock_trunk -width {M1:M5 *1 M6:M7 *2 M8:M9 *1} -spacing {M1:M5 *1 M6:M7 *2 M8:M9 *1}
+# trunk and H-tree at double spacing on the upper layers; the rule widens nothing, because the router lays a
+# wider M6 or M7 wire at the least width and then drops its spacing too
+create_ndr -name clock_trunk -spacing {M1:M5 *1 M6:M7 *2 M8:M9 *1}
 foreach net $tree_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -376,4 +452,5 @@ free_clock_cells
 
 set ::env(CTS_ARGS) [list -clk_nets [join $clock_nets " "] \
   -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CLOCK_GATE_ROOT_BUFFER) \
-  -max_skew $::env(CLOCK_TREE_MAX_SKEW) -max_slew $::env(CLOCK_TREE_MAX_SLEW) -apply_ndr none]
+  -max_skew $::env(CLOCK_TREE_MAX_SKEW) -max_slew $::env(CLOCK_TREE_MAX_SLEW) -apply_ndr none \
+  -sink_clustering_size $::env(CLOCK_LEAF_SINKS) -sink_clustering_max_diameter $::env(CLOCK_LEAF_DIAMETER_UM)]
