@@ -32,6 +32,8 @@ export CORE_MARGIN_UM          = 2.16
 export CORE_WIDTH_UM           = 254.124
 export CORE_HEIGHT_UM          = 159.030
 export POST_FLOORPLAN_TCL      = $(PROJECT_DIR)/flow/scan_swap.tcl
+# slowest threshold voltage of the scan flops, R or L
+export FLOP_VT                ?= R
 export IO_CONSTRAINTS          = $(PROJECT_DIR)/flow/pins.tcl
 export IO_PLACER_H             = M4
 export IO_PLACER_V             = M5

@@ -1,5 +1,8 @@
 # runs before the floorplan, which reads DIE_AREA and CORE_AREA set here
 
+# the floorplan step's timing repair does not bar the don't-use cells by itself
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

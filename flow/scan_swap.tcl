@@ -28,10 +28,15 @@ proc swap_flop {inst twin scan_enable} {
   [$scan findITerm SE] connect $scan_enable
 }
 
+# flops take at least the speed of FLOP_VT (R or L); synthesis keeps its faster choices
+set floor [expr {[info exists ::env(FLOP_VT)] ? $::env(FLOP_VT) : "R"}]
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} $name -> drive vt]} {
+    if {$floor eq "L" && $vt eq "R"} {
+      set vt L
+    }
     set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
     if {$twin eq "NULL"} {
       utl::error FLW 922 "[$inst getName]: no scan twin SDFHx${drive}_ASAP7_75t_$vt"
