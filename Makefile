@@ -49,7 +49,7 @@ EXPORT = RESULTS=$(RESULTS) REPORTS=$(REPORTS) LEFS="$(CELL_LEFS) $(MACRO_LEFS)"
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(MACRO_LEFS) $(CELL_LEFS)
 
 .PHONY: all synth floorplan place picture readme-picture equiv check-floorplan check-floorplan-case early ci-flow ci reset-x \
-        model tech handoff clean-flow FORCE
+        bench-four-state model tech handoff clean-flow FORCE
 all: ci-flow
 
 # a stamp is rewritten only when the content of its inputs changes, so a stage reruns only then
@@ -154,6 +154,12 @@ reset-x:
 # the technology set-up, regenerated from the installed kit with the project's router
 tech:
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) python3 scripts/tech_setup.py --work build/tech --out tech
+
+# bench run random at seed 3 in four states over eight scheduling seeds, and its bad input (the core reset
+# pin back on the clock edge) must fail
+bench-four-state:
+	SIM=$(FOUR_STATE_SIM) scripts/four_state_run.sh
+	! SIM=$(FOUR_STATE_SIM) scripts/four_state_run.sh --bad-input
 
 model:
 	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }

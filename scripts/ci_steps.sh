@@ -27,6 +27,7 @@ step "four-state reset check and its bad input" make reset-x
 step "synthesis, floorplan and placement" make NUM_CORES="$threads" synth floorplan place
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check rejects its bad case" make check-floorplan-case
+step "layout checks reject their bad cases" make check-cases
 step "placed netlist equivalent to the RTL" make NUM_CORES="$threads" equiv
 step "early sign-off on the placed design" make early
 
