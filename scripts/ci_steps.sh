@@ -24,6 +24,7 @@ step() {
 step "sign-off lock, design, bench, mutants and coverage" \
   signoff run signoff/ipe.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/ci-function
 step "four-state reset check and its bad input" make reset-x
+step "four-state bench run random at seed 3 and its bad input" make bench-four-state
 step "synthesis, floorplan and placement" make NUM_CORES="$threads" synth floorplan place
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check rejects its bad case" make check-floorplan-case
