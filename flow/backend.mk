@@ -24,10 +24,9 @@ CLOCK_TREE_TAPS ?= 32
 CLOCK_HTREE_BUFFER ?= $(filter BUFx16f%,$(CLOCK_BUFFERS))
 CLOCK_REPEATER_UM ?= 99
 CLOCK_TAP_MAX_SINKS ?= 16
-# leaf clusters of the tree builder, and leaf buffers that a gate may drive without the builder's root buffer
+# leaf clusters of the tree builder
 CLOCK_LEAF_SINKS ?= 64
 CLOCK_LEAF_DIAMETER_UM ?= 60
-CLOCK_GATE_MAX_LEAVES ?= 3
 CLOCK_TREE_MAX_SKEW ?= 50
 CTS_SETTINGS = \
   SKIP_CTS_REPAIR_TIMING=1 \
@@ -42,7 +41,6 @@ CTS_SETTINGS = \
   CLOCK_TAP_MAX_SINKS=$(CLOCK_TAP_MAX_SINKS) \
   CLOCK_LEAF_SINKS=$(CLOCK_LEAF_SINKS) \
   CLOCK_LEAF_DIAMETER_UM=$(CLOCK_LEAF_DIAMETER_UM) \
-  CLOCK_GATE_MAX_LEAVES=$(CLOCK_GATE_MAX_LEAVES) \
   CLOCK_ROOT_BUFFER=$(CLOCK_HTREE_BUFFER) \
   CLOCK_HTREE_BUFFER=$(CLOCK_HTREE_BUFFER) \
   CLOCK_TAP_BUFFER=$(call tech_cell,CLOCK_ROOT_BUFFER) \
@@ -77,7 +75,7 @@ CHECKS      = $(FLOW_WORK)/checks
 SIGNOFF_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/$(TOP)/parasitics
 SCAN_SIM ?= $(PROJECT_DIR)/tools/scan_sim.sh
 
-.PHONY: cts grt route finish eco views checks power-groups check-cases signoff
+.PHONY: cts equiv-cts grt route finish eco views checks power-groups check-cases signoff
 
 # clock tree, then setup and hold repair against the built tree
 cts: $(RESULTS)/4_cts.odb
@@ -90,6 +88,20 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) $(BACKEND_SETTINGS) do-cts
 	cat $(STAGE_REPORTS)/clock_tree.rpt $(STAGE_REPORTS)/4_cts_summary.rpt
+
+# the tree stage's netlist against the RTL, since the gate copies first appear here; the same netlist with one
+# register moved onto another unit's gated clock must fail
+$(RESULTS)/4_cts.v: $(RESULTS)/4_cts.odb flow/export.tcl
+	STAGE=4_cts $(EXPORT) > $(REPORTS)/4_cts_export.log 2>&1 || { tail -20 $(REPORTS)/4_cts_export.log; exit 1; }
+
+equiv-cts: $(RESULTS)/4_cts.v $(STAMPS)/synth.sha tools/equiv.sh scripts/miswire_clock.py
+	EQUIV_TOP=$(TOP) EQUIV_SOURCES="$(RTL_FILES)" EQUIV_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	EQUIV_STAGES=$(SYNTH_DIR)/stages NUM_CORES=$(NUM_CORES) \
+	  $(EQUIV_RUN) $(RESULTS)/4_cts.v $(FLOW_WORK)/equiv_cts
+	python3 scripts/miswire_clock.py $(RESULTS)/4_cts.v $(FLOW_WORK)/equiv_cts_bad.v
+	! EQUIV_TOP=$(TOP) EQUIV_SOURCES="$(RTL_FILES)" EQUIV_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	  EQUIV_STAGES=$(SYNTH_DIR)/stages NUM_CORES=$(NUM_CORES) \
+	  $(EQUIV_RUN) $(FLOW_WORK)/equiv_cts_bad.v $(FLOW_WORK)/equiv_cts_bad
 
 # global route with its repairs and antenna repair
 grt: $(RESULTS)/5_1_grt.odb

@@ -75,22 +75,51 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 close $out
 
-# every net of the trunk, the H-tree and the taps, with the slowest edge at its loads
+# every net of the clock network, traced from the clock ports through buffers, inverters and the clock gates'
+# clock pins, with the slowest edge at its loads
 set out [open $::env(OUT)/clock_tree_nets.csv w]
-puts $out "net,driver,loads,slew_ps"
-foreach net [[ord::get_db_block] getNets] {
-  set driver [driver_of $net]
-  if {$driver eq "NULL" || ![regexp {^clock_(root|trunk_[0-9]+|h[0-9]+_[0-9]+|tap_[0-9]+)$} [[$driver getInst] getName]]} {
+puts $out "net,kind,driver,loads,slew_ps"
+set pending {}
+foreach port {core_clk ring_clk} {
+  lappend pending [[[ord::get_db_block] findBTerm $port] getNet]
+}
+set seen [dict create]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  if {[dict exists $seen [$net getName]]} {
     continue
   }
+  dict set seen [$net getName] 1
   set worst 0.0
   set loads 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
-      incr loads
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+    incr loads
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|CKINV|INV)} $master]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pending [[$inst findITerm GCLK] getNet]
     }
   }
-  puts $out [format "%s,%s,%d,%.1f" [$net getName] [[$driver getInst] getName] $loads $worst]
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set name [[$driver getInst] getName]
+  if {[regexp {^clock_tap_} $name]} {
+    set kind tap
+  } elseif {[regexp {^clock_(root|trunk_[0-9]+|h[0-9]+_[0-9]+)$} $name]} {
+    set kind trunk
+  } elseif {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set kind gate
+  } else {
+    set kind leaf
+  }
+  puts $out [format "%s,%s,%s,%d,%.1f" [$net getName] $kind $name $loads $worst]
 }
 close $out

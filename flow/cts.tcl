@@ -302,9 +302,10 @@ for {set step 1} {$step < $steps} {incr step} {
 }
 puts [format "clock trunk: %.1f um, %d repeaters" [microns $trunk_length] [expr {$steps - 1}]]
 
-# a level between the top and the taps stays a wire junction only while every net through it keeps within the
-# repeater distance from its driver and within twice that distance of wire in all; the lowest levels, whose
-# arms are shortest, are judged first
+# a level between the top and the taps stays a wire junction only while every net through it keeps within three
+# quarters of the repeater distance from its driver and within one and a half times that distance of wire in all,
+# where a fork of four loads still meets the trunk's slew aim; the lowest levels, whose arms are shortest, are
+# judged first
 proc arm {nodes level index} {
   return [distance [lindex $nodes $level $index] [lindex $nodes [expr {$level - 1}] [expr {$index / 2}]]]
 }
@@ -330,7 +331,7 @@ for {set level [expr {$levels - 1}]} {$level >= 1} {incr level -1} {
   }
   puts [format "H-tree level %d as a junction: path up to %.1f um, net wire up to %.1f um" $level \
     [microns $longest_path] [microns $most_wire]]
-  if {$longest_path <= $repeat && $most_wire <= 2 * $repeat} {
+  if {$longest_path <= 0.75 * $repeat && $most_wire <= 1.5 * $repeat} {
     lappend junctions $level
   }
 }

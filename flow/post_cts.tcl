@@ -3,40 +3,6 @@ source $::env(PROJECT_DIR)/tech/margins.tcl
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 
-# the tree builder starts every gated net with a root buffer; where that buffer only drives two or three leaf
-# buffers it adds a stage to the latest sinks, so the gate drives them itself (more would slow the gate's edge)
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
-  }
-}
-set removed 0
-foreach inst $gates {
-  set gated [[$inst findITerm GCLK] getNet]
-  set loads [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] != 1} {
-    continue
-  }
-  set root [[lindex $loads 0] getInst]
-  if {![string match BUF* [[$root getMaster] getName]]} {
-    continue
-  }
-  set below [[$root findITerm Y] getNet]
-  set leaves [lmap iterm [$below getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $leaves] == 0 || [llength $leaves] > $::env(CLOCK_GATE_MAX_LEAVES) || [llength [lsearch -all -inline -not -glob [lmap iterm $leaves {[[$iterm getInst] getMaster] getName}] BUF*]] > 0} {
-    continue
-  }
-  foreach iterm $leaves {
-    $iterm disconnect
-    $iterm connect $gated
-  }
-  odb::dbInst_destroy $root
-  odb::dbNet_destroy $below
-  incr removed
-}
-puts "gate root buffers removed: $removed"
-
 # macro clocks back on their own gates, each a leaf of the register tree
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name

@@ -8,10 +8,10 @@ STAGES = (("root to tap", "tap_ps", None), ("tap to gate", "gate_ps", "tap_ps"),
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Insertion delay by stage and the slew of the trunk, H-tree and tap nets.")
+    parser = argparse.ArgumentParser(description="Insertion delay by stage and the slew of every clock net.")
     parser.add_argument("stages", help="CSV of clock sinks with arrivals at the tap, the gate and the register")
-    parser.add_argument("nets", help="CSV of trunk, H-tree and tap nets with their worst slew")
-    parser.add_argument("--max-slew", type=float, default=60.0, help="ps at any load of a trunk, H-tree or tap net")
+    parser.add_argument("nets", help="CSV of clock nets by kind with their worst slew")
+    parser.add_argument("--max-slew", type=float, default=60.0, help="ps at any load of a clock net")
     parser.add_argument("--budget", type=float, nargs=3, metavar=("ROOT_TAP", "TAP_GATE", "GATE_REGISTER"),
                         help="ps for each stage, printed against the largest figure")
     args = parser.parse_args()
@@ -35,10 +35,13 @@ def main():
         budget = f"{args.budget[index]:7.0f} {args.budget[index] - largest:7.1f}" if args.budget else ""
         print(f"{name:<18} {stage(latest, late, early):11.1f} {largest:8.1f} {budget}")
 
+    names = {"trunk": "trunk and H-tree", "tap": "tap", "gate": "clock gate", "leaf": "leaf and skew buffer"}
     kinds = {}
     for net in nets:
-        kind = "tap" if net["driver"].startswith("clock_tap_") else "trunk and H-tree"
-        kinds.setdefault(kind, []).append(net)
+        kinds.setdefault(names[net["kind"]], []).append(net)
+    if "trunk and H-tree" not in kinds or "tap" not in kinds:
+        print("check_clock_stages: no trunk, H-tree or tap nets in the input")
+        return 1
     failures = []
     for kind, members in sorted(kinds.items()):
         worst = max(members, key=lambda net: float(net["slew_ps"]))
