@@ -249,8 +249,8 @@ Stage            Setup (ps)   Hold (ps)
 synthesis        110          0
 floorplan        90           0
 placement        70           0
-clock tree       45           25
-global route     20           15
+clock tree       45           14
+global route     20           17
 detailed route   0            0
 ================ ============ ===========
 
@@ -274,9 +274,55 @@ The setup margins are derived from the last stage upward.
   10% of the period.
 
 Hold is not repaired before the tree, because ideal clocks give no skew to
-repair against. At the clock tree stage 25 ps covers the change in clock
-latency when the leaves are routed on M5 and the scan shift paths, whose
-launching and capturing flops are neighbours. At global route 15 ps remains
-for the difference between the estimated and extracted clock nets. Note that
-every macro input already carries its 50 ps hold need in Liberty, so the
-margin is not meant to cover it.
+repair against. The two hold margins are measured on a run of the flow that
+repairs no hold before routing and in the ECO (``make hold-margins``, in a
+work folder of its own). Its placement and tree are those of the normal
+flow. Only the 93 hold cells that setup repair adds on its own, 88 of them
+before macro inputs, remain. The run writes the hold slack of every endpoint
+at the clock tree stage, after global routing and after extraction, each the
+worst of the SS and FF corners. The change from the stage to extraction is
+as follows.
+
+============ ============= ========== ========== ========= ========= =========
+Stage        Endpoints     Count      Median     5th pct.  1st pct.  Least
+============ ============= ========== ========== ========= ========= =========
+clock tree   scan inputs   10,735     +0.6       -1.7      -9.1      -38.0
+clock tree   macro inputs  1,272      +3.1       -4.4      -11.7     -35.8
+clock tree   other         11,235     +2.0       -9.0      -14.4     -46.9
+global route scan inputs   10,735     +0.3       -3.4      -8.0      -22.8
+global route macro inputs  1,272      -2.0       -18.1     -28.0     -49.2
+global route other         11,235     -0.1       -16.8     -28.9     -66.5
+============ ============= ========== ========== ========= ========= =========
+
+Figures are in ps, and a negative change means less slack after extraction.
+Most endpoints move by a few picoseconds. Every drop of more than 25 ps
+belongs to an endpoint with at least 44 ps of stage slack, such as the data
+inputs of the filter pipelines, which have 235 to 245 ps after global
+routing. No repair touches these endpoints.
+
+A margin must keep every endpoint that meets it at the stage from failing
+after extraction. Of the 23,242 endpoints with a hold check, 642 fail after
+extraction in the measuring run. The largest stage slack among them is the
+smallest margin that the run supports. The margin is the next whole
+picosecond above it plus an allowance of 7 ps.
+
+============ =========== ========================= ======================== ========
+Stage        Endpoints   Failing after extraction  Largest stage slack of   Margin
+                                                   a failing endpoint
+============ =========== ========================= ======================== ========
+clock tree   23,242      642                       7.0 ps (index key macro  14 ps
+                                                   data input)
+global route 23,242      642                       9.7 ps (index key macro  17 ps
+                                                   data input)
+============ =========== ========================= ======================== ========
+
+The allowance covers what the measuring run cannot show. Repair leaves many
+endpoints just above the margin, and among the endpoints that the run has
+within 20 ps above zero the largest drop is 13.6 ps at the clock tree stage
+and 13.9 ps at global route. Both margins clear these drops. The allowance
+also covers the wires of the hold cells themselves, which the measuring run
+does not contain. Unlike the setup margin, the hold margin does not shrink
+at global route, because the drops measured there are no smaller. The check
+of stage margins holds every run of the flow to the rule above, for setup
+and hold at both stages. The 50 ps hold need of every macro input is part of
+the macros' Liberty, so no margin is meant to cover it.

@@ -20,6 +20,8 @@ CLOCK_BUFFERS ?= $(patsubst %_L,%_SL,$(call tech_cell,CTS_BUF_LIST))
 # registers of one gate in a region of the core that get a copy of the gate there; 0 copies none
 CLOCK_GATE_COPY_MIN ?= 8
 CLOCK_TREE_TAPS ?= 32
+# 0 leaves hold unrepaired before routing and in the ECO, for measuring the stage margins
+HOLD_REPAIR ?= 1
 CTS_SETTINGS = \
   SKIP_CTS_REPAIR_TIMING=1 \
   PRE_CTS_TCL=$(PROJECT_DIR)/flow/cts.tcl \
@@ -41,7 +43,8 @@ CTS_SETTINGS = \
   CLOCK_SKEW_STEP=15 \
   CLOCK_SKEW_BUFFER=BUFx16f_ASAP7_75t_L \
   CTS_BUF_LIST="$(CLOCK_BUFFERS)" \
-  HOLD_BUF_CELL=$(call tech_cell,HOLD_BUF_CELL)
+  HOLD_BUF_CELL=$(call tech_cell,HOLD_BUF_CELL) \
+  HOLD_REPAIR=$(HOLD_REPAIR)
 
 # global and detailed route
 ROUTE_SETTINGS = \
@@ -63,12 +66,12 @@ CHECKS      = $(FLOW_WORK)/checks
 SIGNOFF_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/$(TOP)/parasitics
 SCAN_SIM ?= $(PROJECT_DIR)/tools/scan_sim.sh
 
-.PHONY: cts grt route finish eco views checks check-cases signoff
+.PHONY: cts grt route finish eco views tables checks check-cases hold-margins signoff
 
 # clock tree, then setup and hold repair against the built tree
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/timing_tables.tcl \
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/timing_tables.tcl \
                       tech/cells.mk tech/margins.tcl tech/rc.tcl
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) $(BACKEND_SETTINGS) do-cts
@@ -106,7 +109,7 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
 	DATABASE=$(RESULTS)/6_final.odb OUT=$(ECO_RESULTS) REPORTS=$(REPORTS) \
 	SPEF_DIR=$(SIGNOFF_SPEF_DIR) SPEF_SLOW=SS SPEF_FAST=FF TAP_CELL=$(TAP_CELL) \
 	SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" RCX_RULES=$(RCX_RULES) \
-	SDC=$(SDC) FILL_CELLS="$(FILL_CELLS)" HOLD_BUF_CELL=$(call tech_cell,HOLD_BUF_CELL) \
+	SDC=$(SDC) FILL_CELLS="$(FILL_CELLS)" HOLD_BUF_CELL=$(call tech_cell,HOLD_BUF_CELL) HOLD_REPAIR=$(HOLD_REPAIR) \
 	PROJECT_DIR=$(PROJECT_DIR) \
 	  $(PNR_RUN) flow/eco.tcl > $(REPORTS)/eco.log 2>&1 || { tail -30 $(REPORTS)/eco.log; exit 1; }
 	$(ORFS) $(BACKEND_SETTINGS) FLOW_VARIANT=eco do-gds
@@ -130,22 +133,25 @@ $(VIEWS)/$(TOP).gds: $(ECO_RESULTS)/6_final.gds flow/views.tcl $(SDC) constraint
 	cp $(ECO_RESULTS)/6_final.gds $@
 	ls -l $(VIEWS)
 
-# the project's own checks on the final database
-checks: $(VIEWS)/$(TOP).gds scripts/check_clock_tree.py scripts/check_vt_share.py \
-        scripts/check_correlation.py scripts/check_stage_margin.py scripts/check_scan_shift.py
+# endpoint, path and clock tables of the final database on the views' parasitics
+tables: $(VIEWS)/$(TOP).gds flow/final_tables.tcl flow/timing_tables.tcl
 	rm -rf $(CHECKS) && mkdir -p $(CHECKS)
 	DATABASE=$(ECO_RESULTS)/6_final.odb OUT=$(CHECKS) SDC=$(SDC) \
 	SPEF_SLOW=$(VIEWS)/$(TOP)_slow.spef SPEF_FAST=$(VIEWS)/$(TOP)_fast.spef \
 	SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" PROJECT_DIR=$(PROJECT_DIR) \
 	  $(PNR_RUN) flow/final_tables.tcl > $(CHECKS)/final_tables.log 2>&1 \
 	  || { tail -30 $(CHECKS)/final_tables.log; exit 1; }
+
+# the project's own checks on the final database
+checks: tables scripts/check_clock_tree.py scripts/check_vt_share.py \
+        scripts/check_correlation.py scripts/check_stage_margin.py scripts/check_scan_shift.py
 	status=0; \
 	python3 scripts/check_clock_tree.py $(CHECKS)/clock_sinks.csv || status=1; \
 	python3 scripts/check_vt_share.py $(VIEWS)/$(TOP).v || status=1; \
 	python3 scripts/check_correlation.py $(CHECKS)/global_route_paths.csv $(CHECKS)/worst_paths.csv || status=1; \
-	python3 scripts/check_stage_margin.py --margins tech/margins.tcl \
-	  $(STAGE_REPORTS)/4_cts_endpoints.csv $(CHECKS)/endpoints.csv || status=1; \
-	python3 scripts/check_scan_shift.py --netlist $(VIEWS)/$(TOP).v --chains $(REPORTS)/scan_chains.rpt \
+	python3 scripts/check_stage_margin.py --margins tech/margins.tcl --extracted $(CHECKS)/endpoints.csv \
+	  --stage cts=$(STAGE_REPORTS)/4_cts_endpoints.csv --stage grt=$(STAGE_REPORTS)/5_1_grt_endpoints.csv || status=1; \
+	python3 scripts/check_scan_shift.py --netlist $(VIEWS)/$(TOP).v --chains $(STAGE_REPORTS)/4_cts_scan_chains.rpt \
 	  --work $(CHECKS)/scan --libs $(SLOW_LIBS) --simulator $(SCAN_SIM) || status=1; \
 	exit $$status
 
@@ -155,11 +161,34 @@ check-cases:
 	! python3 scripts/check_clock_tree.py tests/cases/clock_skew_bad.csv
 	! python3 scripts/check_vt_share.py tests/cases/vt_share_bad.v
 	! python3 scripts/check_correlation.py tests/cases/correlation_bad/global_route.csv tests/cases/correlation_bad/extracted.csv
-	! python3 scripts/check_stage_margin.py --margins tech/margins.tcl tests/cases/stage_margin_bad/cts.csv \
-	  tests/cases/stage_margin_bad/extracted.csv
+	python3 scripts/check_stage_margin.py --margins tech/margins.tcl --extracted tests/cases/stage_margin_bad/extracted.csv \
+	  --stage cts=tests/cases/stage_margin_bad/cts.csv > $(CHECKS)/cases/stage_margin_setup.log; test $$? -eq 1
+	grep '^FAIL setup at cts' $(CHECKS)/cases/stage_margin_setup.log
+	! grep '^FAIL hold' $(CHECKS)/cases/stage_margin_setup.log
+	python3 scripts/check_stage_margin.py --margins tech/margins.tcl --extracted tests/cases/stage_margin_bad_hold/extracted.csv \
+	  --stage cts=tests/cases/stage_margin_bad_hold/cts.csv --stage grt=tests/cases/stage_margin_bad_hold/grt.csv \
+	  > $(CHECKS)/cases/stage_margin_hold.log; test $$? -eq 1
+	grep '^FAIL hold at cts' $(CHECKS)/cases/stage_margin_hold.log
+	grep '^FAIL hold at grt' $(CHECKS)/cases/stage_margin_hold.log
+	! grep '^FAIL setup' $(CHECKS)/cases/stage_margin_hold.log
 	! python3 scripts/check_scan_shift.py --netlist tests/cases/scan_broken/ipe.v \
 	  --chains tests/cases/scan_broken/scan_chains.rpt --work $(CHECKS)/cases/scan --libs $(SLOW_LIBS) \
 	  --simulator $(SCAN_SIM)
+
+# hold slack of every endpoint at the tree stage, at global route and extracted, from a flow of its own
+# without hold repair before routing and in the ECO; the allowance is argued in the technology chapter.
+# the ECO there must never read the sign-off parasitics of the main flow, which belong to another layout
+MARGIN_WORK = $(PROJECT_DIR)/build/flow-margins
+HOLD_MARGIN_ALLOWANCE = 7
+hold-margins:
+	$(MAKE) FLOW_WORK=$(MARGIN_WORK) HOLD_REPAIR=0 SIGNOFF_SPEF_DIR=$(MARGIN_WORK)/no-signoff-parasitics \
+	  synth floorplan place cts grt route finish eco views tables
+	python3 scripts/hold_margins.py --allowance $(HOLD_MARGIN_ALLOWANCE) \
+	  --extracted $(MARGIN_WORK)/checks/endpoints.csv \
+	  --stage cts=$(MARGIN_WORK)/reports/asap7/$(TOP)/base/4_cts_endpoints.csv \
+	  --stage grt=$(MARGIN_WORK)/reports/asap7/$(TOP)/base/5_1_grt_endpoints.csv > $(MARGIN_WORK)/hold_margins.rpt \
+	  || { cat $(MARGIN_WORK)/hold_margins.rpt; exit 1; }
+	cat $(MARGIN_WORK)/hold_margins.rpt
 
 # from a clean checkout to GDS, then the sign-off command and the checks above;
 # SIGNOFF_ARGS passes options such as -j 8 --record

@@ -51,7 +51,9 @@ global_route -start_incremental
 
 repair_timing -setup -setup_margin $::setup_margin(route) -verbose
 
-repair_hold $::env(HOLD_BUF_CELL) $::hold_margin(route)
+if {$::env(HOLD_REPAIR)} {
+  repair_all_hold $::env(HOLD_BUF_CELL) route {}
+}
 
 # cells that kept their master and place are locked, so legalization moves only the new and changed ones
 set locked {}

@@ -46,6 +46,9 @@ skew_report $clock_report "after the tree builder"
 balance_leaves 3 {estimate_parasitics -placement}
 skew_report $clock_report "after skew buffers"
 
+# chains again, now that each flop's leaf is known
+source $::env(PROJECT_DIR)/flow/scan_restitch.tcl
+
 # port budgets now count from the built tree
 set ::clock_tree_built 1
 source $::env(BACKEND_SDC)
@@ -54,7 +57,9 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $::setup_margin(cts) -repair_tns 100 -verbose
 
-repair_hold $::env(HOLD_BUF_CELL) $::hold_margin(cts)
+if {$::env(HOLD_REPAIR)} {
+  repair_all_hold $::env(HOLD_BUF_CELL) cts {estimate_parasitics -placement}
+}
 
 detailed_placement
 check_placement -verbose

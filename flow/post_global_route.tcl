@@ -17,11 +17,19 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $::setup_margin(grt) -repair_tns 100 -verbose
-repair_hold $::env(HOLD_BUF_CELL) $::hold_margin(grt)
 global_route -start_incremental
+if {$::env(HOLD_REPAIR)} {
+  repair_all_hold $::env(HOLD_BUF_CELL) grt {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  }
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
 write_clock_sinks $reports/5_1_grt_clock_sinks.csv
+write_endpoint_slacks $reports/5_1_grt_endpoints.csv
 write_summary $reports/5_1_grt_summary.rpt

@@ -490,8 +490,8 @@ set ::setup_margin(route) 0
 set ::hold_margin(synthesis) 0
 set ::hold_margin(floorplan) 0
 set ::hold_margin(place) 0
-set ::hold_margin(cts) 25
-set ::hold_margin(grt) 15
+set ::hold_margin(cts) 14
+set ::hold_margin(grt) 17
 set ::hold_margin(route) 0
 """
 
