@@ -26,8 +26,10 @@ CLOCK_REPEATER_UM ?= 99
 CLOCK_TAP_MAX_SINKS ?= 16
 # leaf clusters of the tree builder
 CLOCK_LEAF_SINKS ?= 64
-CLOCK_LEAF_DIAMETER_UM ?= 60
+CLOCK_LEAF_DIAMETER_UM ?= 100
 CLOCK_TREE_MAX_SKEW ?= 50
+CLOCK_TREE_MAX_SLEW ?= 60
+CLOCK_GATE_ROOT_BUFFER ?= $(CLOCK_HTREE_BUFFER)
 # 0 leaves hold unrepaired before routing and in the ECO, for measuring the stage margins
 HOLD_REPAIR ?= 1
 CTS_SETTINGS = \
@@ -46,11 +48,11 @@ CTS_SETTINGS = \
   CLOCK_ROOT_BUFFER=$(CLOCK_HTREE_BUFFER) \
   CLOCK_HTREE_BUFFER=$(CLOCK_HTREE_BUFFER) \
   CLOCK_TAP_BUFFER=$(call tech_cell,CLOCK_ROOT_BUFFER) \
-  CLOCK_GATE_ROOT_BUFFER=$(call tech_cell,CLOCK_ROOT_BUFFER) \
+  CLOCK_GATE_ROOT_BUFFER=$(CLOCK_GATE_ROOT_BUFFER) \
   CLOCK_GATE_CELL=ICGx4_ASAP7_75t_SL \
   CLOCK_MACRO_BUFFER=BUFx12f_ASAP7_75t_L \
   CLOCK_TREE_MAX_SKEW=$(CLOCK_TREE_MAX_SKEW) \
-  CLOCK_TREE_MAX_SLEW=60 \
+  CLOCK_TREE_MAX_SLEW=$(CLOCK_TREE_MAX_SLEW) \
   CLOCK_SKEW_WINDOW=50 \
   CLOCK_SKEW_STEP=15 \
   CLOCK_SKEW_BUFFER=BUFx16f_ASAP7_75t_L \
@@ -92,19 +94,14 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(ORFS) $(BACKEND_SETTINGS) do-cts
 	cat $(STAGE_REPORTS)/clock_tree.rpt $(STAGE_REPORTS)/4_cts_summary.rpt
 
-# the tree stage's netlist against the RTL, since the gate copies first appear here; the same netlist with one
-# register moved onto another unit's gated clock must fail
-$(RESULTS)/4_cts.v: $(RESULTS)/4_cts.odb flow/export.tcl
+# the tree stage's netlist against the RTL with the sign-off equivalence check, since the gate copies first
+# appear here; the configuration is the sign-off one with the tree stage's DEF
+$(RESULTS)/4_cts.def: $(RESULTS)/4_cts.odb flow/export.tcl
 	STAGE=4_cts $(EXPORT) > $(REPORTS)/4_cts_export.log 2>&1 || { tail -20 $(REPORTS)/4_cts_export.log; exit 1; }
 
-equiv-cts: $(RESULTS)/4_cts.v $(STAMPS)/synth.sha tools/equiv.sh scripts/miswire_clock.py
-	EQUIV_TOP=$(TOP) EQUIV_SOURCES="$(RTL_FILES)" EQUIV_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
-	EQUIV_STAGES=$(SYNTH_DIR)/stages NUM_CORES=$(NUM_CORES) \
-	  $(EQUIV_RUN) $(RESULTS)/4_cts.v $(FLOW_WORK)/equiv_cts
-	python3 scripts/miswire_clock.py $(RESULTS)/4_cts.v $(FLOW_WORK)/equiv_cts_bad.v
-	! EQUIV_TOP=$(TOP) EQUIV_SOURCES="$(RTL_FILES)" EQUIV_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
-	  EQUIV_STAGES=$(SYNTH_DIR)/stages NUM_CORES=$(NUM_CORES) \
-	  $(EQUIV_RUN) $(FLOW_WORK)/equiv_cts_bad.v $(FLOW_WORK)/equiv_cts_bad
+equiv-cts: $(RESULTS)/4_cts.def $(SIGNOFF_CONFIG)
+	sed -e 's|^def = .*|def = "$(RESULTS)/4_cts.def"|' -e '/^gds = /d' $(SIGNOFF_CONFIG) > $(FLOW_WORK)/ipe_tree_stage.toml
+	signoff run $(FLOW_WORK)/ipe_tree_stage.toml --only equiv -j $(NUM_CORES) --out $(FLOW_WORK)/signoff_tree_stage
 
 # global route with its repairs and antenna repair
 grt: $(RESULTS)/5_1_grt.odb

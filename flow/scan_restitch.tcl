@@ -201,6 +201,11 @@ proc tail_sink {port} {
     if {![is_repeater $inst]} {
       break
     }
+
+    # a repeater whose output also feeds logic keeps its input, and the chain is joined after it
+    if {[llength [loads_of $net]] + [llength [$net getBTerms]] > 1} {
+      return $sink
+    }
     set sink [lindex [signal_inputs $inst] 0]
     set net [$sink getNet]
   }

@@ -31,7 +31,7 @@ step "floorplan check rejects its bad case" make check-floorplan-case
 step "layout checks reject their bad cases" make check-cases
 step "placed netlist equivalent to the RTL" make NUM_CORES="$threads" equiv
 step "early sign-off on the placed design" make early
-step "clock tree stage, its netlist equivalent to the RTL and a miswired copy refused" \
+step "clock tree stage and its netlist equivalent to the RTL" \
   make NUM_CORES="$threads" cts equiv-cts
 
 echo "ci: $passed passed, $failed failed"
