@@ -127,7 +127,7 @@ DONT_USE = [
 
 # the tree's buffers in its own threshold voltage and every clock inverter are kept for the clock tree, so
 # synthesis and data repair never use them
-# an LVT tree misses the 350 ps insertion cap at SS by about 25 ps on this die
+# an LVT tree misses the 350 ps insertion cap at SS by about 60 ps on this die
 CLOCK_VT = "SLVT"
 CLOCK_BUFFERS = ["BUFx4", "BUFx8", "BUFx12f", "BUFx16f", "BUFx24"]
 CLOCK_ROOT = "BUFx24"
@@ -511,7 +511,7 @@ set ::hold_margin(synthesis) 0
 set ::hold_margin(floorplan) 0
 set ::hold_margin(place) 0
 set ::hold_margin(cts) 14
-set ::hold_margin(grt) 17
+set ::hold_margin(grt) 18
 set ::hold_margin(route) 0
 """
 

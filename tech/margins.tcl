@@ -11,5 +11,5 @@ set ::hold_margin(synthesis) 0
 set ::hold_margin(floorplan) 0
 set ::hold_margin(place) 0
 set ::hold_margin(cts) 14
-set ::hold_margin(grt) 17
+set ::hold_margin(grt) 18
 set ::hold_margin(route) 0
