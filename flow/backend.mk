@@ -173,8 +173,8 @@ tables: $(VIEWS)/$(TOP).gds flow/final_tables.tcl flow/timing_tables.tcl flow/cl
 	  || { tail -30 $(CHECKS)/clock_stages.log; exit 1; }
 
 # the project's own checks on the final database
-# insertion budget at SS by stage, ps: root to tap, tap to gate, gate to register
-CLOCK_STAGE_BUDGET ?= 250 20 90
+# insertion budget at SS by stage, ps: pin to tap, tap to gate, gate to register (2 ps are kept in reserve)
+CLOCK_STAGE_BUDGET ?= 228 10 110
 checks: tables scripts/check_clock_tree.py scripts/check_clock_stages.py scripts/check_vt_share.py \
         scripts/check_floorplan.py scripts/check_correlation.py scripts/check_stage_margin.py scripts/check_scan_shift.py
 	status=0; \

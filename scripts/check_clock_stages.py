@@ -3,7 +3,7 @@ import argparse
 import csv
 import sys
 
-STAGES = (("root to tap", "tap_ps", None), ("tap to gate", "gate_ps", "tap_ps"),
+STAGES = (("pin to tap", "tap_ps", None), ("tap to gate", "gate_ps", "tap_ps"),
           ("gate to register", "register_ps", "gate_ps"))
 
 
@@ -30,10 +30,12 @@ def main():
     latest = max(sinks, key=lambda row: float(row["register_ps"]))
     print(f"latest sink {latest['pin']} at {float(latest['register_ps']):.1f} ps, through {latest['tap']}")
     print(f"{'stage':<18} {'latest sink':>11} {'largest':>8} {'budget':>7} {'margin':>7}")
+    # the budget is the latest sink's, whose stages sum to the insertion delay
     for index, (name, late, early) in enumerate(STAGES):
         largest = max(stage(row, late, early) for row in sinks)
-        budget = f"{args.budget[index]:7.0f} {args.budget[index] - largest:7.1f}" if args.budget else ""
-        print(f"{name:<18} {stage(latest, late, early):11.1f} {largest:8.1f} {budget}")
+        share = stage(latest, late, early)
+        budget = f"{args.budget[index]:7.0f} {args.budget[index] - share:7.1f}" if args.budget else ""
+        print(f"{name:<18} {share:11.1f} {largest:8.1f} {budget}")
 
     names = {"trunk": "trunk and H-tree", "tap": "tap", "gate": "clock gate", "leaf": "leaf and skew buffer"}
     kinds = {}
