@@ -2,7 +2,9 @@ Design review
 =============
 
 Rows R1 to R21 are the faults found in review of the plan of ``ipe`` before
-design work, and rows S1 to S5 those found in the second review. Every row
+design work, and rows S1 to S5 those found in the second review. Rows C1 to
+C9, in their own table below, come from the review of the clock tree as
+built. Every row
 gives the failing case, its severity, the fix, and the test or run that
 covers it. Bench runs are runs of the testbench ``ipe_tb`` selected with
 ``+test=NAME``.
@@ -284,6 +286,112 @@ covers it. Bench runs are runs of the testbench ``ipe_tb`` selected with
        131,072 + 512p.
      - The AXI protocol checker, present in all bench runs, fails any AR that
        is unaligned or crosses 4 KB.
+
+Review of the clock tree as built
+---------------------------------
+
+The built tree (32 taps, copies of the clock gates on a 6 x 6 grid, each
+gate on the nearest tap with room, and the repeated trunk) departs from the
+reviewed plan, so it was reviewed again from the requirements and the
+specification's Clock tree section alone. Rows C1 to C9 are that review's
+cases. Figures of the fixes come from run r08.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Case and finding
+     - Fix
+     - Covered by
+   * - C1
+     - None
+     - Registers on neighbouring copies of one gate can sit on different
+       taps, so their clock paths part near the top of the H-tree. The skew
+       between them is bounded by the block's skew, not by one leaf tree. No
+       fault.
+     - None needed.
+     - ``make checks`` (skew of every clock at SS, extracted), and the
+       sign-off setup and hold checks at SS and FF, which time every path
+       between copies. r08: skew 57.3 ps.
+   * - C2
+     - None
+     - A scan chain that crosses copies and taps needs hold repair on its
+       shift paths at FF, since the two clock paths share little. No fault in
+       the tree.
+     - The chains are stitched again after the tree, leaf by leaf, and scan
+       hold is repaired at the capturing SI pin alone.
+     - Sign-off hold in the ``shift`` mode at FF, and the scan shift
+       simulation through every chain in ``make checks``. r08: 9,948 of
+       10,719 neighbour pairs share a leaf, 201 scan hold cells.
+   * - C3
+     - None
+     - The north-east macro's clock pin has no more stages than a register,
+       and its leaf buffer drives the 25 fF pin within the slew limit. No
+       fault.
+     - None needed.
+     - ``make checks``: insertion of the macro group and the slew of every
+       clock net at SS, extracted.
+   * - C4
+     - Minor
+     - A gate whose registers are spread thinly gets few copies, and its
+       registers in sparse grid cells join the nearest copy, whose leaf tree
+       then spans far. Such a branch reached 106 ps from gate to register on
+       a development run, and its root net 62 ps of slew.
+     - The tree builder's leaf clusters may span 100 um, which keeps such
+       root nets within the slew limit. Pooling neighbouring sparse cells into
+       copies of their own was tried and dropped: the extra copies loaded the
+       taps past 60 ps and cost setup slack.
+     - ``make checks``: gate to register of every sink, the insertion
+       target and the slew of every clock net. r08: 109.6 ps at most.
+   * - C5
+     - None
+     - One enable register drives up to a dozen copies across the core. A
+       copy's clock pin comes about 100 ps before its registers' pins, which
+       the enable's setup check loses, with ample time left. No fault.
+     - None needed.
+     - Sign-off setup and hold at SS and FF, which include the clock gating
+       checks on every copy's enable.
+   * - C6
+     - Minor
+     - The copies first appear in the tree stage, which CI never built, so a
+       register moved onto the wrong copy would pass CI and show only at
+       sign-off.
+     - CI builds the tree stage and proves its netlist equal to the RTL.
+     - ``make equiv-cts`` in CI, which must also refuse the same netlist
+       with one register moved onto another unit's gated clock. The
+       sign-off equivalence and crossing checks on the final netlist.
+   * - C7
+     - Serious
+     - The re-derived insertion budget summed to exactly 350 ps with no
+       reserve, and the stated wire allowance of the pin-to-tap stage was
+       smaller than the trunk's own wire delay.
+     - The budget is derived again from the stages as built and keeps 2 ps
+       in reserve. The chapter states that insertion is counted with the 5%
+       late derate. The thin reserve stays a known weakness.
+     - ``make checks``: insertion by stage against the budget and the
+       350 ps target. r08: 343.2 ps at SS, 6.8 ps left.
+   * - C8
+     - Serious
+     - The junction rule allowed a net 99 um long with 148 um of wire and
+       two tap loads, which reaches about 65 ps of slew, over the 60 ps
+       limit.
+     - A level stays a junction only within three quarters of the
+       repeater distance from its driver and one and a half times it of
+       wire. The slew check covers every clock net, traced from the
+       clock ports.
+     - ``make checks`` (slew of every clock net at SS, extracted, and its
+       bad case in ``make check-cases``). r08: trunk and H-tree 41.0 ps,
+       taps 51.8 ps, all clock nets 55.5 ps at most.
+   * - C9
+     - Minor
+     - Without the tree builder's root buffer, a gate driving two or three
+       leaf buffers makes a slow edge. A development run measured up to
+       83 ps at those leaf inputs.
+     - The root buffers are kept, and they are ``BUFx16f``, which is faster
+       than ``BUFx24`` at their loads.
+     - ``make checks``: slew of every clock net, gate nets included.
 
 Changes from the plan
 ---------------------

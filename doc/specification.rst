@@ -343,6 +343,13 @@ crosses a clock. About 10,000 core flip-flops give core chains of about 670
 flops (estimated from the flip-flop count below). The scan shift simulation
 reports each chain's length. Shift runs at 100 MHz on both clocks.
 
+The chains are stitched by location after the first placement and stitched
+again after the clock tree is built, leaf net by leaf net, so that shift
+neighbours share a leaf wherever the chains' length balance allows. A shift
+path between neighbours on one leaf needs no hold buffer. Where one is still
+short of hold, the hold cell goes in front of the capturing flop's scan
+input alone, never on the launching flop's output, which also drives logic.
+
 Every register sits behind exactly one ``clock_gate``, including registers
 that load every cycle, whose gate has its enable tied high. Gated and free
 branches of the clock tree therefore have the same depth. ``scan_en`` drives
@@ -354,14 +361,35 @@ Clock tree
 
 ``core_clk`` enters at the south-west corner, and all macros and most flops
 lie north and east of it. A root buffer beside the pin drives a trunk on M6
-and M7, at double width and spacing, to the centre of the clock gates. From
-there an H-tree on the same layers reaches 32 taps, with buffers on every
-second level. The taps stand at the centroids of a recursive median split of
-the gates, and each gate is then driven by its nearest tap. Every gated net
-is handed to the tree builder, with clock wires estimated on M5, and each
+and M7, at double spacing, to the top of an H-tree at the centre of the clock
+gates. From there the H-tree reaches 32 taps on the same layers. The taps
+stand at the centroids of a recursive median split of the gates, and each
+gate is driven by the nearest tap that has room for it. Every gated net is
+then handed to the tree builder, with clock wires estimated on M5, and each
 macro clock pin gets a leaf of its own on the register tree. Remaining skew
 is removed after the tree by buffers inserted on chosen leaf nets.
 ``ring_clk`` has a separate small tree at the south edge.
+
+Every net of the clock network must keep its slew at SS within the 60 ps
+that the kit allows at register clock pins. The trunk aims at 45 ps at each
+repeater input, which leaves 15 ps for the difference between the estimate
+and extraction. With the RC table's mean of M6 and M7 (12.18 ohm/um,
+0.231 fF/um) and the Liberty tables of ``BUFx16f`` at SS, a segment reaches
+that slew at 99 um, so trunk repeaters stand at most 99 um apart
+(``scripts/clock_repeater.py`` derives the distance). The trunk is 186 um
+long and takes one repeater.
+
+A level of the H-tree is left as a wire junction, without buffers, only
+where every net through it stays within three quarters of the repeater
+distance from its driver and within one and a half times that distance of
+wire in all. A net of the full distance with two loads behind a junction
+would reach about 65 ps. Only the level above the taps qualifies. The root,
+the trunk repeater, the H-tree and the root buffer of each gated net use
+``BUFx16f``, which at these loads is faster than ``BUFx24`` (29.5 ps against
+32.9 ps into 25 fF at SS) for the same input capacitance. The taps, which
+drive up to 16 gates each, use ``BUFx24``. A tap that drove 25 gates broke
+the 60 ps limit, and a limit of 13 or 14 gates sent gates to taps far away
+and broke it too.
 
 Synthesis gives one gate to each enable, however far apart its registers
 lie. The gates of the bank pipelines and of the contexts clock 140 to 260
@@ -370,26 +398,57 @@ trees were three and four levels deep. Before the H-tree is built, the core
 is therefore divided into a 6 x 6 grid, and a gate is copied into every
 grid cell that holds at least eight of its registers, with the same clock,
 enable and test enable. Registers in cells with fewer stay with the nearest
-kept cell. Each register still sits behind exactly one gate level, and the
-sign-off equivalence check compares each register's clock.
+kept cell. Each register still sits behind exactly one gate level. The
+sign-off equivalence check proves the tree-stage netlist and the final
+netlist equal to the RTL. The gates are ``ICGx4``. The tree builder starts
+every gated net with a root buffer, which stays, because a gate that drove
+two or three leaf buffers itself made edges of up to 83 ps. Its leaf
+clusters span up to 100 um, which keeps the root nets of thinly spread
+gates within the limit (at 60 um two reached 62 ps).
 
-=============================== ========== ===================
-Insertion delay at SS           Budget     Run r07, worst sink
-=============================== ========== ===================
-Trunk and H-tree to the tap     170 ps     224 ps
-Tap to register clock pin       150 ps     102 ps
-Reserve                         30 ps
-Total (the target)              350 ps     326 ps
-=============================== ========== ===================
+The tree is built from SLVT cells. The same tree in LVT misses the
+insertion target by 40.6 ps and two tap nets' slew by up to 3.7 ps, so SLVT
+is chosen although its clock cells leak about 0.27 mW more at SS.
 
-The farthest sinks are the clock pins of the east index key pair, about
-370 um of Manhattan distance from the pin. The budget assumed about 0.5
-ps/um of buffered wire to taps within 40 um of their sinks. A single
-central tap was rejected because it left sinks 220 um away and an insertion
-of about 380 ps. The trunk and H-tree take more than their budget, because
-the root buffer drives the trunk and the first branch as one net (54 ps of
-wire delay and a 160 ps slew at the first H-tree buffer in r07), and the gate
-copies make up for it below the taps. The skew target is 80 ps at every corner.
+=================== ============ ========== ============== ============
+Tree, run           Insertion    Skew       Worst clock    Clock cell
+                    at SS        at SS      net slew       leakage at SS
+=================== ============ ========== ============== ============
+SLVT, r08           343.2 ps     57.3 ps    55.5 ps        469 uW
+LVT, r08-lvt-tree   390.6 ps     56.3 ps    63.7 ps        195 uW
+=================== ============ ========== ============== ============
+
+Insertion is the latest clock arrival at a register or macro clock pin at
+SS with the 5% late derate, on the extracted layout. It is counted in three
+stages: from the clock pin to the tap output, from there to the gate's
+clock pin, and from there through the gate and its leaf tree to the
+register. The earlier budget of 170 ps for the trunk and H-tree assumed
+about 0.5 ps/um of buffered wire, but at SS each of the seven buffer stages
+up to the tap costs about 29 ps, however short its wire, and the gate with
+two levels of the tree builder below it takes about 110 ps. The budget is
+therefore derived again from the stages, and it leaves only 2 ps in
+reserve.
+
+=============================== ========== ========== ============ ============
+Insertion delay at SS           Earlier    Budget     Latest sink, Largest,
+                                budget                r08          r08
+=============================== ========== ========== ============ ============
+Pin to tap output               170 ps     228 ps     225.5 ps     234.1 ps
+Tap to gate clock pin                      10 ps      8.1 ps       13.8 ps
+Gate to register clock pin      150 ps     110 ps     109.6 ps     109.6 ps
+Reserve                         30 ps      2 ps
+Total (the target)              350 ps     350 ps     343.2 ps
+=============================== ========== ========== ============ ============
+
+The pin-to-tap budget takes seven stages of 29 ps and 25 ps of wire along
+the 186 um trunk and the 210 um H-tree path to the farthest tap. The gate
+takes about 27 ps, the root buffer 26 ps and a leaf buffer 32 ps, with
+25 ps of wire and derate. The largest figures of the stages fall on
+different sinks, so the latest sink is the one that counts against the
+target. The margin left is 6.8 ps, which is thin: a tree with one
+stage fewer needs a gate strong enough to drive its leaf buffers, and the
+strong gates (``ICGx8DC``) load the taps past the slew limit. The skew
+target is 80 ps at every corner.
 
 Power grid and IR drop
 ----------------------
@@ -456,8 +515,11 @@ Core, on the site and row grid          254.124 x 159.030 um
 The aspect ratio is 1.60. The measured allowance of 1,945 um2 replaces the
 930 um2 taken from the trial run through the clock tree, which had neither
 routing nor the final hold repair. The placed instance count of the routed
-block is about 64,000, not the 50,000 planned, because 13 contexts are the
-fewest that meet the throughput bar and hold repair adds about 9,000 buffers.
+block is 56,425 in r08, not the 50,000 planned, because 13 contexts are the
+fewest that meet the throughput bar. Once the chains were stitched again
+after the clock tree, hold repair took 2,063 cells (about 210 um2) in r08
+instead of about 9,000, so the block ends at 52.0% utilization in the
+outline that was frozen with the larger allowance.
 
 The eight 256x128 macros stand in one row along the north edge of the core,
 as four facing pairs with a 15 um channel between the two macros of a pair.
@@ -521,8 +583,28 @@ U      Flag merge, about 100 um back to the table, bounds   420 ps
 ====== ==================================================== ==========
 
 A path that exceeds 1.05 times the period at placement is fixed in the RTL,
-not by the flow. Flip-flops and clock buffers are LVT, logic is RVT and LVT,
-and SLVT is used only where timing needs it.
+not by the flow. Flip-flops are RVT, logic is RVT and LVT, and synthesis
+takes LVT or SLVT only where a path needs it. The clock tree is SLVT (see
+Clock tree).
+
+The plan had LVT flip-flops. Both were built from the same netlist and
+tree. LVT flip-flops gave 7.5 ps more setup slack by the flow's own
+extraction, which the block does not need (sign-off setup slack of r08 is
++54.4 ps), and took three and a half times the hold cells and six times the
+flip-flop leakage:
+
+=========================== ============= ============== ============= ==============
+Flip-flops, run             Setup slack   Hold slack     Hold cells    Flip-flop
+                            at SS (own)   at FF (own)                  leakage at SS
+=========================== ============= ============== ============= ==============
+RVT, r08                    +32.5 ps      +13.4 ps       2,063         45 uW
+LVT, r08-lvt-flops          +40.0 ps      +15.0 ps       7,312         278 uW
+=========================== ============= ============== ============= ==============
+
+The faster clock-to-output of an LVT flip-flop shortens every shift path
+too, which then needs hold cells. The setting ``FLOP_VT`` gives the slowest
+threshold voltage a flip-flop may take, and synthesis keeps its faster
+choices.
 
 Port delays are counted from the mean clock arrival at the registers. Every
 input, the clock ports included, is driven by ``BUFx4_ASAP7_75t_R``, and every

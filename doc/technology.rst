@@ -67,13 +67,16 @@ The clock tree has cells of its own, which synthesis and data repair never
 use:
 
 * the tree buffers ``BUFx4``, ``BUFx8``, ``BUFx12f``, ``BUFx16f`` and
-  ``BUFx24`` in the tree's threshold voltage, with ``BUFx24`` also the root
-  buffer beside the clock pin
+  ``BUFx24`` in the tree's threshold voltage, with ``BUFx24`` at the taps
+  (the flow takes ``BUFx16f`` for the root, the trunk, the H-tree and the
+  root buffer of each gated net)
 * the clock inverters ``CKINVDC*`` in all three threshold voltages
 
 The tree's threshold voltage is one setting of the generator
-(``CLOCK_VT``). It is SLVT, because an LVT tree misses the 350 ps insertion
-cap at SS by about 25 ps on this die. The setting renames the buffers in the
+(``CLOCK_VT``). It is SLVT, because the same tree in LVT misses the 350 ps
+insertion cap at SS: 390.6 ps against 343.2 ps in SLVT (runs r08-lvt-tree
+and r08), for 195 against 469 uW of clock cell leakage at SS. The
+specification's Clock tree section gives the comparison. The setting renames the buffers in the
 clock-cell list, in ``CTS_BUF_LIST`` and in ``CLOCK_ROOT_BUFFER`` together.
 The buffers of the other two threshold voltages stay free for repair. The
 inverters are reserved in every threshold voltage, because repair would
@@ -106,6 +109,16 @@ BUFx12f   23.3      24.2
 BUFx16f   24.2      25.8
 BUFx24    26.9      29.2
 ========= ========= =========
+
+Flip-flops
+~~~~~~~~~~
+
+Synthesis maps every register to ``DFFHQNx*`` in the threshold voltage that
+its paths need, and the floorplan step swaps each for its scan twin. The
+flow's ``FLOP_VT`` names the slowest threshold voltage allowed. It is RVT.
+LVT flip-flops (run r08-lvt-flops) gave 7.5 ps more setup slack by the
+flow's own extraction, which the block does not need, but took 5,249 more
+hold cells and leaked 278 uW at SS against 45 uW.
 
 Tie, tap and filler cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,7 +306,7 @@ synthesis        110          0
 floorplan        90           0
 placement        70           0
 clock tree       45           14
-global route     20           17
+global route     20           18
 detailed route   0            0
 ================ ============ ===========
 
@@ -349,15 +362,28 @@ extraction in the measuring run. The largest stage slack among them is the
 smallest margin that the run supports. The margin is the next whole
 picosecond above it plus an allowance of 7 ps.
 
-============ =========== ========================= ======================== ========
-Stage        Endpoints   Failing after extraction  Largest stage slack of   Margin
-                                                   a failing endpoint
-============ =========== ========================= ======================== ========
-clock tree   23,242      642                       7.0 ps (index key macro  14 ps
+============ ============== =========== ========== ======================== ========
+Stage        Measuring run  Endpoints   Failing    Largest stage slack of   Rule
+                                        after      a failing endpoint
+                                        extraction
+============ ============== =========== ========== ======================== ========
+clock tree   first          23,242      642        7.0 ps (index key macro  14 ps
                                                    data input)
-global route 23,242      642                       9.7 ps (index key macro  17 ps
+clock tree   r08-hold-      23,216      715        5.9 ps (filter macro     13 ps
+             margins                               data input)
+global route first          23,242      642        9.7 ps (index key macro  17 ps
                                                    data input)
-============ =========== ========================= ======================== ========
+global route r08-hold-      23,216      715        10.2 ps (fence macro     18 ps
+             margins                               data input)
+============ ============== =========== ========== ======================== ========
+
+The first measuring run had the clock tree of r07, and r08-hold-margins
+(``make hold-margins`` at commit 9edcfd6) the repeated trunk of r08. The
+margins take the larger figure of the two runs: 14 ps at the clock tree
+stage and 18 ps at global route. The distribution table above is the first
+run's. In r08-hold-margins the least change of the endpoints with 0 to 20 ps
+of stage slack is -13.8 ps at the clock tree stage and -15.3 ps at global
+route.
 
 The allowance covers what the measuring run cannot show. Repair leaves many
 endpoints just above the margin, and among the endpoints that the run has
