@@ -18,3 +18,7 @@ export SYNTH PNR_EXE SIM EQUIV
 
 # four-state simulation of a file list: $(FOUR_STATE_SIM) FILE_LIST TOP [PLUSARGS]
 FOUR_STATE_SIM = $(PROJECT_DIR)/tools/sim_four_state.sh
+
+# the router stamps the first line of each file that it writes with this, its name and its build; the
+# committed views carry the project's own header in its place (scripts/view_header.py)
+VIEW_STAMP = generated-by:
