@@ -1,67 +1,31 @@
 PROJECT_DIR := $(CURDIR)
+.DEFAULT_GOAL := all
 include tools/tools.mk
 
+# the block: its name, sources, constraints, memories and work folder; flow/config.mk holds its
+# floorplan, pins, macros and grid, constraints/ its clocks and budgets, signoff/ its limits
 TOP       = ipe
 NUM_CORES ?= 6
-FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(PROJECT_DIR)/build/flow
 RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
 SDC       ?= $(PROJECT_DIR)/constraints/ipe_func.sdc
 SDC_FILES  = $(wildcard $(dir $(SDC))*.sdc)
-DONT_USE_FILE ?= $(PROJECT_DIR)/tech/dont_use.txt
-RC_FILE   ?= $(PROJECT_DIR)/tech/rc.tcl
 SIGNOFF_CONFIG = signoff/ipe.toml
-
-# slow corner libraries, macros last
-PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
-SLOW_LIBS = $(foreach vt,LVT RVT SLVT, \
-              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-              $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-              $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
 MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-            $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-# scan flip-flops come from the swap after the floorplan, never from synthesis or repair
-DONT_USE = $(shell sed -e 's/\#.*//' $(DONT_USE_FILE)) SDF*
-
-SYNTH_DIR = $(FLOW_WORK)/synth
-REPORTS = $(FLOW_WORK)/reports
-STAMPS = $(FLOW_WORK)/stamps
-RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/base
-FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/$(TOP)/base
-
-ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-         DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-         PROJECT_DIR=$(PROJECT_DIR) FLOW_WORK=$(FLOW_WORK) \
-         OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
-         SYNTH_NETLIST_FILES=$(SYNTH_DIR)/$(TOP).v SDC_FILE=$(SDC) \
-         DONT_USE_CELLS="$(DONT_USE)" LAYER_PARASITICS_FILE=$(RC_FILE) \
-         -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
-
-EXPORT = RESULTS=$(RESULTS) REPORTS=$(REPORTS) LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
-         LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SDC=$(SDC) RC_FILE=$(RC_FILE) $(PNR_RUN) flow/export.tcl
+# the technology set-up and the shared flow settings, which every block includes unchanged
+include flow/shared.mk
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(MACRO_LEFS) $(CELL_LEFS)
 
 .PHONY: all synth floorplan place picture readme-picture equiv check-floorplan check-floorplan-case early ci-flow ci reset-x \
-        bench-four-state model tech handoff clean-flow FORCE
+        bench-four-state model handoff clean-flow
 all: ci-flow
-
-# a stamp is rewritten only when the content of its inputs changes, so a stage reruns only then
-$(STAMPS)/%.sha: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@echo "$(STAMP_WORDS_$*)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
 
 STAMP_WORDS_synth = $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE)
 $(STAMPS)/synth.sha: $(RTL_FILES) $(SDC_FILES) $(DONT_USE_FILE) tools/synth.tcl
-$(STAMPS)/floorplan.sha: $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(DONT_USE_FILE) $(RC_FILE) flow/config.mk \
+$(STAMPS)/floorplan.sha: $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(DONT_USE_FILE) $(RC_FILE) flow/config.mk flow/shared_config.mk \
                          flow/core_size.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/post_pdn.tcl
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha flow/scan_stitch.tcl
 
@@ -150,10 +114,6 @@ ci:
 reset-x:
 	SIM=$(FOUR_STATE_SIM) scripts/reset_x_check.sh
 	! SIM=$(FOUR_STATE_SIM) scripts/reset_x_check.sh --bad-input
-
-# the technology set-up, regenerated from the installed kit with the project's router
-tech:
-	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) python3 scripts/tech_setup.py --work build/tech --out tech
 
 # bench run random at seed 3 in four states over eight scheduling seeds, and its bad input (the core reset
 # pin back on the clock edge) must fail

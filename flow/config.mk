@@ -1,24 +1,16 @@
 export DESIGN_NAME     = ipe
 export DESIGN_NICKNAME = ipe
-export PLATFORM        = asap7
 
-# cell lists of the technology set-up
-TECH_CELLS ?= $(PROJECT_DIR)/tech/cells.mk
-include $(TECH_CELLS)
+# the technology set-up and the shared settings; what follows is this block's own
+include $(PROJECT_DIR)/flow/shared_config.mk
 
-# netlist, constraints and libraries
+# netlist, constraints and memories
 export SYNTH_NETLIST_FILES ?= $(FLOW_WORK)/synth/ipe.v
 export SDC_FILE            ?= $(PROJECT_DIR)/constraints/ipe_func.sdc
-export LAYER_PARASITICS_FILE ?= $(PROJECT_DIR)/tech/rc.tcl
-export ASAP7_USE_VT    = LVT RVT SLVT
-export CORNER          = WC
-export CORNERS         = slow fast
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
 export PRE_FLOORPLAN_TCL       = $(PROJECT_DIR)/flow/core_size.tcl
@@ -32,8 +24,6 @@ export CORE_MARGIN_UM          = 2.16
 export CORE_WIDTH_UM           = 254.124
 export CORE_HEIGHT_UM          = 159.030
 export POST_FLOORPLAN_TCL      = $(PROJECT_DIR)/flow/scan_swap.tcl
-# slowest threshold voltage of the scan flops, R or L
-export FLOP_VT                ?= R
 export IO_CONSTRAINTS          = $(PROJECT_DIR)/flow/pins.tcl
 export IO_PLACER_H             = M4
 export IO_PLACER_V             = M5
@@ -51,13 +41,7 @@ export MACRO_ROWS_HALO_Y    = 0.54
 export PDN_TCL      = $(PROJECT_DIR)/flow/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/post_pdn.tcl
 
-# routing layers
-export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
-export MAX_ROUTING_LAYER     = M7
-
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAINS_CORE    = 15
 export PLACE_DENSITY       = 0.45
-export SKIP_REPORT_METRICS = 1

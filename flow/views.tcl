@@ -1,3 +1,5 @@
+# hand-off views of the final database, one corner and one mode in a session of its own, so that no view
+# takes another corner's delays; the slow func session also writes the abstract, the netlist and the DEF
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set views $::env(VIEWS)
@@ -13,9 +15,14 @@ set ::SCAN_EN [expr {$mode eq "shift" ? 1 : 0}]
 set ::clock_tree_built 1
 source $views/sdc/ipe_$mode.sdc
 set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $views/${top}_$mode.sdc
 
-# extraction reaches the timer only through the SPEF file
+# one SDC a mode, with every variable and procedure of the sources resolved to plain values and names
+if {$corner eq "slow"} {
+  write_sdc -no_timestamp $views/${top}_$mode.sdc
+}
+
+# extraction reaches the timer only through the SPEF file; the kit's extraction rules hold one model,
+# which serves both corners, as in sign-off
 if {$mode eq "func"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -106,3 +106,16 @@ macro_mw = { fakeram_256x128 = 2.5, fakeram7_256x32 = 1.0 }
 what = "unread_input"
 names = ["axi_rlast"]
 reason = "the refill tracker counts the beats of every burst it requested, so the last-beat flag adds nothing"
+
+# the committed hand-off views (views/) equal the ones that make views has just written
+[[rebuilt]]
+committed = "views/ipe.lef"
+built = "build/flow/views/ipe.lef"
+
+[[rebuilt]]
+committed = "views/ipe_slow.lib"
+built = "build/flow/views/ipe_slow.lib"
+
+[[rebuilt]]
+committed = "views/ipe_fast.lib"
+built = "build/flow/views/ipe_fast.lib"
