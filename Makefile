@@ -19,7 +19,7 @@ include flow/shared.mk
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(MACRO_LEFS) $(CELL_LEFS)
 
-.PHONY: all synth floorplan place picture readme-picture equiv check-floorplan check-floorplan-case early ci-flow ci reset-x \
+.PHONY: all synth floorplan place picture routed-picture readme-picture equiv check-floorplan check-floorplan-case early ci-flow ci reset-x \
         bench-four-state model handoff clean-flow
 all: ci-flow
 
@@ -76,8 +76,16 @@ $(REPORTS)/3_place.png: $(RESULTS)/3_place.def flow/picture.tcl
 	  openroad -exit -no_init flow/picture.tcl > $(REPORTS)/picture.log 2>&1 \
 	  || { tail -20 $(REPORTS)/picture.log; exit 1; }
 
-# the small picture in the README: the placed picture scaled down (ImageMagick)
-readme-picture: $(REPORTS)/3_place.png
+# the routed layout after the ECO round, with its wires
+routed-picture: $(REPORTS)/6_final.png
+
+$(REPORTS)/6_final.png: $(FLOW_WORK)/results/asap7/$(TOP)/eco/6_final.def flow/picture.tcl
+	DEF=$< IMAGE=$@ LEFS="$(CELL_LEFS) $(MACRO_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/picture.tcl > $(REPORTS)/routed_picture.log 2>&1 \
+	  || { tail -20 $(REPORTS)/routed_picture.log; exit 1; }
+
+# the small picture in the README: the routed picture scaled down (ImageMagick)
+readme-picture: $(REPORTS)/6_final.png
 	command -v convert > /dev/null || { apt-get update -qq && apt-get install -y -qq imagemagick; }
 	mkdir -p doc/images
 	convert $< -resize 560x -colors 48 -strip doc/images/ipe_layout.png
