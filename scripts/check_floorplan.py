@@ -29,13 +29,28 @@ class Check:
             self.failures += 1
 
 
-def read_config(path):
-    values = {}
+def expand(text, values):
+    for _ in range(8):
+        text = re.sub(r"\$\((\w+)\)", lambda m: values.get(m.group(1), m.group(0)), text)
+    return text
+
+
+# settings of a make file, following its includes; PROJECT_DIR is the project's root
+def read_config(path, values=None):
+    if values is None:
+        values = {"PROJECT_DIR": str(Path(__file__).resolve().parent.parent)}
     with open(path) as config:
         for line in config:
-            match = re.match(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if match:
-                values[match.group(1)] = match.group(2)
+            include = re.match(r"^\s*include\s+(\S+)\s*$", line)
+            if include:
+                target = expand(include.group(1), values)
+                if "$(" in target:
+                    sys.exit(f"check_floorplan: cannot resolve the include {include.group(1)} in {path}")
+                read_config(target, values)
+                continue
+            match = re.match(r"^\s*(?:export\s+)?(\w+)\s*([:?]?)=\s*(.*?)\s*$", line)
+            if match and not (match.group(2) == "?" and match.group(1) in values):
+                values[match.group(1)] = match.group(3)
     return values
 
 
