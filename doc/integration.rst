@@ -17,26 +17,76 @@ Clock           Frequency    Source
 ``ring_clk``    100 MHz      Ring clock, asynchronous to ``core_clk``
 =============== ============ ======================================================
 
-In scan shift both clocks run at 100 MHz. The block's clock tree has an
-insertion delay of at most 350 ps at SS, which the Liberty views include in
-their arcs. The chip's tree ends at the ``core_clk`` pin and must allow for
-that delay when the pin is balanced against the chip's registers.
+In scan shift both clocks run at 100 MHz. The block's tree starts at its
+clock pin, and the chip's tree ends there. The chip balances the pin so that
+the block's registers, at the insertion delay below, meet the chip's registers
+that face them: the port budgets count from the mean arrival at the block's
+registers, which is the reference register's arrival in the table.
+
+The figures come from the committed Liberty views (its clock pin's earliest
+and latest sink, rising edge, ideal edge at the pin, without derate) and from
+flat timing of the routed block with the hand-off parasitics and the 5% OCV
+derate (reference register). Both were read from the database that run r09
+rebuilt; the own clock check of r09 gives the latest sink at SS with the
+board's driver at the pin.
+
+============ ===== ============== ============ ============ ========== ==========================
+Clock pin    Edge  Pin position   Corner       Earliest     Latest     Reference register
+                   (um)                        sink (ps)    sink (ps)  (ps, derated)
+============ ===== ============== ============ ============ ========== ==========================
+``core_clk`` south x = 5.96, M5   SS           250.2        317.3      303.1
+``core_clk`` south                FF           176.0        224.7      212.1
+``ring_clk`` south x = 211.31, M5 SS           86.6         122.8      102.1
+``ring_clk`` south                FF           55.4         81.4       65.8
+============ ===== ============== ============ ============ ========== ==========================
+
+The spread between earliest and latest sink is the skew that the chip must
+not add to: 67.0 ps for ``core_clk`` at SS and 48.7 ps at FF, underated. It
+includes the twelve SRAM macros, whose clock pins are reached earlier than the
+registers. At the registers alone the own check measures 57.3 ps at SS with
+derate, and 343.2 ps of insertion at the latest register, against the
+specification's 80 ps and 350 ps.
 
 Resets
 ------
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted
-asynchronously. Each must be held low for at least the minimum length given
-in the interface chapter under Resets, in functional mode with both clocks
-running. The two resets can be asserted alone or together.
+asynchronously. Each is synchronized in its own domain, and every register
+then resets synchronously. The interface chapter under Resets gives what each
+reset does at the ports.
+
+============== =============== ================================ =================================
+Pin            Clock running   Minimum low time                 Released
+============== =============== ================================ =================================
+``core_rst_n`` both            5 ``ring_clk`` periods (50 ns)   third ``core_clk`` edge after the
+                                                                rise
+``ring_rst_n`` both            5 ``ring_clk`` periods (50 ns)   third ``ring_clk`` edge after the
+                                                                rise
+============== =============== ================================ =================================
+
+Both pins are timed as asynchronous inputs: a maximum delay of 1,111 ps from
+the pin to the synchronizer bounds their wire, and they have no hold check.
+The two resets can be asserted alone or together.
 
 A core reset forgets all outstanding AXI reads. Beats of a read issued
 before the reset could otherwise arrive after it on an ID that a new fetch
 uses, and corrupt that fill. The interconnect port of the block must
-therefore be held in reset from the cycle in which the block's ports go quiet
-until the core reset ends. Note that it must not enter reset earlier, because
-the block may still complete a request or AR transfer in the cycles between
-the pin falling and the ports going quiet.
+therefore be held in reset around a core reset:
+
+=============================== ==================================================
+Step                            Rule for the AXI interconnect port
+=============================== ==================================================
+``core_rst_n`` falls            Keep the port running: on the first three
+                                ``core_clk`` edges after the fall the block may
+                                still complete a request or AR transfer.
+Fourth ``core_clk`` edge after  The block's ports are quiet. From here the port
+the fall                        may enter reset, and must drop every read that
+                                the block has issued.
+``core_rst_n`` rises            The port must be out of reset, with no beat of an
+                                earlier read left in flight, before the third
+                                ``core_clk`` edge after the rise, when the block
+                                accepts requests again.
+=============================== ==================================================
 
 Ring
 ----
@@ -186,38 +236,123 @@ chip.
 ``scan_en`` must be low in functional mode. ``scan_in`` and ``scan_out`` are
 timed only in shift mode.
 
+Pins
+----
+
+Every signal pin lies on the block's edge, as the floorplan places it; the
+counts and ranges below are read from the committed abstract. Positions are
+in um from the block's south-west corner, along the edge.
+
+============ ===== ============================================ ====== ================
+Edge         Layer Pins                                         Count  Range (um)
+============ ===== ============================================ ====== ================
+west         M4    ``req_*``, ``res_*``                         198    17.5 to 75.0
+east         M4    ``axi_rdata``                                256    107.9 to 161.2
+east         M4    other ``axi_*``                              66     0.8 to 93.2
+south        M5    ``core_clk``                                 1      6.0
+south        M5    ``scan_in``, ``scan_out``, ``scan_en``       33     20.2 to 253.2
+south        M5    ``core_rst_n``, ``ring_rst_n``               2      199.6, 207.4
+south        M5    ``ring_clk``, ``ring_in_*``, ``ring_out_*``  19     211.3 to 215.5
+north        --    none (the macro row lies along it)           0      --
+============ ===== ============================================ ====== ================
+
+The block is 258.444 x 163.350 um. Signals inside it use M1 to M7, and M8
+and M9 carry its supply. The abstract blocks the whole outline on M1 to M9,
+so the chip routes around the block.
+
 Power
 -----
 
-VDD and VSS are the M9 straps of the block's grid, and the chip must connect
-its supply to them. Signals inside the block use M1 to M7, and M8 and M9
-carry power. The static IR drop inside the block is held to 2% of the supply
-on each rail, measured from the M9 pins. The chip's drop to those pins comes on
-top of it, and the chip's budget must leave that 2% free.
+VDD and VSS are the block's M9 straps, which are its supply pins, and the
+chip connects its supply to them.
+
+===== ========== ========== =========== ==================================================
+Layer Direction  Width (um) Pitch (um)  Role
+===== ========== ========== =========== ==================================================
+M9    vertical   1.6        21.6        Supply pins: VDD from x = 8.56, VSS from
+                                        x = 5.36, from 2.15 to about 161.3 um in y,
+                                        twelve of each
+M8    horizontal 1.6        21.6        Joins the M9 straps to the M7 grid; no pin
+M7    vertical   0.544      10.8        Core and macro grid below
+===== ========== ========== =========== ==================================================
+
+The chip feeds the M9 straps from its bumps or from its own M9 straps, which
+must meet the block's at the same x positions. The block's own static drop,
+measured by sign-off with every M9 strap as a source and the workload's power
+(68.2 mW at SS), is 0.91% of the supply on the worse rail in run r09, against
+its 2% share. The chip's drop to the M9 pins comes on top, and the chip's
+budget must leave the block's 2% free.
 
 The macro power used for the IR analysis is an estimate for an access every
 cycle, because the macro models are abstract. The figures are given in the
 specification under Power grid and IR drop.
 
+Scan
+----
+
+Sixteen chains, stitched by location after the clock tree, leaf by leaf.
+``scan_en`` high shifts them at 100 MHz on both clocks, and must be low in
+functional mode. The lengths are those of run r09's stitch report.
+
+======== ============ ============ ==================================
+Chains   Clock        Length       Ports
+======== ============ ============ ==================================
+0 to 13  ``core_clk`` 705 each     ``scan_in[n]``, ``scan_out[n]``
+14       ``core_clk`` 706          ``scan_in[14]``, ``scan_out[14]``
+15       ``ring_clk`` 159          ``scan_in[15]``, ``scan_out[15]``
+======== ============ ============ ==================================
+
+The scan flip-flops have only an inverting output, so each chain inverts at
+every stage; the tester's patterns follow from the chain order in the
+netlist. The chain order is not a separate view: the netlist holds it.
+
 Hand-off views
 --------------
 
-``make views`` builds all views from the final routed database, after the
-ECO round.
+``make views`` builds every view from the final routed database, after the
+ECO round, in sessions of one corner and one mode each (``flow/views.tcl``).
+The abstract and the two Liberty views are committed in ``views/``, and the
+sign-off's rebuilt check proves at every run that they equal the views just
+built. The others stay in the build folder, ``build/flow/views``.
 
-=================== ===========================================================
-View                Contents
-=================== ===========================================================
-GDS                 The block's layout, with the standard cells merged
-LEF                 Abstract with pins, blockages and the M9 supply straps
-Liberty             One file per corner (SS and FF), each written in a session
-                    with that corner alone and without the input driver, so
-                    that the chip's drivers are not counted twice
-Netlist             Final Verilog netlist with scan stitched
-SPEF                Extracted parasitics, one file per corner
-SDC                 One file per mode, ``func`` and ``shift``, with the
-                    board's driving cell left out
-=================== ===========================================================
+=================== ========================== ==================================================
+View                File                       Use
+=================== ========================== ==================================================
+GDS                 ``ipe.gds``                Layout for the chip's merge; standard cells
+                                               merged, the kit's fakeram macros have no layout
+Abstract            ``views/ipe.lef``          Placement and routing at the chip: outline, pins
+                                               on their edges, blockages, M9 supply pins
+Liberty SS          ``views/ipe_slow.lib``     Chip timing at SS, written with only the SS
+                                               libraries loaded
+Liberty FF          ``views/ipe_fast.lib``     Chip hold at FF, written with only the FF
+                                               libraries loaded
+Netlist             ``ipe.v``                  Chip simulation, equivalence and flat timing,
+                                               without taps, fill and decap cells
+SPEF SS, FF         ``ipe_slow.spef``,         Flat timing of the chip with the block's
+                    ``ipe_fast.spef``          parasitics, one file per corner
+SDC                 ``ipe_func.sdc``,          The block's constraints in each mode, every value
+                    ``ipe_shift.sdc``          resolved, read against the netlist view alone
+=================== ========================== ==================================================
+
+The Liberty views and the SDC come from the constraints without the board's
+driving cell, which would count the clock pin's driver into every arc. The
+Liberty arcs hold underated delays, and the chip applies its own derate to
+the block as to every cell. The kit has one extraction model, so the SS and FF
+parasitics are one extraction, as in sign-off; the SDC is resolved at SS, so
+its reference registers are those of the SS mean arrival. The Liberty views
+hold the ``func`` mode only; shift timing at the chip uses the ``shift`` SDC
+with the netlist and parasitics.
+
+``make check-liberty`` times the block from each Liberty view in a fresh
+session and compares it with flat timing of the routed block at the same
+corner, with the ``func`` budgets taken against the clock pin on both sides.
+On the views of run r09, every port's setup and hold slack and every output's
+latest and earliest clock-to-output arrival agree within 0.46 ps at SS and at
+FF (tolerance 1 ps). The setup of the two reset pins is not compared: a
+maximum delay from the pin that ignores clock latency bounds them flat, and a
+Liberty view folds the latency into its setup arc. A fast view written with
+the slow delays fails the check by 262 ps, which the target shows at every
+run.
 
 The kit ships no layout for the fakeram macros, so the GDS cannot hold their
 contents. The chip must place the real memories' layout under the macro names
@@ -228,16 +363,12 @@ Technology set-up
 -----------------
 
 The block is the first on this flow, and the blocks that follow inherit its
-technology set-up unchanged, adding only their own configuration. The set-up
-is generated by script from the installed ASAP7 kit and only restricts it.
-
-* Don't-use, clock-cell, tie and filler lists.
-* The hold buffer, ``HB4xp67``.
-* A per-layer RC table fitted to OpenRCX extraction.
-* A written margin for each stage of the flow, tapering to the sign-off
-  figure.
-
-Their contents and derivation are given in the technology chapter.
+technology set-up unchanged, adding only their own configuration: the
+don't-use, clock-cell, tie and filler lists, the hold buffer ``HB4xp67``, the
+RC table fitted to extraction and the stage margins, all generated by ``make
+tech`` into ``tech/``, with the shared flow settings in ``flow/shared.mk`` and
+``flow/shared_config.mk``. The technology chapter says how a new block uses
+them.
 
 What the chip must supply
 -------------------------
@@ -246,7 +377,7 @@ What the chip must supply
   above.
 * ``core_clk`` at the south-west corner and ``ring_clk`` on the south edge,
   with the chip's tree balanced to the block's insertion delay.
-* Both resets, held for the minimum length, and the delayed reset of the AXI
-  interconnect port.
+* Both resets, held for the minimum length, and the reset of the AXI
+  interconnect port around a core reset.
 * Power at the M9 pins within the chip's share of the IR budget.
 * The real SRAM layout and views in place of the fakeram macros.

@@ -18,6 +18,7 @@ r05   cef1492      whole sign-off on r04        61,375     +17.4     0       +12
 r06   c86ac40      GDS and whole sign-off       63,961     +56.0     0       +8.9   219 soft 4     8,970             Second pass and sign-off
 r07   d3468da      make signoff, clean clone    62,811     +95.1     0       +13.6  101 soft 0     8,955             Freeze and sign-off pass
 r08   b89373a      make signoff, clean clone    56,425     +54.4     0       +13.5  359 soft 0     8,204             Closure and sign-off pass
+r09   5884c2f      make signoff and --release   56,425     +54.4     0       +13.5  359 soft 0     8,204             Release 1.0
 ===== ============ ============================ ========== ========= ======= ====== ======== ===== ================= ============================
 
 "Placed" counts standard cells after placement, without taps and macros.
