@@ -142,3 +142,4 @@ handoff: views
 
 # clock tree, routing, ECO, views, own checks and sign-off
 include flow/backend.mk
+include flow/function_eco.mk

@@ -57,8 +57,15 @@ BACKEND_SETTINGS = $(CTS_SETTINGS) $(ROUTE_SETTINGS)
 
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/eco
 STAGE_REPORTS = $(FLOW_WORK)/reports/asap7/$(TOP)/base
-VIEWS       = $(FLOW_WORK)/views
-CHECKS      = $(FLOW_WORK)/checks
+# the final database that views and checks read, and where they go; release 1.1 sets these to its own
+FINAL_RESULTS ?= $(ECO_RESULTS)
+VIEWS       ?= $(FLOW_WORK)/views
+CHECKS      ?= $(FLOW_WORK)/checks
+VIEW_SDC_FILES ?= $(SDC_FILES)
+CHECK_SDC   ?= $(SDC)
+SCAN_CHAINS_REPORT ?= $(STAGE_REPORTS)/4_cts_scan_chains.rpt
+# 0 where the stage databases behind the final one are not this flow's (the functional ECO)
+STAGE_MARGINS ?= 1
 SIGNOFF_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/$(TOP)/parasitics
 SCAN_SIM ?= $(PROJECT_DIR)/tools/scan_sim.sh
 
@@ -142,21 +149,21 @@ HANDOFF_VIEWS = $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
 
 views: $(VIEWS)/$(TOP).gds
 
-$(VIEWS)/$(TOP).gds: $(ECO_RESULTS)/6_final.gds flow/views.tcl scripts/view_header.py $(SDC_FILES)
+$(VIEWS)/$(TOP).gds: $(FINAL_RESULTS)/6_final.gds flow/views.tcl scripts/view_header.py $(VIEW_SDC_FILES)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/sdc
-	for file in $(SDC_FILES); do grep -v '^ *set_driving_cell' $$file > $(VIEWS)/sdc/$$(basename $$file); done
+	for file in $(VIEW_SDC_FILES); do grep -v '^ *set_driving_cell' $$file > $(VIEWS)/sdc/$$(basename $$file); done
 	for view in slow:func fast:func slow:shift; do \
 	  corner=$${view%:*}; mode=$${view#*:}; \
 	  libs="$(SLOW_LIBS) $(MACRO_LIBS)"; \
 	  if [ $$corner = fast ]; then libs="$(FAST_LIBS) $(MACRO_LIBS)"; fi; \
-	  DATABASE=$(ECO_RESULTS)/6_final.odb VIEWS=$(VIEWS) CORNER=$$corner MODE=$$mode LIBS="$$libs" \
+	  DATABASE=$(FINAL_RESULTS)/6_final.odb VIEWS=$(VIEWS) CORNER=$$corner MODE=$$mode LIBS="$$libs" \
 	  RCX_RULES=$(RCX_RULES) TOP=$(TOP) PHYSICAL_CELLS="$(PHYSICAL_CELLS)" \
 	    $(PNR_RUN) flow/views.tcl > $(VIEWS)/views_$${corner}_$$mode.log 2>&1 \
 	    || { tail -30 $(VIEWS)/views_$${corner}_$$mode.log; exit 1; }; \
 	done
 	python3 scripts/view_header.py --stamp "$(VIEW_STAMP)" --header "$(VIEW_HEADER)" \
 	  $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS) $(TOP)_func.sdc $(TOP)_shift.sdc)
-	cp $(ECO_RESULTS)/6_final.gds $@
+	cp $(FINAL_RESULTS)/6_final.gds $@
 	ls -l $(VIEWS)
 
 # the committed abstract and Liberty views, copied from the ones just built
@@ -168,7 +175,7 @@ update-views: $(VIEWS)/$(TOP).gds
 LIBERTY_CHECK = $(CHECKS)/liberty
 LIBERTY_TOLERANCE_PS = 1.0
 LIBERTY_APART = core_rst_n ring_rst_n
-liberty_session = SIDE=$(1) CORNER=$(2) LIBS="$(3)" VIEW_LIB=$(4) DATABASE=$(ECO_RESULTS)/6_final.odb \
+liberty_session = SIDE=$(1) CORNER=$(2) LIBS="$(3)" VIEW_LIB=$(4) DATABASE=$(FINAL_RESULTS)/6_final.odb \
   SPEF=$(VIEWS)/$(TOP)_$(2).spef SDC=$(VIEWS)/$(TOP)_func.sdc WRAPPER=$(LIBERTY_CHECK)/wrapper.v \
   WRAPPER_TOP=$(TOP)_liberty_top WORK=$(5) OUT=$(5)/$(1)_$(2).csv $(PNR_RUN) flow/liberty_check.tcl \
   > $(5)/$(1)_$(2).log 2>&1 || { tail -20 $(5)/$(1)_$(2).log; exit 1; }
@@ -190,12 +197,12 @@ check-liberty: $(VIEWS)/$(TOP).gds flow/liberty_check.tcl scripts/check_liberty.
 # endpoint, path and clock tables of the final database on the views' parasitics
 tables: $(VIEWS)/$(TOP).gds flow/final_tables.tcl flow/timing_tables.tcl flow/clock_stages.tcl
 	rm -rf $(CHECKS) && mkdir -p $(CHECKS)
-	DATABASE=$(ECO_RESULTS)/6_final.odb OUT=$(CHECKS) SDC=$(SDC) \
+	DATABASE=$(FINAL_RESULTS)/6_final.odb OUT=$(CHECKS) SDC=$(CHECK_SDC) \
 	SPEF_SLOW=$(VIEWS)/$(TOP)_slow.spef SPEF_FAST=$(VIEWS)/$(TOP)_fast.spef \
 	SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" PROJECT_DIR=$(PROJECT_DIR) \
 	  $(PNR_RUN) flow/final_tables.tcl > $(CHECKS)/final_tables.log 2>&1 \
 	  || { tail -30 $(CHECKS)/final_tables.log; exit 1; }
-	DATABASE=$(ECO_RESULTS)/6_final.odb OUT=$(CHECKS) SDC=$(SDC) SPEF_SLOW=$(VIEWS)/$(TOP)_slow.spef \
+	DATABASE=$(FINAL_RESULTS)/6_final.odb OUT=$(CHECKS) SDC=$(CHECK_SDC) SPEF_SLOW=$(VIEWS)/$(TOP)_slow.spef \
 	SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
 	  $(PNR_RUN) flow/clock_stages.tcl > $(CHECKS)/clock_stages.log 2>&1 \
 	  || { tail -30 $(CHECKS)/clock_stages.log; exit 1; }
@@ -210,11 +217,13 @@ checks: tables flow/liberty_check.tcl scripts/check_liberty.py scripts/check_clo
 	python3 scripts/check_clock_stages.py $(CHECKS)/clock_stages.csv $(CHECKS)/clock_tree_nets.csv \
 	  --budget $(CLOCK_STAGE_BUDGET) || status=1; \
 	python3 scripts/check_vt_share.py $(VIEWS)/$(TOP).v || status=1; \
-	$(CHECK_FLOORPLAN) --final $(ECO_RESULTS)/6_final.def || status=1; \
+	$(CHECK_FLOORPLAN) --final $(FINAL_RESULTS)/6_final.def || status=1; \
 	python3 scripts/check_correlation.py $(CHECKS)/global_route_paths.csv $(CHECKS)/worst_paths.csv || status=1; \
-	python3 scripts/check_stage_margin.py --margins tech/margins.tcl --extracted $(CHECKS)/endpoints.csv \
-	  --stage cts=$(STAGE_REPORTS)/4_cts_endpoints.csv --stage grt=$(STAGE_REPORTS)/5_1_grt_endpoints.csv || status=1; \
-	python3 scripts/check_scan_shift.py --netlist $(VIEWS)/$(TOP).v --chains $(STAGE_REPORTS)/4_cts_scan_chains.rpt \
+	if [ "$(STAGE_MARGINS)" = 1 ]; then \
+	  python3 scripts/check_stage_margin.py --margins tech/margins.tcl --extracted $(CHECKS)/endpoints.csv \
+	    --stage cts=$(STAGE_REPORTS)/4_cts_endpoints.csv --stage grt=$(STAGE_REPORTS)/5_1_grt_endpoints.csv || status=1; \
+	else echo "NOT RUN stage margins: no stage databases behind $(FINAL_RESULTS)"; fi; \
+	python3 scripts/check_scan_shift.py --netlist $(VIEWS)/$(TOP).v --chains $(SCAN_CHAINS_REPORT) \
 	  --work $(CHECKS)/scan --libs $(SLOW_LIBS) --simulator $(SCAN_SIM) || status=1; \
 	$(MAKE) --no-print-directory check-liberty || status=1; \
 	exit $$status
@@ -222,7 +231,7 @@ checks: tables flow/liberty_check.tcl scripts/check_liberty.py scripts/check_clo
 # power by group at SS on the final database, with its extraction
 power-groups: $(VIEWS)/$(TOP).gds flow/power_groups.tcl
 	mkdir -p $(CHECKS)
-	DATABASE=$(ECO_RESULTS)/6_final.odb SDC=$(SDC) SPEF_SLOW=$(VIEWS)/$(TOP)_slow.spef SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	DATABASE=$(FINAL_RESULTS)/6_final.odb SDC=$(CHECK_SDC) SPEF_SLOW=$(VIEWS)/$(TOP)_slow.spef SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
 	  $(PNR_RUN) flow/power_groups.tcl > $(CHECKS)/power_groups.log 2>&1 || { tail -30 $(CHECKS)/power_groups.log; exit 1; }
 	grep -A 10 '^Group' $(CHECKS)/power_groups.log
 

@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+"""Writes the design description of the patched copy of release 1.1: the base's design.json with every
+project file that the copy holds (rtl/, tb/, constraints/, sim/) named under the copy's folder.
+
+Fails on a key that it does not know how to carry over, and on a named file that the copy lacks."""
+import argparse
+import json
+import os
+import sys
+
+COPIED = ("rtl/", "tb/", "constraints/", "sim/")
+CARRIED = {"top", "files", "inc", "clocks", "reset", "more_resets", "bench", "spec", "model", "macros",
+           "platform", "flow", "goal", "lineage"}
+
+
+def moved(path, prefix):
+    if isinstance(path, str) and path.startswith(COPIED):
+        full = os.path.join(prefix, path)
+        if not os.path.exists(full):
+            sys.exit(f"FAIL {full}: named in the design description but missing from the patched copy")
+        return full
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--prefix", required=True, help="the copy's folder, relative to the project's root")
+    args = parser.parse_args()
+    design = json.load(open(args.design))
+    unknown = set(design) - CARRIED
+    if unknown:
+        sys.exit(f"FAIL keys not carried over: {sorted(unknown)}")
+    design["files"] = [moved(f, args.prefix) for f in design["files"]]
+    design["inc"] = [moved(f, args.prefix) for f in design["inc"]]
+    bench = design["bench"]
+    bench["files"] = [moved(f, args.prefix) for f in bench["files"]]
+    bench["inc"] = [moved(f, args.prefix) for f in bench["inc"]]
+    bench["data"] = [moved(f, args.prefix) for f in bench["data"]]
+    design["model"] = moved(design["model"], args.prefix)
+    design["flow"]["sdc"] = [moved(f, args.prefix) for f in design["flow"]["sdc"]]
+    json.dump(design, sys.stdout, indent=2)
+    sys.stdout.write("\n")
+
+
+if __name__ == "__main__":
+    main()
