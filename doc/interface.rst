@@ -193,7 +193,7 @@ Address     Name               Function
 0x18-0x1B   INDEX_BASE         The same layout
 0x20        APPLY              Any write starts an apply
 0x21        STATUS             Read only: bit 0 APPLY_BUSY, bit 1 CORE_RESET, bit 2 REFUSED,
-                               bit 3 FENCE_FAIL, bit 4 STRAY_BEAT
+                               bit 3 FENCE_FAIL, bit 4 STRAY_BEAT, bit 5 INSTALL_BUSY (release 1.1)
 0x22        STATUS_CLEAR       A write of 1 clears the matching sticky bit 2, 3 or 4
 =========== ================== ===================================================================
 
@@ -204,6 +204,52 @@ APPLY are refused: they do not change anything, the response byte is
 CORE_RESET is set. CORE_RESET follows the core domain's reset state.
 FENCE_FAIL is set when the fence fetch of an apply fails, and STRAY_BEAT
 when a stray AXI beat is dropped.
+
+INSTALL_BUSY (release 1.1) is set by an accepted APPLY write and clears when
+the core has installed that apply: the order list is in force and, for an
+apply with a descriptor, its fence fetch has ended. A STATUS read that shows
+INSTALL_BUSY clear after an apply therefore shows FENCE_FAIL final for that
+apply. After a back-to-back apply the bit clears only once the last accepted
+apply is installed. APPLY_BUSY can already read clear in the first STATUS
+frame after an APPLY write, since the acknowledge may return within two
+``ring_clk`` cycles, but INSTALL_BUSY is then still set.
+
+The install crosses to the ring as a toggle of its own (see Install
+latency). The ring node shows INSTALL_BUSY clear only when the install
+toggle equals an acknowledge that has itself been stable for two ``ring_clk``
+cycles. An install toggle that is still crossing behind a newer acknowledge
+is therefore never taken as the install of the newer apply. While CORE_RESET
+is set, INSTALL_BUSY reads 0.
+
+Install latency
+~~~~~~~~~~~~~~~
+
+The core raises its install toggle one ``core_clk`` cycle after the install,
+but never while a FENCE_FAIL or STRAY_BEAT event toggle is being held for the
+ring (32 ``core_clk`` cycles from each event). A failed
+fence fetch raises its FENCE_FAIL toggle in the cycle of the install, so the
+install toggle follows it by 32 cycles (35.6 ns), more than three ``ring_clk``
+periods. FENCE_FAIL is therefore set in the ring at least one ``ring_clk``
+cycle before INSTALL_BUSY can read clear.
+
+=============================================== ============================
+Install of the apply                            INSTALL_BUSY reads clear
+=============================================== ============================
+No event toggle held at the install             Within three ``ring_clk``
+                                                cycles and one ``core_clk``
+                                                cycle of the install
+Fence fetch failed, or an event toggle held     Within 11 ``ring_clk``
+at the install                                  cycles of the install (up
+                                                to 64 ``core_clk`` cycles of
+                                                event hold, then the
+                                                synchronizer)
+Install within two ``ring_clk`` cycles of the   Not before the acknowledge
+copy                                            has been stable for two
+                                                ``ring_clk`` cycles
+=============================================== ============================
+
+A frame's STATUS value is taken when its byte 2 passes the node, so a read
+shows the bit as it stood at that edge.
 
 Apply
 ~~~~~
@@ -245,6 +291,11 @@ Event                        Effect
                              both caches are invalidated. CORE_RESET is
                              set in the ring status, APPLY is refused, and an
                              apply not yet copied by the core is cancelled.
+                             An apply already copied is abandoned without its
+                             install. INSTALL_BUSY reads 0 from the cycle
+                             CORE_RESET is set, and stays 0 after the reset
+                             until the next accepted APPLY, whether or not the
+                             last apply had been copied.
 ``core_rst_n`` rises         From the third rising edge of ``core_clk`` after
                              the rise the core accepts requests again. With an
                              empty order list every lookup is not-found. A
@@ -257,7 +308,14 @@ Event                        Effect
                              and status registers reset. The core keeps its run
                              table and caches, lookups go on, and an apply
                              already copied by the core completes. An apply not
-                             yet copied is dropped.
+                             yet copied is dropped. INSTALL_BUSY resets to 0
+                             in every phase of an install. The core clears its
+                             apply and install toggles while it sees the ring
+                             reset, so an install that completes later leaves
+                             them unchanged and can neither set nor clear
+                             INSTALL_BUSY. An APPLY accepted after the reset
+                             is copied once that install is done, and
+                             INSTALL_BUSY then clears at its own install.
 ``ring_rst_n`` rises         From the third rising edge of ``ring_clk`` after
                              the rise the node forwards frames again.
 ============================ ==================================================
@@ -293,5 +351,15 @@ Apply during traffic                             Requests accepted before the ap
 Refill write and search read on one bank         The read goes first; a write that has waited four
                                                  cycles takes the next bank cycle
 Ring write to staging during an apply            Refused, REFUSED set, nothing changes
-Two applies back to back                         Installed in order
+Two applies back to back                         Installed in order. INSTALL_BUSY stays set until
+                                                 the second is installed
+APPLY refused (APPLY_BUSY or CORE_RESET set)     INSTALL_BUSY unchanged
+STATUS read in the frame right after an APPLY    INSTALL_BUSY set. A read can't pass the node in
+write                                            the cycle of the APPLY write, because frames pass
+                                                 one at a time. APPLY_BUSY may already be clear
+Core reset with an apply copied, or not yet      INSTALL_BUSY 0 during and after the reset, and the
+copied                                           apply is not installed
+Ring reset in any phase of an install            INSTALL_BUSY 0 after the reset, the copied apply
+                                                 still completes, and its late install changes
+                                                 nothing in the ring
 =============================================== =====================================================

@@ -121,6 +121,11 @@ The models leave out the following:
   cache whose fetches are two bursts on one ID, as for an index block, and
   the pipeline model one cache with single-burst fills)
 * the fence fetch of an apply, the fence map and the FENCE_FAIL mark
+* the apply handshake between the ring and the core (the toggle, the
+  acknowledge and, from release 1.1, the install toggle behind INSTALL_BUSY).
+  The message model's apply is one atomic step on the cache side. No model
+  covers the handshake, so ``make model`` was not rerun for release 1.1, and
+  the handshake rests on the testbench's directed apply cases
 * stray beats, which a correct interconnect never sends
 * the beat buffer depth and ``axi_rready`` (the message model has one queue
   per ID and the pipeline model a single beat register)

@@ -221,7 +221,8 @@ mode ``scan_en`` is 1 by case analysis. Clock uncertainty is 35 ps for setup
 and 10 ps for hold on both clocks in both modes.
 
 The crossings are the apply toggle and its acknowledge, the status events
-from the core, and the reset state of each domain. Each passes a ``sync_2ff``
+from the core, and the reset state of each domain. Release 1.1 adds the
+install toggle from the core to the ring. Each passes a ``sync_2ff``
 in the receiving domain. The staged descriptor and order list are held
 stable by the ring node from the toggle to the acknowledge and are copied by
 the core in the cycle it sees the toggle.
@@ -715,3 +716,77 @@ The second review's findings changed the design as follows.
 The residency lookup now decides in one cycle at a miss port, and parked keys
 wake by level. This replaces the plan's two-cycle lookup with bypasses from
 the completing fill and the previous allocation, which is no longer needed.
+
+Release 1.1: the install bit
+----------------------------
+
+Release 1.0 gives firmware no sign that an apply has been installed.
+APPLY_BUSY clears when the core copies the staging registers, but the drain,
+the cache drop and the fence fetch come later, so FENCE_FAIL is never known
+to be final. Release 1.1 adds STATUS bit 5, INSTALL_BUSY, as the Interface
+chapter gives it under Ring registers. It is made as a functional ECO on the
+routed database of release 1.0, whose RTL, testbench and flow stay as they
+are.
+
+Logic
+~~~~~
+
+The core side (``ipe_cdc``) gains one register, ``install_seen``. It follows
+``apply_seen`` in a cycle where the run table is idle, no FENCE_FAIL event is
+pending and no event toggle is being held, and it resets with the core and
+while the ring is in reset, as ``apply_seen`` does. A new apply starts only
+when ``install_seen`` equals ``apply_seen``, so every apply's install is
+reported before the next one is copied. ``install_seen`` passes a
+``sync_2ff`` (``u_sync_install``) into the ring domain as
+``install_acknowledge``.
+
+The ring side (``ipe_ring``) gains a two-stage delay of the acknowledge,
+``acknowledge_delay``. INSTALL_BUSY is clear when the request, the
+acknowledge, the delayed acknowledge and the install acknowledge all agree,
+and reads 0 while the core is in reset.
+
+=================== ============================== =========================================
+Crossing            Scheme                         Reason
+=================== ============================== =========================================
+Install toggle      Two-flop synchronizer in the   A single level that changes at most once
+(``install_seen``)  ring domain, like the apply    for each apply and is held until the next
+                    acknowledge                    apply is copied, so no value can be lost.
+                                                   Its first stage takes the one-period bound
+                                                   of the other core-to-ring toggles
+=================== ============================== =========================================
+
+The ECO
+~~~~~~~
+
+The RTL change, its constraint change and the testbench change are patches,
+which ``make eco-src`` applies to a copy under ``build/``. The ECO stage
+synthesizes the patched RTL and compares its registers with the routed
+database by name. Registers whose fan-in cone changed, and new registers,
+take their cone from the new netlist. Every other cell and net is left where
+it is and locked. The new cells are placed legally in the free sites near
+their loads, and only their nets are routed again. The database is then filled
+and written to GDS.
+
+The five new flip-flops are scan flip-flops. ``install_seen`` runs on the
+core clock and is stitched into a core chain beside ``apply_seen``, the
+register it follows. The two synchronizer stages and the two delay stages run
+on the ring clock and are stitched into chain 15 beside other ring registers
+on the same clock leaf.
+
+=================================== ============ ================================================
+Figure                              Estimate     Basis
+=================================== ============ ================================================
+Cells added                         At most 300  Five flip-flops, the cones of the changed
+                                                 registers (``apply_seen``, the run table's
+                                                 state, the copy clock gate's enable and the
+                                                 ring's read data bit 5), about 150 cells, and
+                                                 repair buffers
+Cells removed                       At most 60   The old cones of the changed registers, where
+                                                 synthesis maps them differently
+Cells moved                         0            Every existing cell is locked
+Nets rerouted                       At most 500  The nets of the new and removed cells and the
+                                                 nets whose pins changed, about three per cell
+Setup and hold slack                Within 5 ps  The new logic sits in slow-changing control
+                                    of 1.0       paths with over 100 ps of slack
+=================================== ============ ================================================
+
