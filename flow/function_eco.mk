@@ -4,15 +4,20 @@
 
 ECO_SRC   = $(PROJECT_DIR)/build/eco/src
 ECO_WORK  = $(PROJECT_DIR)/build/eco
-ECO_PATCHES = eco/rtl.patch eco/constraints.patch eco/tb.patch
+ECO_PATCHES = eco/rtl.patch eco/constraints.patch eco/tb.patch eco/tb_survivors.patch
+# bench runs and bench files that the patched testbench adds
+ECO_PLUSARGS = eco/plusargs
+ECO_BENCH_FILES =
 
 .PHONY: eco-src
 
 # the patched copy: sources, bench, constraints and memory models, and a design description that names them
 eco-src: $(ECO_SRC)/design.json
 
-$(ECO_SRC)/design.json: $(RTL_FILES) $(wildcard tb/*) $(SDC_FILES) design.json $(ECO_PATCHES) scripts/eco_source.py
+$(ECO_SRC)/design.json: $(RTL_FILES) $(wildcard tb/*) $(SDC_FILES) design.json $(ECO_PATCHES) $(ECO_PLUSARGS) \
+                        scripts/eco_source.py
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb constraints sim $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 scripts/eco_source.py --design design.json --prefix build/eco/src > $@.tmp && mv $@.tmp $@
+	python3 scripts/eco_source.py --design design.json --prefix build/eco/src --plusargs $(ECO_PLUSARGS) \
+	  $(if $(ECO_BENCH_FILES),--bench-files $(ECO_BENCH_FILES)) > $@.tmp && mv $@.tmp $@

@@ -26,6 +26,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True)
     parser.add_argument("--prefix", required=True, help="the copy's folder, relative to the project's root")
+    parser.add_argument("--plusargs", help="file of further bench runs, one line each")
+    parser.add_argument("--bench-files", nargs="*", default=[], help="further bench files, relative to the copy")
     args = parser.parse_args()
     design = json.load(open(args.design))
     unknown = set(design) - CARRIED
@@ -35,6 +37,18 @@ def main():
     design["inc"] = [moved(f, args.prefix) for f in design["inc"]]
     bench = design["bench"]
     bench["files"] = [moved(f, args.prefix) for f in bench["files"]]
+    for name in args.bench_files:
+        full = moved(name, args.prefix)
+        if full == name:
+            sys.exit(f"FAIL {name}: a further bench file must lie in the copied tb/")
+        bench["files"].insert(len(bench["files"]) - 1, full)
+    if args.plusargs:
+        for line in open(args.plusargs):
+            line = line.strip()
+            if line and not line.startswith("#"):
+                if line in bench["plusargs"]:
+                    sys.exit(f"FAIL {line}: already a bench run")
+                bench["plusargs"].append(line)
     bench["inc"] = [moved(f, args.prefix) for f in bench["inc"]]
     bench["data"] = [moved(f, args.prefix) for f in bench["data"]]
     design["model"] = moved(design["model"], args.prefix)

@@ -1,0 +1,1 @@
+# further runs of the patched testbench, one plusargs line each
