@@ -9,7 +9,7 @@ ECO_PATCHES = eco/rtl.patch eco/constraints.patch eco/tb.patch eco/tb_survivors.
 ECO_PLUSARGS = eco/plusargs
 ECO_BENCH_FILES =
 
-.PHONY: eco-src
+.PHONY: eco-src eco-synth function-eco eco-views eco-update-views eco-checks
 
 # the patched copy: sources, bench, constraints and memory models, and a design description that names them
 eco-src: $(ECO_SRC)/design.json
@@ -21,3 +21,68 @@ $(ECO_SRC)/design.json: $(RTL_FILES) $(wildcard tb/*) $(SDC_FILES) design.json $
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 scripts/eco_source.py --design design.json --prefix build/eco/src --plusargs $(ECO_PLUSARGS) \
 	  $(if $(ECO_BENCH_FILES),--bench-files $(ECO_BENCH_FILES)) > $@.tmp && mv $@.tmp $@
+
+# synthesis of the patched copy, with the base's script, libraries and settings
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/rtl/,$(notdir $(RTL_FILES)))
+ECO_SYNTH = $(ECO_WORK)/synth
+
+eco-synth: $(ECO_SYNTH)/$(TOP).v
+
+$(ECO_SYNTH)/$(TOP).v: $(ECO_SRC)/design.json tools/synth.tcl
+	rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)
+	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_TOP=$(TOP) \
+	SYNTH_SOURCES="$(ECO_RTL_FILES)" SYNTH_SDC=$(ECO_SRC)/constraints/ipe_func.sdc NUM_CORES=$(NUM_CORES) \
+	  $(SYNTH_RUN) $(ECO_SYNTH) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH)/synth.log; exit 1; }
+	python3 scripts/cell_counts.py $@ --lef $(CELL_LEFS) $(MACRO_LEFS) > $(ECO_SYNTH)/synth_cells.rpt
+
+print-%:
+	@echo '$($*)'
+
+# the changed endpoints and their new cones, from the two synthesized netlists
+$(ECO_WORK)/eco_data.tcl: $(ECO_SYNTH)/$(TOP).v $(SYNTH_DIR)/$(TOP).v scripts/eco_patch.py
+	python3 scripts/eco_patch.py --old $(SYNTH_DIR)/$(TOP).v --new $(ECO_SYNTH)/$(TOP).v \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --lib $(SLOW_LIBS) $(MACRO_LIBS) --tcl $@.tmp > $(ECO_WORK)/eco_patch.rpt
+	mv $@.tmp $@
+	cat $(ECO_WORK)/eco_patch.rpt
+
+# the ECO stage on the routed database of release 1.0 (flow/function_eco.tcl), then its GDS
+FUNCTION_ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/function_eco
+ECO_REPORTS = $(ECO_WORK)/reports
+ECO_SETUP_MARGIN ?= 30
+ECO_HOLD_MARGIN ?= 5
+
+function-eco: $(FUNCTION_ECO_RESULTS)/6_final.gds
+
+$(FUNCTION_ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds $(ECO_WORK)/eco_data.tcl flow/function_eco.tcl \
+                                     flow/timing_tables.tcl flow/clock_cells.tcl
+	rm -rf $(FUNCTION_ECO_RESULTS) $(ECO_REPORTS)
+	mkdir -p $(FUNCTION_ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/asap7/$(TOP)/function_eco
+	DATABASE=$(ECO_RESULTS)/6_final.odb OUT=$(FUNCTION_ECO_RESULTS) REPORTS=$(ECO_REPORTS) ECO_DATA=$(ECO_WORK)/eco_data.tcl \
+	SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" RCX_RULES=$(RCX_RULES) \
+	SDC=$(ECO_SRC)/constraints/ipe_func.sdc FILL_CELLS="$(FILL_CELLS)" TAP_CELL=$(TAP_CELL) \
+	SCAN_CHAINS=$(STAGE_REPORTS)/4_cts_scan_chains.rpt ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DONT_USE_CELLS="$(DONT_USE)" CLOCK_CELLS="$(call tech_cell,CLOCK_CELLS)" \
+	FLOP_VT=$(FLOP_VT) PROJECT_DIR=$(PROJECT_DIR) \
+	  $(PNR_RUN) flow/function_eco.tcl > $(ECO_REPORTS)/function_eco.log 2>&1 \
+	  || { tail -30 $(ECO_REPORTS)/function_eco.log; exit 1; }
+	$(ORFS) $(BACKEND_SETTINGS) FLOW_VARIANT=function_eco do-gds
+	cat $(ECO_REPORTS)/function_eco.rpt | grep -v '^  '
+
+# hand-off views, tables and own checks of release 1.1, by the base's targets on the ECO database
+ECO_VIEWS  = $(ECO_WORK)/views
+ECO_CHECKS = $(ECO_WORK)/checks
+ECO_SDC_FILES = $(addprefix $(ECO_SRC)/constraints/,$(notdir $(SDC_FILES)))
+ECO_FINAL = FINAL_RESULTS=$(FUNCTION_ECO_RESULTS) VIEWS=$(ECO_VIEWS) CHECKS=$(ECO_CHECKS) \
+  VIEW_SDC_FILES="$(ECO_SDC_FILES)" CHECK_SDC=$(ECO_SRC)/constraints/ipe_func.sdc \
+  SCAN_CHAINS_REPORT=$(FUNCTION_ECO_RESULTS)/scan_chains.rpt STAGE_MARGINS=0
+
+eco-views: $(FUNCTION_ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory $(ECO_FINAL) views
+
+# the committed views of release 1.1, copied from the ones just built
+eco-update-views: eco-views
+	mkdir -p views/eco
+	cp $(addprefix $(ECO_VIEWS)/,$(HANDOFF_VIEWS)) views/eco/
+
+eco-checks: eco-views
+	$(MAKE) --no-print-directory $(ECO_FINAL) checks

@@ -110,6 +110,22 @@ what = "unread_input"
 names = ["axi_rlast"]
 reason = "the refill tracker counts the beats of every burst it requested, so the last-beat flag adds nothing"
 
+# the routed database of release 1.0 is the start; what the patch adds or replaces is listed
+[frozen]
+start = "build/flow/results/asap7/ipe/eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  # the old fan-in cones of apply_seen, the run table state, the copy clock gate's enable and ring read data
+  # bit 5, which the new cones replace (flow/function_eco.tcl)
+  "_053702_", "_053703_", "_053704_", "_053952_", "_053953_", "_053954_",
+  "_053955_", "_053956_", "_053957_", "_053958_", "_074901_", "_074902_",
+  "_074905_", "_085036_",
+  # the five new flip-flops, each a new sink on the leaf of a neighbour on its clock
+  "u_cdc.install_seen$_SDFFE_PP0P_", "u_cdc.u_sync_install.meta$_DFF_P_", "u_cdc.u_sync_install.stable$_DFF_P_",
+  "u_ring.acknowledge_delay[0]$_SDFF_PP0_", "u_ring.acknowledge_delay[1]$_SDFF_PP0_",
+]
+reason = "release 1.1 replaces the fan-in cones of the registers whose next state the install bit changes, and adds the install toggle, its synchronizer and the acknowledge delay"
+
 # the committed hand-off views of release 1.1 (views/eco/) equal the ones that make eco-views has just written
 [[rebuilt]]
 committed = "views/eco/ipe.lef"
