@@ -69,24 +69,29 @@ $(RESULTS)/3_place.def: $(RESULTS)/3_place.odb flow/export.tcl
 	  || { tail -20 $(REPORTS)/3_place_export.log; exit 1; }
 	cat $(REPORTS)/3_place_summary.rpt
 
+# a picture of the layout with the macros outlined and the pins marked by group; openroad draws the layout
+# and lists the marks, which ImageMagick then draws over it
+IMAGEMAGICK = command -v convert > /dev/null || { apt-get update -qq && apt-get install -y -qq imagemagick; }
+draw_picture = DEF=$(1) IMAGE=$(2) ANNOTATION=$(2:.png=.mvg) LEFS="$(CELL_LEFS) $(MACRO_LEFS)" QT_QPA_PLATFORM=offscreen \
+  openroad -exit -no_init flow/picture.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+  convert $(2) -draw "$$(cat $(2:.png=.mvg))" $(2)
+
 picture: $(REPORTS)/3_place.png
 
 $(REPORTS)/3_place.png: $(RESULTS)/3_place.def flow/picture.tcl
-	DEF=$(RESULTS)/3_place.def IMAGE=$@ LEFS="$(CELL_LEFS) $(MACRO_LEFS)" QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init flow/picture.tcl > $(REPORTS)/picture.log 2>&1 \
-	  || { tail -20 $(REPORTS)/picture.log; exit 1; }
+	$(IMAGEMAGICK)
+	$(call draw_picture,$(RESULTS)/3_place.def,$@,$(REPORTS)/picture.log)
 
 # the routed layout after the ECO round, with its wires
 routed-picture: $(REPORTS)/6_final.png
 
 $(REPORTS)/6_final.png: $(FLOW_WORK)/results/asap7/$(TOP)/eco/6_final.def flow/picture.tcl
-	DEF=$< IMAGE=$@ LEFS="$(CELL_LEFS) $(MACRO_LEFS)" QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init flow/picture.tcl > $(REPORTS)/routed_picture.log 2>&1 \
-	  || { tail -20 $(REPORTS)/routed_picture.log; exit 1; }
+	$(IMAGEMAGICK)
+	$(call draw_picture,$<,$@,$(REPORTS)/routed_picture.log)
 
-# the small picture in the README: the routed picture scaled down (ImageMagick)
+# the small picture in the README: the routed picture scaled down
 readme-picture: $(REPORTS)/6_final.png
-	command -v convert > /dev/null || { apt-get update -qq && apt-get install -y -qq imagemagick; }
+	$(IMAGEMAGICK)
 	mkdir -p doc/images
 	convert $< -resize 560x -colors 48 -strip doc/images/ipe_layout.png
 

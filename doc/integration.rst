@@ -25,27 +25,43 @@ registers, which is the reference register's arrival in the table.
 
 The figures come from the committed Liberty views (its clock pin's earliest
 and latest sink, rising edge, ideal edge at the pin, without derate) and from
-flat timing of the routed block with the hand-off parasitics and the 5% OCV
-derate (reference register). Both were read from the database that run r09
-rebuilt; the own clock check of r09 gives the latest sink at SS with the
-board's driver at the pin.
+flat timing of the routed block with the hand-off parasitics and SDC and the
+5% OCV derate (reference register, latest arrival). ``make
+reference-registers`` reads both, one corner a session, and writes them to
+``build/flow/checks/reference_registers.csv``. The figures below are its
+output on the release 1.0 routed database, after the ECO round, with the
+views of this revision, whose parasitics carry the kit's via resistances
+(run r10).
 
 ============ ===== ============== ============ ============ ========== ==========================
 Clock pin    Edge  Pin position   Corner       Earliest     Latest     Reference register
                    (um)                        sink (ps)    sink (ps)  (ps, derated)
 ============ ===== ============== ============ ============ ========== ==========================
-``core_clk`` south x = 5.96, M5   SS           250.2        317.3      303.1
-``core_clk`` south                FF           176.0        224.7      212.1
-``ring_clk`` south x = 211.31, M5 SS           86.6         122.8      102.1
-``ring_clk`` south                FF           55.4         81.4       65.8
+``core_clk`` south x = 5.96, M5   SS           242.9        308.2      294.8
+``core_clk`` south                FF           169.8        215.2      203.4
+``ring_clk`` south x = 211.31, M5 SS           86.2         121.3      101.2
+``ring_clk`` south                FF           54.9         79.9       64.9
 ============ ===== ============== ============ ============ ========== ==========================
 
+The reference registers are the ones that the hand-off SDC names. The SDC is
+resolved at SS, so they are the registers nearest the SS mean arrival, and
+the FF figures are taken at the same registers.
+
+============ ===================================================
+Clock        Reference register (clock pin)
+============ ===================================================
+``core_clk`` ``u_context.g_context[2].key[107]$_SDFF_PP0_/CLK``
+``ring_clk`` ``u_ring.g_base[0].fence_byte[0]$_SDFF_PP0_/CLK``
+============ ===================================================
+
 The spread between earliest and latest sink is the skew that the chip must
-not add to: 67.0 ps for ``core_clk`` at SS and 48.7 ps at FF, underated. It
+not add to: 65.3 ps for ``core_clk`` at SS and 45.4 ps at FF, underated. It
 includes the twelve SRAM macros, whose clock pins are reached earlier than the
-registers. At the registers alone the own check measures 57.3 ps at SS with
-derate, and 343.2 ps of insertion at the latest register, against the
-specification's 80 ps and 350 ps.
+registers. At the registers alone the own check (``make checks``, same
+database and views) measures 56.1 ps at SS with derate, and 333.7 ps of
+insertion at the latest register, against the specification's 80 ps and
+350 ps. That check times the clock pin with the board's driver, as the
+block's own constraints do.
 
 Resets
 ------
@@ -329,7 +345,8 @@ Liberty FF          ``views/ipe_fast.lib``     Chip hold at FF, written with onl
 Netlist             ``ipe.v``                  Chip simulation, equivalence and flat timing,
                                                without taps, fill and decap cells
 SPEF SS, FF         ``ipe_slow.spef``,         Flat timing of the chip with the block's
-                    ``ipe_fast.spef``          parasitics, one file per corner
+                    ``ipe_fast.spef``          parasitics, one file per corner, with the kit's
+                                               via resistances
 SDC                 ``ipe_func.sdc``,          The block's constraints in each mode, every value
                     ``ipe_shift.sdc``          resolved, read against the netlist view alone
 =================== ========================== ==================================================
@@ -343,14 +360,45 @@ its reference registers are those of the SS mean arrival. The Liberty views
 hold the ``func`` mode only; shift timing at the chip uses the ``shift`` SDC
 with the netlist and parasitics.
 
+The extraction takes the wires from the kit's rules file and the via
+resistances from the kit's RC script (``setRC.tcl`` of the platform), read
+when the views are built, as sign-off does. The database itself holds the via
+values of the fitted estimate table, which would give about a quarter more
+resistance. ``make compare-spef`` compares the SS parasitics with sign-off's
+of the same database (``SIGNOFF_SPEF_DIR``, written by a sign-off run with
+``--only slack``), and times the block's setup paths with each file in a
+session of its own, with the same constraints and libraries. The target fails
+when sign-off's file is missing. The totals must agree within 10%, the
+specification's bar for global-route delay against extraction at the 95th
+percentile. The slack tolerance is 20 ps, which is what a rise of 10% in every
+capacitance and resistance of sign-off's own file costs the worst path (from
+54.3 ps to 34.1 ps). The figures below come from ``make compare-spef`` on the
+release 1.0 routed database with sign-off's parasitics from ``signoff run
+signoff/ipe.toml --only slack`` on the same database (run r10).
+
+======================== ============ ============ ============ ===========
+Figure at SS             Hand-off     Sign-off     Difference   Tolerance
+======================== ============ ============ ============ ===========
+Total net capacitance    118.29 pF    109.30 pF    +8.2%        10%
+Total net resistance     25,029 kohm  25,441 kohm  -1.6%        10%
+Worst setup slack        36.3 ps      54.3 ps      -18.1 ps     20 ps
+======================== ============ ============ ============ ===========
+
+The router's extraction gives each net about 14% more capacitance than
+sign-off's at the median, so flat timing at the chip sees the block's paths
+later than sign-off does. Over the ten worst endpoints the hand-off slack is
+15.4 to 18.1 ps lower. A copy of the hand-off file with every resistor a
+quarter higher (``tests/cases/spef_resistance_bad.awk``) fails the comparison
+on resistance and slack, which the target shows at every run.
+
 ``make check-liberty`` times the block from each Liberty view in a fresh
 session and compares it with flat timing of the routed block at the same
 corner, with the ``func`` budgets taken against the clock pin on both sides.
-On the views of run r09, every port's setup and hold slack and every output's
-latest and earliest clock-to-output arrival agree within 0.46 ps at SS and at
-FF (tolerance 1 ps). The setup of the two reset pins is not compared: a
-maximum delay from the pin that ignores clock latency bounds them flat, and a
-Liberty view folds the latency into its setup arc. A fast view written with
+On the views of this revision (run r10), every port's setup and hold slack
+and every output's latest and earliest clock-to-output arrival agree within
+0.45 ps at SS and 0.43 ps at FF (tolerance 1 ps). The setup of the two reset
+pins is not compared: a maximum delay from the pin that ignores clock latency
+bounds them flat, and a Liberty view folds the latency into its setup arc. A fast view written with
 the slow delays fails the check by 262 ps, which the target shows at every
 run.
 

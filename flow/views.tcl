@@ -24,6 +24,23 @@ if {$corner eq "slow"} {
 # extraction reaches the timer only through the SPEF file; the kit's extraction rules hold one model,
 # which serves both corners, as in sign-off
 if {$mode eq "func"} {
+  # the database holds the fitted estimate table's via resistances, and the rules file has none, so the kit's
+  # values are set here as sign-off sets them. they are in the session's resistance unit, which the Liberty
+  # files above make kohm; the kit's wire values are left out, since the rules file gives the wires
+  set kit_rc [open $::env(KIT_RC)]
+  set vias 0
+  foreach line [split [read $kit_rc] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s} $line]} {
+      eval $line
+      incr vias
+    }
+  }
+  close $kit_rc
+  if {$vias == 0} {
+    error "no via resistance in $::env(KIT_RC)"
+  }
+  report_layer_rc
+
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $views/${top}_$corner.spef
