@@ -226,20 +226,21 @@ Install latency
 
 The core raises its install toggle one ``core_clk`` cycle after the install,
 but never while a FENCE_FAIL or STRAY_BEAT event toggle is being held for the
-ring (32 ``core_clk`` cycles from each event). A failed
-fence fetch raises its FENCE_FAIL toggle in the cycle of the install, so the
-install toggle follows it by 32 cycles (35.6 ns), more than three ``ring_clk``
-periods. FENCE_FAIL is therefore set in the ring at least one ``ring_clk``
-cycle before INSTALL_BUSY can read clear.
+ring (32 ``core_clk`` cycles from each event) or a FENCE_FAIL event waits to
+be sent. The FENCE_FAIL toggle of a failed fence fetch is raised in the cycle
+of the install, or when the hold of an earlier event ends, and the install
+toggle follows it by at least 32 cycles (35.6 ns), more than three
+``ring_clk`` periods. FENCE_FAIL is therefore set in the ring at least one
+``ring_clk`` cycle before INSTALL_BUSY can read clear.
 
 =============================================== ============================
 Install of the apply                            INSTALL_BUSY reads clear
 =============================================== ============================
-No event toggle held at the install             Within three ``ring_clk``
-                                                cycles and one ``core_clk``
-                                                cycle of the install
-Fence fetch failed, or an event toggle held     Within 11 ``ring_clk``
-at the install                                  cycles of the install (up
+No FENCE_FAIL or STRAY_BEAT event in the 32     Within three ``ring_clk``
+``core_clk`` cycles up to and including the     cycles and two ``core_clk``
+install                                         cycles of the install
+Any other install                               Within 11 ``ring_clk``
+                                                cycles of the install (up
                                                 to 64 ``core_clk`` cycles of
                                                 event hold, then the
                                                 synchronizer)
@@ -249,7 +250,16 @@ copy                                            has been stable for two
 =============================================== ============================
 
 A frame's STATUS value is taken when its byte 2 passes the node, so a read
-shows the bit as it stood at that edge.
+shows the bit as it stood at that edge. The bounds count from the core's
+clock edge of the install to the ring edge that takes the value, and
+include the wire of the crossing, which the constraints bound to 500 ps.
+
+After a ring reset, FENCE_FAIL can report the fence fetch of an apply that
+the core copied before the reset and installs after it. Firmware that needs
+FENCE_FAIL for its own apply first applies an order list alone after the
+ring reset, waits for INSTALL_BUSY to clear and clears FENCE_FAIL. The
+earlier apply's FENCE_FAIL is set by then, because the core copies the
+order list only after that install.
 
 Apply
 ~~~~~
@@ -357,8 +367,8 @@ APPLY refused (APPLY_BUSY or CORE_RESET set)     INSTALL_BUSY unchanged
 STATUS read in the frame right after an APPLY    INSTALL_BUSY set. A read can't pass the node in
 write                                            the cycle of the APPLY write, because frames pass
                                                  one at a time. APPLY_BUSY may already be clear
-Core reset with an apply copied, or not yet      INSTALL_BUSY 0 during and after the reset, and the
-copied                                           apply is not installed
+Core reset with an apply copied, or not yet      INSTALL_BUSY 0 from the cycle CORE_RESET is set
+copied                                           and after the reset, and the apply is not installed
 Ring reset in any phase of an install            INSTALL_BUSY 0 after the reset, the copied apply
                                                  still completes, and its late install changes
                                                  nothing in the ring

@@ -748,12 +748,21 @@ and reads 0 while the core is in reset.
 =================== ============================== =========================================
 Crossing            Scheme                         Reason
 =================== ============================== =========================================
-Install toggle      Two-flop synchronizer in the   A single level that changes at most once
-(``install_seen``)  ring domain, like the apply    for each apply and is held until the next
-                    acknowledge                    apply is copied, so no value can be lost.
-                                                   Its first stage takes the one-period bound
-                                                   of the other core-to-ring toggles
+Install toggle      Two-flop synchronizer in the   A single level that changes once for each
+(``install_seen``)  ring domain, like the apply    install and then holds, because the next
+                    acknowledge                    apply is copied only once it has followed
+                                                   ``apply_seen``. A change at a reset is
+                                                   covered by the ring's own reset or by
+                                                   CORE_RESET, which masks the bit
 =================== ============================== =========================================
+
+The core's reset state and the install toggle reach the ring by separate
+synchronizers. At a core reset, ``install_seen`` clears one core cycle after
+the reset state falls, and the bit must not read clear before CORE_RESET is
+set. Release 1.1 therefore bounds every first stage of a core-to-ring
+synchronizer to 500 ps in place of one core period. The reset state then
+arrives at least 1.111 - 0.5 ns, less the clock skew, ahead of the toggle, so
+no ring edge can take the toggle first.
 
 The ECO
 ~~~~~~~
@@ -778,9 +787,9 @@ Figure                              Estimate     Basis
 =================================== ============ ================================================
 Cells added                         At most 300  Five flip-flops, the cones of the changed
                                                  registers (``apply_seen``, the run table's
-                                                 state, the copy clock gate's enable and the
-                                                 ring's read data bit 5), about 150 cells, and
-                                                 repair buffers
+                                                 state bit 0, the copy clock gate's enable
+                                                 and the ring's read data bit 5), about 150
+                                                 cells, and repair buffers
 Cells removed                       At most 60   The old cones of the changed registers, where
                                                  synthesis maps them differently
 Cells moved                         0            Every existing cell is locked

@@ -327,15 +327,21 @@ hold-margins:
 	  || { cat $(MARGIN_WORK)/hold_margins.rpt; exit 1; }
 	cat $(MARGIN_WORK)/hold_margins.rpt
 
-# from a clean checkout to GDS, then the sign-off command and the checks above;
-# SIGNOFF_ARGS passes options such as -j 8 --record
+# from a clean checkout to GDS and the views of both releases, then the sign-off command on release 1.0 and on
+# release 1.1, each followed by the own checks of its database; the checks that need neither layout run beside
+# them (independent-checks). SIGNOFF_ARGS passes options such as -j 8 --record
 SIGNOFF_ARGS ?=
+INDEPENDENT_LOG = $(PROJECT_DIR)/build/independent_checks.log
 signoff:
 	$(MAKE) ci-flow
-	$(MAKE) cts grt route finish eco views
+	$(MAKE) cts grt route finish eco views eco-src function-eco eco-views
+	rm -f $(INDEPENDENT_LOG) $(INDEPENDENT_LOG).rc
 	status=0; \
+	{ $(MAKE) --no-print-directory independent-checks > $(INDEPENDENT_LOG) 2>&1; echo $$? > $(INDEPENDENT_LOG).rc; } & \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) tech-check || status=1; \
-	$(MAKE) bench-four-state || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	wait; cat $(INDEPENDENT_LOG); \
+	test "$$(cat $(INDEPENDENT_LOG).rc 2>/dev/null)" = 0 || status=1; \
 	exit $$status

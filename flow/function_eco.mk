@@ -9,7 +9,8 @@ ECO_PATCHES = eco/rtl.patch eco/constraints.patch eco/tb.patch eco/tb_survivors.
 ECO_PLUSARGS = eco/plusargs
 ECO_BENCH_FILES =
 
-.PHONY: eco-src eco-synth function-eco eco-views eco-update-views eco-checks
+.PHONY: eco-src eco-synth function-eco eco-views eco-update-views eco-checks independent-checks mutant-replay \
+        mutant-replay-case
 
 # the patched copy: sources, bench, constraints and memory models, and a design description that names them
 eco-src: $(ECO_SRC)/design.json
@@ -74,7 +75,8 @@ ECO_CHECKS = $(ECO_WORK)/checks
 ECO_SDC_FILES = $(addprefix $(ECO_SRC)/constraints/,$(notdir $(SDC_FILES)))
 ECO_FINAL = FINAL_RESULTS=$(FUNCTION_ECO_RESULTS) VIEWS=$(ECO_VIEWS) CHECKS=$(ECO_CHECKS) \
   VIEW_SDC_FILES="$(ECO_SDC_FILES)" CHECK_SDC=$(ECO_SRC)/constraints/ipe_func.sdc \
-  SCAN_CHAINS_REPORT=$(FUNCTION_ECO_RESULTS)/scan_chains.rpt STAGE_MARGINS=0
+  SCAN_CHAINS_REPORT=$(FUNCTION_ECO_RESULTS)/scan_chains.rpt STAGE_MARGINS=0 \
+  SIGNOFF_SPEF_DIR=$(PROJECT_DIR)/build/signoff/ipe_eco/parasitics
 
 eco-views: $(FUNCTION_ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory $(ECO_FINAL) views
@@ -86,3 +88,26 @@ eco-update-views: eco-views
 
 eco-checks: eco-views
 	$(MAKE) --no-print-directory $(ECO_FINAL) checks
+
+ECO_SIGNOFF_CONFIG = signoff/ipe_eco.toml
+
+# checks that need neither layout, with a tally line
+INDEPENDENT_CHECKS = tech-check bench-four-state eco-reset-x eco-mutants mutant-replay
+independent-checks:
+	@passed=0; failed=0; \
+	for check in $(INDEPENDENT_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory NUM_CORES=4 $$check; then passed=$$((passed + 1)); echo "-- $$check: passed"; \
+	  else failed=$$((failed + 1)); echo "-- $$check: FAILED"; fi; \
+	done; \
+	echo "independent checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# the survivors of the sign-off mutant draws, each replayed on the patched copy against the patched bench
+mutant-replay: eco-src
+	scripts/mutant_replay.sh $(sort $(wildcard tests/cases/mutant_replay/*.patch))
+
+# a patch that changes nothing functional must survive, and the replay must then fail
+mutant-replay-case: eco-src
+	! REPLAY_DIR=$(ECO_WORK)/mutant_replay_case scripts/mutant_replay.sh tests/cases/mutant_replay_unchanged.patch \
+	  > $(ECO_WORK)/mutant_replay_case.log 2>&1
+	grep "^SURVIVED" $(ECO_WORK)/mutant_replay_case.log

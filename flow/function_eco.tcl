@@ -33,6 +33,25 @@ proc driver_of {net} {
   return NULL
 }
 
+proc signal_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc driver_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  utl::error FLW 980 "[$inst getName] has no output"
+}
+
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
@@ -206,7 +225,14 @@ foreach leaf $eco_leaves {
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         utl::error FLW 985 "port $where not found"
       }
-      dict set leaf_net $name [$bterm getNet]
+      # behind the port's input buffer, so that no new cell meets the pin unbuffered
+      set net [$bterm getNet]
+      set loads [signal_loads $net]
+      while {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[driver_output [[lindex $loads 0] getInst]] getNet]
+        set loads [signal_loads $net]
+      }
+      dict set leaf_net $name $net
     }
     pin {
       set iterm [find_iterm [find_inst $where] $pin]

@@ -23,7 +23,11 @@ step() {
 
 step "sign-off lock, design, bench, mutants and coverage" \
   signoff run signoff/ipe.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/ci-function
+step "release 1.1: the patched copy" make eco-src
+step "release 1.1: sign-off lock, design and bench on the patched copy" \
+  signoff run signoff/ipe_eco.toml --only lock,design,bench -j "$threads" --out build/signoff/ci-eco-function
 step "four-state reset check and its bad input" make reset-x
+step "release 1.1: four-state reset check and its bad input" make eco-reset-x
 step "four-state bench run random at seed 3 and its bad input" make bench-four-state
 step "synthesis, floorplan and placement" make NUM_CORES="$threads" synth floorplan place
 step "floorplan and scan targets" make check-floorplan
