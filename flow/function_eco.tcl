@@ -228,7 +228,7 @@ foreach leaf $eco_leaves {
       # behind the port's input buffer, so that no new cell meets the pin unbuffered
       set net [$bterm getNet]
       set loads [signal_loads $net]
-      while {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+      while {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set net [[driver_output [[lindex $loads 0] getInst]] getNet]
         set loads [signal_loads $net]
       }
