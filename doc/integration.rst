@@ -120,9 +120,11 @@ Firmware installs runs with an apply:
 3. Read STATUS until APPLY_BUSY is clear. The staging registers can then be
    written for the next apply.
 4. Read REFUSED in STATUS, and clear it with STATUS_CLEAR.
+5. From release 1.1, read STATUS until INSTALL_BUSY (bit 5) is clear. The
+   apply is then installed, and FENCE_FAIL is final for it.
 
-FENCE_FAIL can be set later, when the fence fetch of the apply ends with an
-error response. A write that is refused while APPLY_BUSY is set changes
+With release 1.0, FENCE_FAIL can be set after step 4, when the fence fetch
+of the apply ends with an error response. A write that is refused while APPLY_BUSY is set changes
 nothing, and firmware must repeat it once APPLY_BUSY is clear. A run slot whose fence fetch failed
 stays in the order list and returns ``res_error`` until it is loaded again
 without error.
@@ -308,15 +310,22 @@ Scan
 
 Sixteen chains, stitched by location after the clock tree, leaf by leaf.
 ``scan_en`` high shifts them at 100 MHz on both clocks, and must be low in
-functional mode. The lengths are those of run r09's stitch report.
+functional mode. The lengths of release 1.0 are those of run r09's stitch
+report. Release 1.1 adds its five flip-flops to two chains, each beside a
+register on the same clock leaf: ``install_seen`` to chain 11, and the
+install synchronizer and the acknowledge delay to chain 15. The scan-shift
+simulation of ``make eco-checks`` measured the lengths of release 1.1 on its
+netlist in run r10.
 
-======== ============ ============ ==================================
-Chains   Clock        Length       Ports
-======== ============ ============ ==================================
-0 to 13  ``core_clk`` 705 each     ``scan_in[n]``, ``scan_out[n]``
-14       ``core_clk`` 706          ``scan_in[14]``, ``scan_out[14]``
-15       ``ring_clk`` 159          ``scan_in[15]``, ``scan_out[15]``
-======== ============ ============ ==================================
+======== ============ ================ ================ ==================================
+Chains   Clock        Length, 1.0      Length, 1.1      Ports
+======== ============ ================ ================ ==================================
+0 to 10  ``core_clk`` 705 each         705 each         ``scan_in[n]``, ``scan_out[n]``
+11       ``core_clk`` 705              706              ``scan_in[11]``, ``scan_out[11]``
+12, 13   ``core_clk`` 705 each         705 each         ``scan_in[n]``, ``scan_out[n]``
+14       ``core_clk`` 706              706              ``scan_in[14]``, ``scan_out[14]``
+15       ``ring_clk`` 159              163              ``scan_in[15]``, ``scan_out[15]``
+======== ============ ================ ================ ==================================
 
 The scan flip-flops have only an inverting output, so each chain inverts at
 every stage; the tester's patterns follow from the chain order in the
@@ -330,6 +339,16 @@ ECO round, in sessions of one corner and one mode each (``flow/views.tcl``).
 The abstract and the two Liberty views are committed in ``views/``, and the
 sign-off's rebuilt check proves at every run that they equal the views just
 built. The others stay in the build folder, ``build/flow/views``.
+
+The hand-off is release 1.1. ``make eco-views`` builds the same views from
+the database of the functional ECO, with the patched constraints, into
+``build/eco/views``, and its abstract and Liberty views are committed in
+``views/eco/``, which the rebuilt check of ``signoff/ipe_eco.toml`` compares.
+The views of release 1.0 in ``views/`` stay for a chip that still uses that
+release. Both releases have the same outline, pins and pin order, and the two
+abstracts are identical. The Liberty views of release 1.1 are written anew
+from its database, whose three clock leaves carry the new flip-flops, so
+their figures move slightly from those of release 1.0.
 
 =================== ========================== ==================================================
 View                File                       Use
