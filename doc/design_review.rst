@@ -4,7 +4,7 @@ Design review
 Rows R1 to R21 are the faults found in review of the plan of ``ipe`` before
 design work, and rows S1 to S5 those found in the second review. Rows C1 to
 C9, in their own table below, come from the review of the clock tree as
-built. Every row
+built, and rows E1 to E6 from the review of release 1.1. Every row
 gives the failing case, its severity, the fix, and the test or run that
 covers it. Bench runs are runs of the testbench ``ipe_tb`` selected with
 ``+test=NAME``.
@@ -392,6 +392,98 @@ cases. Figures of the fixes come from run r08.
      - The root buffers are kept, and they are ``BUFx16f``, which is faster
        than ``BUFx24`` at their loads.
      - ``make checks``: slew of every clock net, gate nets included.
+
+Release 1.1
+-----------
+
+Rows E1 to E6 come from the review of release 1.1 (STATUS bit 5,
+INSTALL_BUSY) before the patch was final: the requirements, the Interface
+chapter and the ECO plan, worked through the cases of the specification, a
+reset in each cycle of the new crossing, the scan shift of the new
+flip-flops and what the equivalence and frozen checks see. The review ran
+its own zero-delay simulations of the patched RTL, and reported no fault in
+the back-to-back, refused, read-after-write and scan cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - Minor
+     - The Install latency table promised a clear read within three ring
+       cycles and one core cycle whenever no event toggle was held at the
+       install. A stray beat dropped in the install cycle starts a 32-cycle
+       hold, and the bit then first read clear 56 to 65 ns after the
+       install. The bound also left out the wire of the crossing.
+     - The first row now requires no FENCE_FAIL or STRAY_BEAT event in the
+       32 core cycles up to the install, with a bound of three ring cycles
+       and two core cycles, and names the crossing's wire. Every other
+       install falls under the 11-cycle row.
+     - Bench run ``apply``: fence fetches released at four ring phases
+       with a stray beat holding the event toggles, and the reference
+       model's upper bound on every STATUS read.
+   * - E2
+     - Minor
+     - At a core reset, ``install_seen`` clears one core cycle after the
+       core's reset state falls, and the two cross to the ring by separate
+       synchronizers. With a reset-state path near its one-period bound and
+       80 ps of launch skew, a ring edge could take the cleared toggle
+       before CORE_RESET and read INSTALL_BUSY clear for one ring cycle,
+       for an apply that was never installed. A zero-delay bench cannot
+       show it.
+     - The patched constraints bound every first stage into the ring to
+       500 ps in place of one core period, so the reset state arrives at
+       least 0.5 ns, less the skew, ahead of the toggle. The specification
+       gives the argument under Release 1.1.
+     - Sign-off ``slack`` on ``ipe_eco`` times the 500 ps bounds (run r10).
+       No simulation covers the order at gate level.
+   * - E3
+     - Serious
+     - The patched testbench had no case for the new bit. The bench checked
+       STATUS bits 0 to 4 only, so it passed with INSTALL_BUSY stuck at
+       either value or with the new ``apply_start`` term removed.
+     - The reference model tracks every accepted APPLY and checks bit 5 in
+       every STATUS read of all twelve runs. Directed cases cover each row
+       of the Interface chapter, with the resets at the minimum length.
+     - Bench runs ``apply``, ``core_reset`` and ``ring_reset`` (cases in
+       ``tb/README.rst`` of the patched copy). ``make eco-mutants``: 21 of
+       22 mutants of the new lines caught, one proved equivalent
+       (``make eco-mutants-proof``).
+   * - E4
+     - Serious
+     - A frozen list of every replaced or added cell fails the frozen
+       check, which counts only removed start cells under placement and
+       added flip-flops under the clock tree, and fails an entry that
+       matches no change.
+     - ``[frozen] except`` in ``signoff/ipe_eco.toml`` lists the 14 removed
+       cells of the old cones and the five new flip-flops, with the reason.
+     - Sign-off ``frozen`` on ``ipe_eco`` (run r10).
+   * - E5
+     - Minor
+     - An apply copied before a ring reset still installs after it. If its
+       fence fetch fails, FENCE_FAIL is set in the fresh ring status before
+       the next apply's install, and firmware would blame that apply.
+     - The Interface chapter states it and gives the procedure: after a
+       ring reset, apply an order list alone, wait for INSTALL_BUSY clear,
+       then clear FENCE_FAIL.
+     - Bench run ``ring_reset``: the fence-fetch phase, with a new APPLY
+       after the reset.
+   * - E6
+     - Minor
+     - Four statements did not match the RTL: the core-reset collision row
+       said the bit is 0 during the whole reset, the FENCE_FAIL toggle was
+       said to rise in the install cycle even when an event is held, the
+       crossing's reason named the copy instead of the install, and the
+       plan listed three state bits where only bit 0 changes.
+     - The four statements are corrected.
+     - Bench run ``core_reset`` reads STATUS in the second ring cycle of
+       CORE_RESET and after it. The ECO stage's report lists the changed
+       endpoints (``build/eco/eco_patch.rpt``).
 
 Changes from the plan
 ---------------------

@@ -364,8 +364,9 @@ Ring write to staging during an apply            Refused, REFUSED set, nothing c
 Two applies back to back                         Installed in order. INSTALL_BUSY stays set until
                                                  the second is installed
 APPLY refused (APPLY_BUSY or CORE_RESET set)     INSTALL_BUSY unchanged
-STATUS read in the frame right after an APPLY    INSTALL_BUSY set. A read can't pass the node in
-write                                            the cycle of the APPLY write, because frames pass
+STATUS read in the frame right after an APPLY    INSTALL_BUSY set when at most one idle cycle
+write                                            separates the frames. A read can't pass the node in
+                                                 the cycle of the APPLY write, because frames pass
                                                  one at a time. APPLY_BUSY may already be clear
 Core reset with an apply copied, or not yet      INSTALL_BUSY 0 from the cycle CORE_RESET is set
 copied                                           and after the reset, and the apply is not installed

@@ -92,7 +92,8 @@ eco-checks: eco-views
 ECO_SIGNOFF_CONFIG = signoff/ipe_eco.toml
 
 # checks that need neither layout, with a tally line
-INDEPENDENT_CHECKS = tech-check bench-four-state eco-reset-x eco-mutants mutant-replay
+INDEPENDENT_CHECKS = tech-check bench-four-state eco-reset-x eco-mutants eco-mutants-case eco-mutants-proof \
+                     mutant-replay mutant-replay-case
 independent-checks:
 	@passed=0; failed=0; \
 	for check in $(INDEPENDENT_CHECKS); do \
@@ -111,3 +112,32 @@ mutant-replay-case: eco-src
 	! REPLAY_DIR=$(ECO_WORK)/mutant_replay_case scripts/mutant_replay.sh tests/cases/mutant_replay_unchanged.patch \
 	  > $(ECO_WORK)/mutant_replay_case.log 2>&1
 	grep "^SURVIVED" $(ECO_WORK)/mutant_replay_case.log
+
+.PHONY: eco-reset-x eco-mutants eco-mutants-case eco-mutants-proof
+
+# four-state reset check of the patched copy, which also reads STATUS after the resets. The base bad
+# input and a copy whose install synchronizer has its input left open must fail.
+eco-reset-x: eco-src
+	RESET_X_DIR=$(ECO_WORK)/reset_x SIM=$(FOUR_STATE_SIM) scripts/reset_x_check.sh --source $(ECO_SRC)
+	! RESET_X_DIR=$(ECO_WORK)/reset_x SIM=$(FOUR_STATE_SIM) scripts/reset_x_check.sh --source $(ECO_SRC) --bad-input
+	rm -rf $(ECO_WORK)/reset_x_open && cp -r $(ECO_SRC) $(ECO_WORK)/reset_x_open
+	patch -s -p1 -d $(ECO_WORK)/reset_x_open < tests/cases/reset_x_install_open.patch
+	! RESET_X_DIR=$(ECO_WORK)/reset_x_open/work SIM=$(FOUR_STATE_SIM) scripts/reset_x_check.sh --source $(ECO_WORK)/reset_x_open
+
+# every mutant of the ECO's RTL lines is caught by a bench run or proved equivalent
+eco-mutants: eco-src
+	scripts/eco_mutants.sh
+
+# a comment-only mutant must survive, so the harness fails while the unmutated copy passes
+eco-mutants-case: eco-src
+	! ECO_MUTANT_DIR=$(ECO_WORK)/mutants_case scripts/eco_mutants.sh --cases tests/cases/eco_mutant_inert \
+	    > $(ECO_WORK)/mutants_case.log 2>&1
+	cat $(ECO_WORK)/mutants_case.log
+	grep -q "^PASS base" $(ECO_WORK)/mutants_case.log
+	grep -qx "SURVIVED comment_only" $(ECO_WORK)/mutants_case.log
+
+# the equivalence proof of the acknowledge delay's reset value, and the same proof on a mutant that
+# moves the STATUS bit, which must fail
+eco-mutants-proof: eco-src
+	scripts/eco_mutants.sh --proof ack_delay_reset_high
+	! scripts/eco_mutants.sh --proof ack_delay_reset_high --with tests/cases/eco_mutants/status_bit_six.patch

@@ -27,7 +27,9 @@ step "release 1.1: the patched copy" make eco-src
 step "release 1.1: sign-off lock, design and bench on the patched copy" \
   signoff run signoff/ipe_eco.toml --only lock,design,bench -j "$threads" --out build/signoff/ci-eco-function
 step "four-state reset check and its bad input" make reset-x
-step "release 1.1: four-state reset check and its bad input" make eco-reset-x
+step "release 1.1: four-state reset check and its bad inputs" make eco-reset-x
+step "release 1.1: the mutant harness rejects an inert mutant" make eco-mutants-case
+step "release 1.1: the replay of the sign-off survivors rejects an inert patch" make mutant-replay-case
 step "four-state bench run random at seed 3 and its bad input" make bench-four-state
 step "synthesis, floorplan and placement" make NUM_CORES="$threads" synth floorplan place
 step "floorplan and scan targets" make check-floorplan

@@ -2,7 +2,8 @@
 # Four-state reset check of ipe. SIM is the four-state simulator command,
 # called as "$SIM FILE_LIST TOP", and is set by the tools make include.
 # With --bad-input the variant that leaves an input unknown is run instead,
-# and the check must then fail.
+# and the check must then fail. --source DIR takes rtl/, sim/ and tb/ from
+# DIR instead of the project root, such as a patched copy.
 set -u
 
 if [ -z "${SIM:-}" ]; then
@@ -12,13 +13,23 @@ fi
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${RESET_X_DIR:-$root/build/reset_x}
+source=$root
+bad=0
+while [ $# -gt 0 ]; do
+  case $1 in
+    --bad-input) bad=1; shift ;;
+    --source) source=$(cd "${2:-}" 2> /dev/null && pwd) || { echo "reset_x_check: no folder ${2:-}" >&2; exit 2; }
+              shift 2 ;;
+    *) echo "reset_x_check: unknown argument $1" >&2; exit 2 ;;
+  esac
+done
 mkdir -p "$work"
 
 top=ipe_reset_x_tb
 list=$work/files.f
-ls "$root"/rtl/*.v "$root"/sim/*.v > "$list"
-echo "$root/tb/ipe_reset_x_tb.sv" >> "$list"
-if [ "${1:-}" = "--bad-input" ]; then
+ls "$source"/rtl/*.v "$source"/sim/*.v > "$list" || exit 2
+echo "$source/tb/ipe_reset_x_tb.sv" >> "$list"
+if [ $bad -eq 1 ]; then
   top=reset_x_bad_input
   echo "$root/tests/cases/reset_x_bad_input.sv" >> "$list"
 fi
