@@ -1,8 +1,8 @@
 r09: release 1.0
 ================
 
-Commit 5884c2f, tagged ``v1.0``. A clean clone of that commit, with an
-empty build folder, ran:
+Commit 5884c2f, named by its commit, since the repository holds no tag. A
+clean clone of that commit, with an empty build folder, ran:
 
 .. code-block:: text
 

@@ -13,3 +13,17 @@ ipe,setup_slack_ns,0.054404
 ipe,synth_cells,47492
 ipe,timed_endpoints,46424
 ipe,wire_length_um,653384
+ipe_eco,bench_cycles_per_lookup,9.73
+ipe_eco,cell_area_um2,8216.15
+ipe_eco,core_area_um2,40413.3
+ipe_eco,die_area_um2,42216.8
+ipe_eco,excepted_endpoints,524
+ipe_eco,exceptions,11
+ipe_eco,hold_slack_ns,0.013516
+ipe_eco,max_delays_ns,1.611
+ipe_eco,period_ns,1.111
+ipe_eco,power_mw,68.0912
+ipe_eco,setup_slack_ns,0.05489
+ipe_eco,synth_cells,47333
+ipe_eco,timed_endpoints,46444
+ipe_eco,wire_length_um,654705
