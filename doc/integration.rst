@@ -28,10 +28,11 @@ and latest sink, rising edge, ideal edge at the pin, without derate) and from
 flat timing of the routed block with the hand-off parasitics and SDC and the
 5% OCV derate (reference register, latest arrival). ``make
 reference-registers`` reads both, one corner a session, and writes them to
-``build/flow/checks/reference_registers.csv``. The figures below are its
-output on the release 1.0 routed database, after the ECO round, with the
-views of this revision, whose parasitics carry the kit's via resistances
-(run r10).
+``build/flow/checks/reference_registers.csv`` (``build/eco/checks`` for
+release 1.1). The figures below are its output on the release 1.1 database
+and views of run r10, read on r10's build after the run. On release 1.0 the
+``core_clk`` figures are the same, and the ``ring_clk`` figures are up to
+0.7 ps lower, because the new flip-flops load two ring clock leaves.
 
 ============ ===== ============== ============ ============ ========== ==========================
 Clock pin    Edge  Pin position   Corner       Earliest     Latest     Reference register
@@ -39,8 +40,8 @@ Clock pin    Edge  Pin position   Corner       Earliest     Latest     Reference
 ============ ===== ============== ============ ============ ========== ==========================
 ``core_clk`` south x = 5.96, M5   SS           242.9        308.2      294.8
 ``core_clk`` south                FF           169.8        215.2      203.4
-``ring_clk`` south x = 211.31, M5 SS           86.2         121.3      101.2
-``ring_clk`` south                FF           54.9         79.9       64.9
+``ring_clk`` south x = 211.31, M5 SS           86.4         122.0      101.4
+``ring_clk`` south                FF           55.0         80.5       65.0
 ============ ===== ============== ============ ============ ========== ==========================
 
 The reference registers are the ones that the hand-off SDC names. The SDC is
@@ -57,10 +58,10 @@ Clock        Reference register (clock pin)
 The spread between earliest and latest sink is the skew that the chip must
 not add to: 65.3 ps for ``core_clk`` at SS and 45.4 ps at FF, underated. It
 includes the twelve SRAM macros, whose clock pins are reached earlier than the
-registers. At the registers alone the own check (``make checks``, same
-database and views) measures 56.1 ps at SS with derate, and 333.7 ps of
-insertion at the latest register, against the specification's 80 ps and
-350 ps. That check times the clock pin with the board's driver, as the
+registers. At the registers alone the own check (``make eco-checks`` in run
+r10, same database and views) measures 56.1 ps at SS with derate, and
+333.7 ps of insertion at the latest register, against the specification's
+80 ps and 350 ps. That check times the clock pin with the board's driver, as the
 block's own constraints do.
 
 Resets
@@ -384,38 +385,40 @@ resistances from the kit's RC script (``setRC.tcl`` of the platform), read
 when the views are built, as sign-off does. The database itself holds the via
 values of the fitted estimate table, which would give about a quarter more
 resistance. ``make compare-spef`` compares the SS parasitics with sign-off's
-of the same database (``SIGNOFF_SPEF_DIR``, written by a sign-off run with
-``--only slack``), and times the block's setup paths with each file in a
+of the same database (``SIGNOFF_SPEF_DIR``, written by any sign-off run that
+reaches its slack check, such as the one in ``make signoff``), and times the block's setup paths with each file in a
 session of its own, with the same constraints and libraries. The target fails
 when sign-off's file is missing. The totals must agree within 10%, the
 specification's bar for global-route delay against extraction at the 95th
 percentile. The slack tolerance is 20 ps, which is what a rise of 10% in every
 capacitance and resistance of sign-off's own file costs the worst path (from
-54.3 ps to 34.1 ps). The figures below come from ``make compare-spef`` on the
-release 1.0 routed database with sign-off's parasitics from ``signoff run
-signoff/ipe.toml --only slack`` on the same database (run r10).
+54.3 ps to 34.1 ps). The figures below come from ``make eco-checks`` in run
+r10, on the release 1.1 database with the parasitics of that run's sign-off
+of ``ipe_eco``. ``make checks`` on release 1.0 in the same run gave the same
+percentages and a slack difference of -18.06 ps (36.28 ps against 54.34 ps).
 
 ======================== ============ ============ ============ ===========
 Figure at SS             Hand-off     Sign-off     Difference   Tolerance
 ======================== ============ ============ ============ ===========
-Total net capacitance    118.29 pF    109.30 pF    +8.2%        10%
-Total net resistance     25,029 kohm  25,441 kohm  -1.6%        10%
-Worst setup slack        36.3 ps      54.3 ps      -18.1 ps     20 ps
+Total net capacitance    118.63 pF    109.62 pF    +8.2%        10%
+Total net resistance     25,088 kohm  25,501 kohm  -1.6%        10%
+Worst setup slack        36.8 ps      54.8 ps      -18.1 ps     20 ps
 ======================== ============ ============ ============ ===========
 
-The router's extraction gives each net about 14% more capacitance than
-sign-off's at the median, so flat timing at the chip sees the block's paths
-later than sign-off does. Over the ten worst endpoints the hand-off slack is
-15.4 to 18.1 ps lower. A copy of the hand-off file with every resistor a
+The router's extraction gives 8.2% more net capacitance in total than
+sign-off's, so flat timing at the chip sees the block's paths later than
+sign-off does. Over the ten worst endpoints the hand-off slack is 12.6 to
+18.1 ps lower. A copy of the hand-off file with every resistor a
 quarter higher (``tests/cases/spef_resistance_bad.awk``) fails the comparison
 on resistance and slack, which the target shows at every run.
 
 ``make check-liberty`` times the block from each Liberty view in a fresh
 session and compares it with flat timing of the routed block at the same
 corner, with the ``func`` budgets taken against the clock pin on both sides.
-On the views of this revision (run r10), every port's setup and hold slack
+On the views of release 1.1 (run r10), every port's setup and hold slack
 and every output's latest and earliest clock-to-output arrival agree within
-0.45 ps at SS and 0.43 ps at FF (tolerance 1 ps). The setup of the two reset
+0.46 ps at SS and 0.46 ps at FF (tolerance 1 ps), and within 0.45 ps and
+0.43 ps on those of release 1.0. The setup of the two reset
 pins is not compared: a maximum delay from the pin that ignores clock latency
 bounds them flat, and a Liberty view folds the latency into its setup arc. A fast view written with
 the slow delays fails the check by 262 ps, which the target shows at every

@@ -799,3 +799,6 @@ Setup and hold slack                Within 5 ps  The new logic sits in slow-chan
                                     of 1.0       paths with over 100 ps of slack
 =================================== ============ ================================================
 
+Run r10 measured 175 cells added, 14 removed, none moved and 338 nets
+rerouted, with setup slack of +54.9 ps and hold slack of +13.5 ps.
+

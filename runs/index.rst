@@ -19,6 +19,7 @@ r06   c86ac40      GDS and whole sign-off       63,961     +56.0     0       +8.
 r07   d3468da      make signoff, clean clone    62,811     +95.1     0       +13.6  101 soft 0     8,955             Freeze and sign-off pass
 r08   b89373a      make signoff, clean clone    56,425     +54.4     0       +13.5  359 soft 0     8,204             Closure and sign-off pass
 r09   5884c2f      make signoff and --release   56,425     +54.4     0       +13.5  359 soft 0     8,204             Release 1.0
+r10   a22228f      make signoff --release, ECO  56,586     +54.9     0       +13.5  359 soft 0     8,216             Release 1.1
 ===== ============ ============================ ========== ========= ======= ====== ======== ===== ================= ============================
 
 "Placed" counts standard cells after placement, without taps and macros.
@@ -27,3 +28,8 @@ taps and fill, WNS and hold are sign-off slack at SS and FF (r04 gives the
 flow's own extraction), overflow counts gcell edges over the adjusted
 capacity with free tracks left, and DRC counts markers of the sign-off deck
 in its sampled windows (r04 gives the router's own count).
+Row r10 gives release 1.1, the functional ECO on the routed database of
+release 1.0. Release 1.0, rebuilt in the same run, gave r09's row again. The
+overflow is that of release 1.0's global route, since the ECO routes only its
+own nets, incrementally.
+
