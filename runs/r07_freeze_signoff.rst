@@ -1,6 +1,6 @@
 r07: RTL freeze, frozen outline and make signoff from a clean checkout
-=====================================================================
 ======================================================================
+
 Commit d3468da, run as ``make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 8
 --record"`` on a clean clone: synthesis to placement with the CI flow
 checks, ``cts grt route finish eco views`` (about four minutes on 8
