@@ -341,8 +341,8 @@ The abstract and the two Liberty views are committed in ``views/``, and the
 sign-off's rebuilt check proves at every run that they equal the views just
 built. The others stay in the build folder, ``build/flow/views``.
 
-The hand-off is release 1.1. ``make eco-views`` builds the same views from
-the database of the functional ECO, with the patched constraints, into
+The hand-off is release 1.1. ``make views`` also builds the same views from
+the database of the functional ECO (``make eco-views`` alone), with the patched constraints, into
 ``build/eco/views``, and its abstract and Liberty views are committed in
 ``views/eco/``, which the rebuilt check of ``signoff/ipe_eco.toml`` compares.
 The views of release 1.0 in ``views/`` stay for a chip that still uses that

@@ -319,7 +319,7 @@ MARGIN_WORK = $(PROJECT_DIR)/build/flow-margins
 HOLD_MARGIN_ALLOWANCE = 7
 hold-margins:
 	$(MAKE) FLOW_WORK=$(MARGIN_WORK) HOLD_REPAIR=0 SIGNOFF_SPEF_DIR=$(MARGIN_WORK)/no-signoff-parasitics \
-	  synth floorplan place cts grt route finish eco views tables
+	  BASE_VIEWS_ONLY=1 synth floorplan place cts grt route finish eco views tables
 	python3 scripts/hold_margins.py --allowance $(HOLD_MARGIN_ALLOWANCE) \
 	  --extracted $(MARGIN_WORK)/checks/endpoints.csv \
 	  --stage cts=$(MARGIN_WORK)/reports/asap7/$(TOP)/base/4_cts_endpoints.csv \

@@ -79,7 +79,12 @@ ECO_FINAL = FINAL_RESULTS=$(FUNCTION_ECO_RESULTS) VIEWS=$(ECO_VIEWS) CHECKS=$(EC
   SIGNOFF_SPEF_DIR=$(PROJECT_DIR)/build/signoff/ipe_eco/parasitics
 
 eco-views: $(FUNCTION_ECO_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory $(ECO_FINAL) views
+	$(MAKE) --no-print-directory $(ECO_FINAL) BASE_VIEWS_ONLY=1 views
+
+# make views writes the hand-off views of release 1.1 too; BASE_VIEWS_ONLY=1 keeps to the base's
+ifneq ($(BASE_VIEWS_ONLY),1)
+views: eco-views
+endif
 
 # the committed views of release 1.1, copied from the ones just built
 eco-update-views: eco-views
