@@ -48,12 +48,15 @@ RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/$(TOP)/base
 
 ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-         DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+         DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
          PROJECT_DIR=$(PROJECT_DIR) FLOW_WORK=$(FLOW_WORK) \
          OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
          SYNTH_NETLIST_FILES=$(SYNTH_DIR)/$(TOP).v SDC_FILE=$(SDC) \
          DONT_USE_CELLS="$(DONT_USE)" LAYER_PARASITICS_FILE=$(RC_FILE) \
          -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# the block's stock-flow settings; a speed grade names its own file, which includes the block's
+FLOW_CONFIG ?= $(PROJECT_DIR)/flow/config.mk
 
 EXPORT = RESULTS=$(RESULTS) REPORTS=$(REPORTS) LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
          LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SDC=$(SDC) RC_FILE=$(RC_FILE) $(PNR_RUN) flow/export.tcl

@@ -2,6 +2,8 @@
 """Writes the design description of the patched copy of release 1.1: the base's design.json with every
 project file that the copy holds (rtl/, tb/, constraints/, sim/) named under the copy's folder.
 
+With --clock PORT=NS, a clock's period and target are set to NS (a speed grade of the same sources).
+
 Fails on a key that it does not know how to carry over, and on a named file that the copy lacks."""
 import argparse
 import json
@@ -28,11 +30,18 @@ def main():
     parser.add_argument("--prefix", required=True, help="the copy's folder, relative to the project's root")
     parser.add_argument("--plusargs", help="file of further bench runs, one line each")
     parser.add_argument("--bench-files", nargs="*", default=[], help="further bench files, relative to the copy")
+    parser.add_argument("--clock", action="append", default=[], help="PORT=NS: the clock's period and target")
     args = parser.parse_args()
     design = json.load(open(args.design))
     unknown = set(design) - CARRIED
     if unknown:
         sys.exit(f"FAIL keys not carried over: {sorted(unknown)}")
+    for setting in args.clock:
+        port, _, period = setting.partition("=")
+        clocks = [c for c in design["clocks"] if c["port"] == port]
+        if len(clocks) != 1 or not period:
+            sys.exit(f"FAIL --clock {setting}: no single clock on that port, or no period")
+        clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
     design["files"] = [moved(f, args.prefix) for f in design["files"]]
     design["inc"] = [moved(f, args.prefix) for f in design["inc"]]
     bench = design["bench"]

@@ -1,0 +1,133 @@
+# release 1.2, the 1,000 MHz speed grade: release 1.1's sources with the grade's constraints (make grade-src),
+# implemented anew by the block's flow on the outline and pins of releases 1.0 and 1.1
+include = "signoff/ipe_1ghz.limits.toml"
+name = "ipe_1ghz"
+design = "build/grade/src/design.json"
+patience = 2
+
+[files]
+synth = "build/flow_1ghz/results/asap7/ipe/base/1_2_yosys.v"
+def = "build/flow_1ghz/results/asap7/ipe/eco/6_final.def"
+gds = "build/flow_1ghz/results/asap7/ipe/eco/6_final.gds"
+
+# scan_en is held here and left free in the layout flow
+[[mode]]
+name = "func"
+sdc = ["build/grade/src/constraints/ipe_func.sdc"]
+vars = { SCAN_EN = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["build/grade/src/constraints/ipe_shift.sdc"]
+vars = { SCAN_EN = "1" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/grade/src/sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/grade/src/sim/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the floorplan, so the synthesized netlist has none"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arsize", "axi_arburst"]
+reason = "every burst uses 32-byte beats and INCR"
+
+[[timing.port]]
+name = ["core_rst_n", "ring_rst_n"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# in func mode the chains hold functional data, and their ports take the result port's budget
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_pct = [0.0, 40.5]
+output_pct = [0.0, 40.5]
+
+# the shift mode shares the func mode's budgets at the grade's figures (its constraints are common)
+[[timing.port]]
+name = ["req_*", "res_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.405]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.549]
+output_ns = [0.0, 0.549]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each pin is asynchronous and passes the reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.apply_request", "u_cdc.apply_seen", "u_cdc.install_seen", "u_cdc.fence_fail_core",
+        "u_cdc.stray_beat_core", "u_core_reset.stable", "u_ring_reset.stable"]
+reason = "apply request, acknowledge and install toggles, event toggles held for 32 core cycles, and each domain's reset state"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.g_order[*].slot", "u_ring.stage_count", "u_ring.stage_desc_valid", "u_ring.stage_desc_slot",
+        "u_ring.stage_fence_count", "u_ring.g_base[*].fence_byte", "u_ring.g_base[*].filter_byte",
+        "u_ring.g_base[*].index_byte"]
+reason = "staged apply fields, copied by the core under the synchronized apply toggle while the ring refuses staging writes"
+
+# the macro models are abstract, so each macro takes the specification's estimate at an access every
+# cycle on top of its Liberty power, scaled from 900 to 1,000 MHz
+[power]
+macro_mw = { fakeram_256x128 = 2.78, fakeram7_256x32 = 1.11 }
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "the refill tracker counts the beats of every burst it requested, so the last-beat flag adds nothing"
+
+# a drop-in for release 1.1: the same ports, pin shapes and order, outline, and M9 straps, which are the
+# block's supply pins and which the pins check leaves out
+[frozen]
+start = "build/flow/results/asap7/ipe/function_eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M9"]
+reason = "the chip floorplan takes release 1.2 in place of release 1.1 without change"
+
+# the committed hand-off views of release 1.2 (views/1ghz/) equal the ones that make grade-views has just written
+[[rebuilt]]
+committed = "views/1ghz/ipe.lef"
+built = "build/flow_1ghz/views/ipe.lef"
+
+[[rebuilt]]
+committed = "views/1ghz/ipe_slow.lib"
+built = "build/flow_1ghz/views/ipe_slow.lib"
+
+[[rebuilt]]
+committed = "views/1ghz/ipe_fast.lib"
+built = "build/flow_1ghz/views/ipe_fast.lib"
