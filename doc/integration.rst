@@ -412,6 +412,102 @@ sign-off does. Over the ten worst endpoints the hand-off slack is 12.6 to
 quarter higher (``tests/cases/spef_resistance_bad.awk``) fails the comparison
 on resistance and slack, which the target shows at every run.
 
+Both extractions read the same rules file, model 0, the same via
+resistances and the same coupling threshold (0.1 fF), and neither writes the
+supply nets. The gap comes from the router's own extraction engine, which
+counts capacitance that sign-off's extractor (OpenRCX) leaves out. The
+following was measured on the release 1.1 database of run r10, by extracting
+copies of its DEF with both engines:
+
+* The vias carry capacitance in the router's extraction (5.4 pF with the vias
+  alone, 1.5 pF in the full layout) and none in sign-off's.
+* The metal inside the standard cells counts as surroundings in the router's
+  extraction: moving every cell off the wires lowers its total by 1.4 pF, and
+  sign-off's by 0.1 pF.
+* The wires alone, without vias, come out 6.9% higher (117.1 against
+  109.5 pF). Extracted one layer at a time, M2 (with its V1 cuts) is 12.3% higher, M3 5.9%, M4
+  6.3%, M5 4.5%, M6 0.4% and M7 2.6% lower.
+
+The gap is therefore largest on short nets in the lower layers:
+
+=============================== ======== ============ ============ ==========
+Nets at SS (release 1.1, r10)   Nets     Hand-off     Sign-off     Difference
+=============================== ======== ============ ============ ==========
+Clock                           1,628    7.11 pF      6.44 pF      +10.3%
+Signal                          56,549   111.52 pF    103.18 pF    +8.1%
+Shorter than 5 um               36,767   9.91 pF      8.45 pF      +17.3%
+5 to 50 um                      17,674   54.83 pF     50.17 pF     +9.3%
+50 um and longer                3,736    53.89 pF     51.01 pF     +5.6%
+Highest layer M2 or M3          32,992   10.39 pF     8.82 pF      +17.7%
+Highest layer M6 or M7          6,804    67.84 pF     64.52 pF     +5.1%
+=============================== ======== ============ ============ ==========
+
+The fanout moves the gap little (+7.5% at one load, +9.0% above 16). The
+router's extraction also keeps only 38.3 pF as coupling, against 59.2 pF in
+sign-off's file, because it applies the coupling threshold to each piece of
+a coupling rather than to each pair of nets. The grounded part stays in the
+total, so the timer sees no difference from that. The resistance of the wires
+agrees per micrometre on every layer, and the -1.6% comes from the vias
+(about 17.1 ohm a V1 to V3 cut against 17.7 ohm).
+
+No option of the router's extraction removes the via and cell capacitance.
+The closest setting, a context depth of one layer, brings the total to
++1.7% by dropping surroundings that sign-off counts, and leaves short nets
+7% high and the worst slack 5.3 ps low. A view built for a new period
+therefore sets ``VIEW_EXTRACTION=matched``. ``make views`` then extracts with
+sign-off's extractor in openroad (``flow/view_extraction.tcl``), from the
+final DEF that sign-off reads, with the same rules and via resistances, and
+both corners take that one file. The default, ``kit``, keeps the router's
+extraction, so the committed views of releases 1.0 and 1.1 are rebuilt byte
+for byte. On the release 1.1 database of run r10:
+
+========================================= ============ ============ ============
+Figure at SS                              ``kit``      ``matched``  Sign-off
+========================================= ============ ============ ============
+Total net capacitance                     118.63 pF    109.62 pF    109.62 pF
+Total net resistance                      25,088 kohm  25,501 kohm  25,501 kohm
+Minimum period of ``core_clk`` (Liberty)  1,074.2 ps   1,056.2 ps
+Worst setup slack, flat, at 1.111 ns      +36.8 ps     +54.8 ps     +54.8 ps
+========================================= ============ ============ ============
+
+The ``matched`` file has the same nets and values as sign-off's, and differs
+only in its header. ``make check-liberty`` passes on the ``matched`` views
+within 0.46 ps.
+
+With ``VIEW_REFERENCE_AFTER_PARASITICS=1`` each session reads the parasitics
+before the constraints, as sign-off's timing does, so the SDC names the
+registers nearest the extracted mean arrival, and ``make reference-registers``
+checks the choice in the same order. On run r10's databases the Liberty views
+and the abstract come out byte for byte as before, with either extraction,
+but the SDC views name other reference registers:
+
+================================ ============================================= =============================================
+Views                            ``core_clk``                                  ``ring_clk``
+================================ ============================================= =============================================
+1.1, before the parasitics       ``u_context.g_context[2].key[107]``           ``u_ring.g_base[0].fence_byte[0]``
+1.1, after, ``kit``              ``u_request.entry0[102]``                     ``u_ring.g_base[3].index_byte[1]``
+1.1, after, ``matched``          ``u_context.g_context[8].pointer[21]``        ``u_ring.g_base[3].index_byte[1]``
+1.0, after, ``kit``              ``u_pipe_fence1.a_addr[0]``                   ``u_ring.g_base[3].index_byte[1]``
+================================ ============================================= =============================================
+
+The register named today for ``core_clk`` in release 1.1 arrives 6.6 ps
+after the one picked on the same parasitics (274.4 against 267.8 ps at SS,
+midway between early and late). Because the SDC views change, the default
+stays 0 for releases 1.0 and 1.1. With the ``matched`` file the router's
+session and sign-off's pick different registers, whose arrivals lie within
+0.02 ps of the mean.
+
+``make view-period`` judges the views against a period of their own: the
+slow Liberty view's minimum period of ``core_clk`` must not exceed
+``VIEW_PERIOD_PS`` (by default the core period of the check SDC), and no
+endpoint may have negative setup slack in flat timing with the hand-off SPEF,
+timed in a session of its own. A view without a minimum period for the clock,
+or an endpoint table that is missing, empty or has a line that cannot be
+read, fails the check. ``make view-period-case`` shows it failing on release
+1.1's committed slow view against 1,000 ps, and on the inputs in
+``tests/cases/view_period/``. On run r10's release 1.1 database at 1,111 ps
+it passes with the ``kit`` views (1,074.2 ps, +36.8 ps).
+
 ``make check-liberty`` times the block from each Liberty view in a fresh
 session and compares it with flat timing of the routed block at the same
 corner, with the ``func`` budgets taken against the clock pin on both sides.

@@ -3,6 +3,12 @@ foreach lib $::env(LIBS) {
 }
 read_db $::env(DATABASE)
 
+# the views that pick their reference registers on the extracted tree read the parasitics first
+set reference_after_parasitics $::env(VIEW_REFERENCE_AFTER_PARASITICS)
+if {$reference_after_parasitics} {
+  read_spef $::env(SPEF)
+}
+
 # the chip's tree drives the clock pins, so the board's driving cell is skipped while the constraints are
 # read, as in the hand-off SDC
 rename set_driving_cell board_driving_cell
@@ -32,8 +38,8 @@ foreach clock $clocks {
   }
 }
 
-# the hand-off SDC is resolved at SS before any parasitics are read, so this session must choose the same
-# registers there, or the views are not of this database and these constraints
+# the hand-off SDC is resolved at SS, before the parasitics are read or after them as above, so this session
+# must choose the same registers there, or the views are not of this database and these constraints
 set corner $::env(CORNER)
 if {$corner eq "slow"} {
   foreach clock $clocks {
@@ -45,7 +51,9 @@ if {$corner eq "slow"} {
   }
 }
 
-read_spef $::env(SPEF)
+if {!$reference_after_parasitics} {
+  read_spef $::env(SPEF)
+}
 
 # the clock pin's earliest and latest sink in the Liberty view, rising edge, ideal edge at the pin
 proc tree_path {text clock type} {

@@ -4,26 +4,42 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set views $::env(VIEWS)
 set top $::env(TOP)
+set extraction $::env(VIEW_EXTRACTION)
+set reference_after_parasitics $::env(VIEW_REFERENCE_AFTER_PARASITICS)
+if {$extraction ni {kit matched}} {
+  error "VIEW_EXTRACTION is $extraction, not kit or matched"
+}
+if {$reference_after_parasitics ni {0 1}} {
+  error "VIEW_REFERENCE_AFTER_PARASITICS is $reference_after_parasitics, not 0 or 1"
+}
 
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(DATABASE)
 
-# the SDC copies lack set_driving_cell, which would count the clock port's driver into every arc
-set ::SCAN_EN [expr {$mode eq "shift" ? 1 : 0}]
-set ::clock_tree_built 1
-source $views/sdc/ipe_$mode.sdc
-set_propagated_clock [all_clocks]
-
-# one SDC a mode, with every variable and procedure of the sources resolved to plain values and names
-if {$corner eq "slow"} {
-  write_sdc -no_timestamp $views/${top}_$mode.sdc
-}
-
 # extraction reaches the timer only through the SPEF file; the kit's extraction rules hold one model,
 # which serves both corners, as in sign-off
-if {$mode eq "func"} {
+proc read_parasitics {} {
+  global corner mode views top extraction
+  set spef $views/${top}_$corner.spef
+
+  # the shift session comes after the slow func session, which wrote the file
+  if {$mode ne "func"} {
+    read_spef $views/${top}_slow.spef
+    return
+  }
+
+  # matched: sign-off's extractor has already written the slow file from the final DEF
+  # (flow/view_extraction.tcl), and the fast corner takes a copy of it
+  if {$extraction eq "matched"} {
+    if {$corner ne "slow"} {
+      file copy -force $views/${top}_slow.spef $spef
+    }
+    read_spef $spef
+    return
+  }
+
   # the database holds the fitted estimate table's via resistances, and the rules file has none, so the kit's
   # values are set here as sign-off sets them. they are in the session's resistance unit, which the Liberty
   # files above make kohm; the kit's wire values are left out, since the rules file gives the wires
@@ -43,8 +59,31 @@ if {$mode eq "func"} {
 
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $views/${top}_$corner.spef
-  read_spef $views/${top}_$corner.spef
+  write_spef $spef
+  read_spef $spef
+}
+
+# sign-off reads its parasitics before the constraints, and at_mean_arrival then picks the reference
+# registers on the extracted clock tree
+if {$reference_after_parasitics} {
+  read_parasitics
+}
+
+# the SDC copies lack set_driving_cell, which would count the clock port's driver into every arc
+set ::SCAN_EN [expr {$mode eq "shift" ? 1 : 0}]
+set ::clock_tree_built 1
+source $views/sdc/ipe_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# one SDC a mode, with every variable and procedure of the sources resolved to plain values and names
+if {$corner eq "slow"} {
+  write_sdc -no_timestamp $views/${top}_$mode.sdc
+}
+
+if {$mode eq "func"} {
+  if {!$reference_after_parasitics} {
+    read_parasitics
+  }
   write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
 }
 
