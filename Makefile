@@ -26,7 +26,7 @@ all: ci-flow
 STAMP_WORDS_synth = $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE)
 $(STAMPS)/synth.sha: $(RTL_FILES) $(SDC_FILES) $(DONT_USE_FILE) tools/synth.tcl
 $(STAMPS)/floorplan.sha: $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(DONT_USE_FILE) $(RC_FILE) flow/config.mk flow/shared_config.mk \
-                         $(filter-out $(PROJECT_DIR)/flow/config.mk,$(FLOW_CONFIG)) \
+                         $(filter-out $(PROJECT_DIR)/flow/config.mk,$(FLOW_CONFIG)) $(FLOORPLAN_INPUTS) \
                          flow/core_size.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/post_pdn.tcl
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha flow/scan_stitch.tcl
 

@@ -51,12 +51,13 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# in func mode the chains hold functional data, and their ports take the result port's budget
+# in func mode the chains hold functional data, and their ports take the result port's budget, 405 ps
+# against the mean arrival of their own clock (chain 15 runs on ring_clk)
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_pct = [0.0, 40.5]
-output_pct = [0.0, 40.5]
+input_ns = [0.0, 0.405]
+output_ns = [0.0, 0.405]
 
 # the shift mode shares the func mode's budgets at the grade's figures (its constraints are common)
 [[timing.port]]
