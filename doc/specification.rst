@@ -802,3 +802,177 @@ Setup and hold slack                Within 5 ps  The new logic sits in slow-chan
 Run r10 measured 175 cells added, 14 removed, none moved and 338 nets
 rerouted, with setup slack of +54.9 ps and hold slack of +13.5 ps.
 
+
+Release 1.2: the 1,000 MHz grade
+--------------------------------
+
+The next NAND generation runs its interface at 4,000 MT/s, and the
+controller clocks its flash-side logic at a quarter of that rate. Release
+1.2 is the function of release 1.1 implemented again with ``core_clk`` at
+1.0 ns. It is a drop-in for release 1.1 in the chip floorplan, and releases
+1.0 and 1.1 stay as released.
+
+What stays and what may change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================ ==================================================================
+Item                             Release 1.2
+================================ ==================================================================
+Function and cycle behaviour     Release 1.1's RTL and testbench, unchanged at every port. At most
+                                 10.0 cycles per lookup, which is at least 100 M lookups/s
+Outline                          254.124 x 159.030 um core, as releases 1.0 and 1.1
+Pins                             Every signal pin at release 1.1's position, layer and size, in
+                                 the same order, with ``core_clk`` at the south-west corner
+Layers                           Signals on M1 to M7, supply on M8 and M9
+Supply pins                      The M9 straps, 1.6 um wide at a 21.6 um pitch, offset 4.0 um
+May change                       Macro placement, the grid below M9, the placement, the tree and
+                                 the flow settings, where a path report argues for it
+================================ ==================================================================
+
+The grade's sources are release 1.1's patched copy with one more constraint
+patch (``grade/constraints.patch``). It sets the core period to 1,000 ps and
+keeps each core-clock port budget's share of the period. The bounds of one
+core period on the reset pins and the synchronizer first stages become
+1,000 ps. The 500 ps bound on the first stages into the ring stays, since
+it is now exactly half a core period and the argument of release 1.1 holds
+with 0.5 ns in place of 0.611 ns.
+
+============ ============================ ============================ ==========================
+Interface    Input delay                  Output delay                 Share of the period
+============ ============================ ============================ ==========================
+Request      450 ps                       405 ps                       45.0 % in, 40.5 % out
+AXI          549 ps                       549 ps                       54.9 %
+Scan, func   405 ps                       405 ps                       The result port's
+Ring         4 ns of 10 ns                4 ns of 10 ns                Unchanged
+============ ============================ ============================ ==========================
+
+The release 1.0 flow places the pins after global placement, so a second
+implementation would move them. The grade's floorplan therefore places
+every signal pin from a table written from release 1.1's routed DEF
+(``make grade-pins``). The first run at 1.0 ns, r12, left the pins to the
+placer and moved 570 of them.
+
+Where the slack went
+~~~~~~~~~~~~~~~~~~~~
+
+Run r11 traces the 40.7 ps of setup slack that release 1.0 lost between its
+runs r07 and r08. Its record gives the cause and the paths.
+
+The slack needed
+~~~~~~~~~~~~~~~~
+
+Run r12 took release 1.1's sources at 1.0 ns through the present flow,
+unchanged, with the pins left to the placer. Its placement, timed with
+ideal clocks, the scan flip-flops and clock gates in, 5 % OCV and 35 ps of
+uncertainty, had 97 failing endpoints in three classes (``make
+grade-path-classes``). Every other class had at least 7.8 ps.
+
+======================================== ========= ======== =========== =================================
+Class at placement, r12                  Paths     Failing  Worst       Worst path
+                                         within             slack
+                                         50 ps
+======================================== ========= ======== =========== =================================
+Register, context table to residency     109       94       -106.6 ps   ``g_context[12].f_ref`` to
+                                                                        ``g_port[0].pointer[2]``
+Register, context table to key pipeline  2         2        -51.6 ps    ``older[40]`` to
+                                                                        ``u_pipe_ikey3.a_data[104]``
+Register, context table to fence         1         1        -35.2 ps    ``older[69]`` to
+pipeline                                                                ``u_pipe_fence1.a_data[28]``
+Macro access, ports, clock gate enables  0         0        Over 50 ps
+======================================== ========= ======== =========== =================================
+
+The worst path spends 403 ps in the three cells after its flip-flop.
+``f_ref`` of one context drives six loads through an ``INVxp67`` into
+9.6 fF at a 221 ps slew, and then a second ``INVxp67`` into 10.7 fF. This is
+a placement-stage netlist, before the tree-stage timing repair, and such
+long nets are what that repair buffers and sizes. The other 17 cells of the
+path take 552 ps. No class needs a change of the RTL, since none is long in
+logic.
+
+With release 1.1's pins (run r13, commit 53e7c8a) the placement had no
+failing path, and one path within 50 ps (+43.3 ps, a fence compare into
+the residency pointer). The placement follows the pins, and r12's
+placement was not studied further.
+
+========================================= ============== ============== ============
+Stage, run                                r12 (free      r13 (release   Limit or
+                                          pins)          1.1's pins)    target
+========================================= ============== ============== ============
+Worst slack at placement, ideal clocks    -106.6 ps      +43.3 ps
+Worst slack after the tree stage          +58.6 ps       +10.9 ps
+Worst slack at global route               +33.8 ps       +41.7 ps       +20 ps (the
+                                                                        stage margin)
+SLVT share at global route                6.1 %          7.9 %          35 %
+Sign-off setup slack, SS                  +53.0 ps                      0
+Sign-off hold slack, FF                   +12.1 ps                      0
+========================================= ============== ============== ============
+
+The fix for each class
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each class is fixed at its cause as follows.
+
+* Context table to residency and to the bank pipelines: the fanout of the
+  context registers across the core. The tree-stage repair buffers and
+  sizes these nets, with SLVT cells where they are needed, within the 35 %
+  share. At global route the classes keep +40.7 ps and more in r13, so no
+  placement or synthesis change is made for them.
+* Port paths: the worst input path, ``axi_rdata`` into the refill tracker's
+  input register, keeps +58.0 ps at global route in r13. Outputs come
+  straight from flip-flops. Release 1.0's worst path, from ``older[35]``
+  to ``u_refill.rready``, ends at a port register. It is not fixed by
+  useful skew, which would move that register out of the 50 ps window
+  around the mean clock arrival that sign-off allows port registers, and
+  the flow inserts no useful skew.
+* Macro access: no path within 50 ps at placement. The macro inputs keep
+  their hold buffers as in release 1.0.
+* Clock: the tree, its sizes and its SLVT cells are release 1.0's. Its
+  insertion of about 340 ps carries 5 % of late derate, and a shorter tree
+  would gain at most about 17 ps, which the grade does not need.
+
+The RTL is not changed, so the review table has no row for an RTL patch.
+
+Estimates
+~~~~~~~~~
+
+The estimates below were derived from release 1.1's figures before the
+grade's flow was changed. The requirements' macro powers are for an access
+every cycle at 900 MHz, so at 1,000 MHz the same access rate takes 2.78 mW
+per 256x128 macro and 1.11 mW per 256x32 macro. Sign-off's power and IR
+analysis take these figures.
+
+================================ ================== ======================================= ==========
+Figure                           Release 1.1 (r10)  Estimate at 1,000 MHz and its basis     r12
+================================ ================== ======================================= ==========
+Placed instances                 56,586             About 58,000: more repair buffers       57,975
+                                                    for a 10 % shorter period
+SLVT share                       3.6 %              At most 10 %, from the repair's swaps   6.1 % at
+                                                                                            global
+                                                                                            route
+Power on the bench workload      68.2 mW            76 mW: logic and clock power scaled by  75.3 mW
+                                                    1.11, the macros at 26.7 mW
+Static IR drop                   0.91 %             1.0 %, in proportion to the current     1.11 %
+================================ ================== ======================================= ==========
+
+Margins
+~~~~~~~
+
+The stage margins of the technology set-up are kept. The setup margins are
+judged on the grade's database by the own stage-margin check, and the hold
+margins at the tree stage and at global route are measured again by ``make
+grade-hold-margins``, a run of the grade's flow with hold left unrepaired
+before routing. The global-route correlation is measured by the own checks
+on the grade's database. The technology chapter lets a block raise its own
+stage margins, never lower them, with the measuring run named, and releases
+1.0 and 1.1 keep the generated ones.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The grade's views are extracted with sign-off's extractor on the final DEF
+(``VIEW_EXTRACTION=matched``), which gives sign-off's parasitics, and its SDC
+picks the reference registers after the parasitics are loaded. The
+integration notes give the cause of release 1.1's 8.2 % capacitance gap. An
+own check (``make view-period``) holds the slow view's minimum period of
+``core_clk`` to the period, 1,000 ps, and flat timing with the hand-off SPEF
+to no negative setup slack.

@@ -94,6 +94,16 @@ stage margins hold for a block of about this size and density; a block far
 from it measures its own with ``make hold-margins`` before it trusts them,
 and a new margin again goes into the generator.
 
+A block, or a speed grade of one, may raise its own stage margins above
+the generated ones, and never lower them, because a larger margin in the
+generator would change the hold repair of every block already released on
+it. The raised margins stand in a file of the block's own, each with the
+run that measured it (``make hold-margins`` on the block's flow), and
+``tech/margins.tcl`` stays as generated. Releases 1.0 and 1.1 of ``ipe``
+keep the generated margins. Release 1.2 measured its hold margins with
+``make grade-hold-margins`` and keeps the generated ones too (specification,
+Release 1.2, Margins).
+
 ``ipe``'s backend settings and hook scripts (``flow/backend.mk`` and
 ``flow/*.tcl``) were written for this block and have run on no other. The
 scan swap and stitch, tree, routing and ECO scripts take their names and
