@@ -337,6 +337,8 @@ power-groups: $(VIEWS)/$(TOP).gds flow/power_groups.tcl
 check-cases:
 	rm -rf $(CHECKS)/cases && mkdir -p $(CHECKS)/cases
 	$(MAKE) --no-print-directory view-period-case
+	! python3 scripts/path_classes.py tests/cases/path_classes_unparsed.csv > $(CHECKS)/cases/path_classes.log 2>&1
+	grep -q ':3: cannot read' $(CHECKS)/cases/path_classes.log
 	cp -r $(TECH_DIR) $(CHECKS)/cases/tech_edited
 	sed -i -f tests/cases/tech_hand_edit.sed $(CHECKS)/cases/tech_edited/margins.tcl
 	! cmp -s $(TECH_DIR)/margins.tcl $(CHECKS)/cases/tech_edited/margins.tcl
@@ -378,14 +380,15 @@ hold-margins:
 	  || { cat $(MARGIN_WORK)/hold_margins.rpt; exit 1; }
 	cat $(MARGIN_WORK)/hold_margins.rpt
 
-# from a clean checkout to GDS and the views of both releases, then the sign-off command on release 1.0 and on
-# release 1.1, each followed by the own checks of its database; the checks that need neither layout run beside
-# them (independent-checks). SIGNOFF_ARGS passes options such as -j 8 --record
+# from a clean checkout to GDS and the views of the three releases, then the sign-off command on release 1.0,
+# release 1.1 and release 1.2, each followed by the own checks of its database; the checks that need no layout
+# run beside them (independent-checks). SIGNOFF_ARGS passes options such as -j 8 --record
 SIGNOFF_ARGS ?=
 INDEPENDENT_LOG = $(PROJECT_DIR)/build/independent_checks.log
 signoff:
 	$(MAKE) ci-flow
 	$(MAKE) cts grt route finish eco views eco-src function-eco eco-views
+	$(MAKE) grade-flow grade-views
 	rm -f $(INDEPENDENT_LOG) $(INDEPENDENT_LOG).rc
 	status=0; \
 	{ $(MAKE) --no-print-directory independent-checks > $(INDEPENDENT_LOG) 2>&1; echo $$? > $(INDEPENDENT_LOG).rc; } & \
@@ -393,6 +396,8 @@ signoff:
 	$(MAKE) checks || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) grade-checks || status=1; \
 	wait; cat $(INDEPENDENT_LOG); \
 	test "$$(cat $(INDEPENDENT_LOG).rc 2>/dev/null)" = 0 || status=1; \
 	exit $$status

@@ -96,8 +96,8 @@ eco-checks: eco-views
 
 ECO_SIGNOFF_CONFIG = signoff/ipe_eco.toml
 
-# checks that need neither layout, with a tally line
-INDEPENDENT_CHECKS = tech-check bench-four-state eco-reset-x eco-mutants eco-mutants-case eco-mutants-proof \
+# checks that need none of the signed-off layouts (the grade's hold-margin run lays out its own), with a tally line
+INDEPENDENT_CHECKS = tech-check grade-hold-margins bench-four-state eco-reset-x eco-mutants eco-mutants-case eco-mutants-proof \
                      mutant-replay mutant-replay-case
 independent-checks:
 	@passed=0; failed=0; \

@@ -9,7 +9,8 @@ GRADE_PATCHES = grade/constraints.patch
 GRADE_PERIOD_NS = 1.0
 GRADE_SIGNOFF_CONFIG = signoff/ipe_1ghz.toml
 
-.PHONY: grade-pins grade-src grade-flow grade-place grade-early grade-views grade-checks grade-update-views
+.PHONY: grade-pins grade-src grade-flow grade-place grade-early grade-grt grade-views grade-checks grade-update-views \
+        grade-path-classes grade-hold-margins
 
 # release 1.1's patched copy with the grade's constraints, and a design description that names it
 grade-src: $(GRADE_SRC)/design.json
@@ -50,9 +51,6 @@ grade-flow: grade-src
 
 grade-grt: grade-src
 	$(GRADE_MAKE) synth floorplan place cts grt
-
-grade-route: grade-src
-	$(GRADE_MAKE) synth floorplan place cts grt route finish eco
 
 # the worst path of every endpoint below PATH_SLACK_LIMIT_PS at a stage, sorted into classes
 PATH_STAGE ?= place
