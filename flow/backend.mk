@@ -14,6 +14,8 @@ CLOCK_TREE_MAX_SLEW ?= 60
 CLOCK_GATE_ROOT_BUFFER ?= $(CLOCK_HTREE_BUFFER)
 # 0 leaves hold unrepaired before routing and in the ECO, for measuring the stage margins
 HOLD_REPAIR ?= 1
+# a block's own stage margins, which may raise the generated ones and never lower them
+BLOCK_MARGINS ?=
 CTS_SETTINGS = \
   SKIP_CTS_REPAIR_TIMING=1 \
   PRE_CTS_TCL=$(PROJECT_DIR)/flow/cts.tcl \
@@ -40,7 +42,8 @@ CTS_SETTINGS = \
   CLOCK_SKEW_BUFFER=BUFx16f_ASAP7_75t_L \
   CTS_BUF_LIST="$(CLOCK_BUFFERS)" \
   HOLD_BUF_CELL=$(HOLD_BUFFER) \
-  HOLD_REPAIR=$(HOLD_REPAIR)
+  HOLD_REPAIR=$(HOLD_REPAIR) \
+  BLOCK_MARGINS=$(BLOCK_MARGINS)
 
 # global and detailed route
 ROUTE_SETTINGS = \
@@ -77,7 +80,7 @@ cts: $(RESULTS)/4_cts.odb
 
 STAMP_WORDS_cts = $(BACKEND_SETTINGS)
 $(STAMPS)/cts.sha: flow/cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/timing_tables.tcl flow/clock_cells.tcl \
-                   tech/cells.mk tech/margins.tcl tech/rc.tcl
+                   tech/cells.mk tech/margins.tcl tech/rc.tcl $(BLOCK_MARGINS)
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
@@ -119,7 +122,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 # ECO round on the routed database, with the sign-off extraction where there is one
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/clock_cells.tcl
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/clock_cells.tcl $(BLOCK_MARGINS)
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/$(TOP)/eco
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	DATABASE=$(RESULTS)/6_final.odb OUT=$(ECO_RESULTS) REPORTS=$(REPORTS) \
@@ -127,6 +130,7 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/clock_cells
 	SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" RCX_RULES=$(RCX_RULES) \
 	SDC=$(SDC) FILL_CELLS="$(FILL_CELLS)" HOLD_BUF_CELL=$(HOLD_BUFFER) HOLD_REPAIR=$(HOLD_REPAIR) \
 	DONT_USE_CELLS="$(DONT_USE)" CLOCK_CELLS="$(call tech_cell,CLOCK_CELLS)" PROJECT_DIR=$(PROJECT_DIR) \
+	BLOCK_MARGINS=$(BLOCK_MARGINS) \
 	  $(PNR_RUN) flow/eco.tcl > $(REPORTS)/eco.log 2>&1 || { tail -30 $(REPORTS)/eco.log; exit 1; }
 	$(ORFS) $(BACKEND_SETTINGS) FLOW_VARIANT=eco do-gds
 	grep -E '^(setup|hold|repaired)' $(REPORTS)/eco_summary.rpt
@@ -316,7 +320,8 @@ checks: tables flow/liberty_check.tcl scripts/check_liberty.py scripts/check_clo
 	$(CHECK_FLOORPLAN) --final $(FINAL_RESULTS)/6_final.def || status=1; \
 	python3 scripts/check_correlation.py $(CHECKS)/global_route_paths.csv $(CHECKS)/worst_paths.csv || status=1; \
 	if [ "$(STAGE_MARGINS)" = 1 ]; then \
-	  python3 scripts/check_stage_margin.py --margins tech/margins.tcl --extracted $(CHECKS)/endpoints.csv \
+	  python3 scripts/check_block_margins.py --generated tech/margins.tcl $(BLOCK_MARGINS) || status=1; \
+	  python3 scripts/check_stage_margin.py --margins tech/margins.tcl $(BLOCK_MARGINS) --extracted $(CHECKS)/endpoints.csv \
 	    --stage cts=$(STAGE_REPORTS)/4_cts_endpoints.csv --stage grt=$(STAGE_REPORTS)/5_1_grt_endpoints.csv || status=1; \
 	else echo "NOT RUN stage margins: no stage databases behind $(FINAL_RESULTS)"; fi; \
 	python3 scripts/check_scan_shift.py --netlist $(VIEWS)/$(TOP).v --chains $(SCAN_CHAINS_REPORT) \
@@ -337,6 +342,9 @@ power-groups: $(VIEWS)/$(TOP).gds flow/power_groups.tcl
 check-cases:
 	rm -rf $(CHECKS)/cases && mkdir -p $(CHECKS)/cases
 	$(MAKE) --no-print-directory view-period-case
+	! python3 scripts/check_block_margins.py --generated tech/margins.tcl tests/cases/block_margins_lower.tcl \
+	  > $(CHECKS)/cases/block_margins.log
+	grep -q '^FAIL hold at grt' $(CHECKS)/cases/block_margins.log
 	! python3 scripts/path_classes.py tests/cases/path_classes_unparsed.csv > $(CHECKS)/cases/path_classes.log 2>&1
 	grep -q ':3: cannot read' $(CHECKS)/cases/path_classes.log
 	cp -r $(TECH_DIR) $(CHECKS)/cases/tech_edited

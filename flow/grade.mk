@@ -35,8 +35,9 @@ GRADE_MAKE = $(MAKE) --no-print-directory FLOW_WORK=$(GRADE_WORK) FLOW_CONFIG=$(
   SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) SIGNOFF_SPEF_DIR=$(PROJECT_DIR)/build/signoff/ipe_1ghz/parasitics \
   FLOORPLAN_INPUTS=$(PROJECT_DIR)/grade/pins.tcl BASE_VIEWS_ONLY=1 $(GRADE_SETTINGS)
 
-# the grade's views take sign-off's extraction, and its SDC picks the reference registers on it
-# (integration notes, Hand-off views)
+# the grade's views take sign-off's extraction, and its SDC picks the reference registers on it (integration
+# notes, Hand-off views). the grade keeps the generated stage margins: raising the hold margins to those its
+# own flow measured cost 19 ps of setup and 6,300 hold cells in run r14 (specification, Release 1.2, Margins)
 GRADE_SETTINGS = VIEW_EXTRACTION=matched VIEW_REFERENCE_AFTER_PARASITICS=1
 
 grade-place: grade-src

@@ -1,5 +1,9 @@
 source $::env(PROJECT_DIR)/flow/timing_tables.tcl
 source $::env(PROJECT_DIR)/tech/margins.tcl
+# a block's own margins may raise the generated ones (technology chapter)
+if {[info exists ::env(BLOCK_MARGINS)] && $::env(BLOCK_MARGINS) ne ""} {
+  source $::env(BLOCK_MARGINS)
+}
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 

@@ -20,6 +20,7 @@ r07   d3468da      make signoff, clean clone    62,811     +95.1     0       +13
 r08   b89373a      make signoff, clean clone    56,425     +54.4     0       +13.5  359 soft 0     8,204             Closure and sign-off pass
 r09   5884c2f      make signoff and --release   56,425     +54.4     0       +13.5  359 soft 0     8,204             Release 1.0
 r10   a22228f      make signoff --release, ECO  56,586     +54.9     0       +13.5  359 soft 0     8,216             Release 1.1
+r11   b89373a      global route, 22 rebuilds    n/a        +1.2 mean n/a     n/a    n/a      n/a   n/a               Slack trace r07 to r08
 ===== ============ ============================ ========== ========= ======= ====== ======== ===== ================= ============================
 
 "Placed" counts standard cells after placement, without taps and macros.

@@ -37,13 +37,16 @@ def stage_file(text):
 def main():
     parser = argparse.ArgumentParser(
         description="Endpoints that meet a stage's setup or hold margin must not fail after extraction.")
-    parser.add_argument("--margins", required=True, help="the technology set-up's stage margins (Tcl)")
+    parser.add_argument("--margins", required=True, nargs="+",
+                        help="the technology set-up's stage margins (Tcl), then any block's own, which override them")
     parser.add_argument("--extracted", required=True, help="CSV of endpoint slacks with extracted parasitics")
     parser.add_argument("--stage", type=stage_file, action="append", required=True, metavar="STAGE=FILE",
                         help="CSV of endpoint slacks at a stage (cts, grt), given once for each stage")
     args = parser.parse_args()
 
-    margins = read_margins(args.margins)
+    margins = {}
+    for file_name in args.margins:
+        margins.update(read_margins(file_name))
     after = read_slacks(args.extracted)
     if not after:
         print(f"check_stage_margin: no endpoints in {args.extracted}")
