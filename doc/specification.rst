@@ -856,7 +856,23 @@ Where the slack went
 ~~~~~~~~~~~~~~~~~~~~
 
 Run r11 traces the 40.7 ps of setup slack that release 1.0 lost between its
-runs r07 and r08. Its record gives the cause and the paths.
+runs r07 and r08, at global route and over three placement densities. The
+tree is not the cause: its clock term changed by about 2 ps over the 100
+worst paths. Reserving the clock cells for the tree changed the netlist that
+synthesis, the timing-driven placement and the repairs produce, and r07's
+don't-use list alone brings the slack back (+45.3 ps against +1.2 ps, means
+of three densities). The worst paths are then set in the hold rounds at
+global route, after which no setup repair runs. Release 1.0's worst pair,
+``u_context.older[35]`` to ``u_refill.rready``, lost 65 ps there to one hold
+cell.
+
+The grade starts from this as follows. The clock cells stay reserved,
+because the technology set-up reserves them for every block and a block
+may not change its don't-use list, and the grade meets 1.0 ns without them.
+The hold margins are not raised, since more hold cells at global route cost
+setup slack where nothing repairs it (run r14 below). Single builds spread
+by about 40 ps at global route, so the grade is judged on sign-off's figures
+of the whole flow and not on one stage.
 
 The slack needed
 ~~~~~~~~~~~~~~~~
@@ -957,14 +973,26 @@ Static IR drop                   0.91 %             1.0 %, in proportion to the 
 Margins
 ~~~~~~~
 
-The stage margins of the technology set-up are kept. The setup margins are
-judged on the grade's database by the own stage-margin check, and the hold
-margins at the tree stage and at global route are measured again by ``make
-grade-hold-margins``, a run of the grade's flow with hold left unrepaired
-before routing. The global-route correlation is measured by the own checks
-on the grade's database. The technology chapter lets a block raise its own
-stage margins, never lower them, with the measuring run named, and releases
-1.0 and 1.1 keep the generated ones.
+The setup margins are judged on the grade's database by the own
+stage-margin check, and the global-route correlation by the own checks. The
+hold margins at the tree stage and at global route were measured again by
+``make grade-hold-margins`` (run r13-margins, the grade's flow with hold left
+unrepaired before routing, timed on the matched extraction). Endpoints with
+up to 20.8 ps at the tree stage and 17.2 ps at global route failed after
+extraction, which with the 7 ps allowance asks for 28 and 25 ps against the
+generated 14 and 18 ps.
+
+The technology chapter lets a block raise its own stage margins, never lower
+them, in a file named by ``BLOCK_MARGINS``, and ``scripts/check_block_margins.py``
+fails a file that lowers one. Run r14 built the grade with the measured
+margins. It added 6,300 hold cells at the scan inputs, its global-route slack
+fell from +41.7 to -5.4 ps, its setup slack after the ECO round from +55.7 to
++37.0 ps (the flow's own figures), and its hold slack before that round was
+4.0 ps against 10.5 ps. The ECO round repairs the endpoints that the stage
+margins leave, with sign-off's parasitics where it has them, and sign-off
+hold at FF passes with the generated margins. Release 1.2 therefore keeps
+the generated margins, and the measured ones stand here. Releases 1.0 and
+1.1 keep theirs.
 
 Hand-off views
 ~~~~~~~~~~~~~~

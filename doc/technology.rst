@@ -97,11 +97,15 @@ and a new margin again goes into the generator.
 A block, or a speed grade of one, may raise its own stage margins above
 the generated ones, and never lower them, because a larger margin in the
 generator would change the hold repair of every block already released on
-it. The raised margins stand in a file of the block's own, each with the
-run that measured it (``make hold-margins`` on the block's flow), and
-``tech/margins.tcl`` stays as generated. Releases 1.0 and 1.1 of ``ipe``
-keep the generated margins. Release 1.2 measured its hold margins with
-``make grade-hold-margins`` and keeps the generated ones too (specification,
+it. The raised margins stand in a file of the block's own, which
+``BLOCK_MARGINS`` names, each with the run that measured it (``make
+hold-margins`` on the block's flow), and ``tech/margins.tcl`` stays as
+generated. The hooks read the block's file after the generated one, and the
+own checks fail a file that lowers a generated margin
+(``scripts/check_block_margins.py``; ``make check-cases`` shows it failing).
+Releases 1.0 and 1.1 of ``ipe`` keep the generated margins. Release 1.2
+measured larger hold margins with ``make grade-hold-margins`` and keeps the
+generated ones too, because the raised ones cost setup slack (specification,
 Release 1.2, Margins).
 
 ``ipe``'s backend settings and hook scripts (``flow/backend.mk`` and
