@@ -4,7 +4,8 @@ Design review
 Rows R1 to R21 are the faults found in review of the plan of ``ipe`` before
 design work, and rows S1 to S5 those found in the second review. Rows C1 to
 C9, in their own table below, come from the review of the clock tree as
-built, and rows E1 to E6 from the review of release 1.1. Every row
+built, rows E1 to E6 from the review of release 1.1, and rows G1 onward from
+the reviews of release 1.2, the 1,000 MHz grade. Every row
 gives the failing case, its severity, the fix, and the test or run that
 covers it. Bench runs are runs of the testbench ``ipe_tb`` selected with
 ``+test=NAME``.
@@ -484,6 +485,88 @@ the back-to-back, refused, read-after-write and scan cases.
      - Bench run ``core_reset`` reads STATUS in the second ring cycle of
        CORE_RESET and after it. The ECO stage's report lists the changed
        endpoints (``build/eco/eco_patch.rpt``).
+
+Release 1.2
+-----------
+
+Rows G1 to G5 come from a review of the grade's job by reading, against the
+budgets and the limits, with release 1.1's repository at hand. Rows from G6
+onward come from the review of the grade's plan, which worked the budgets
+through from the requirements and the specification's section on release
+1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - Serious
+     - The slow Liberty view of release 1.1 gives ``core_clk`` a minimum
+       period of 1,074.2 ps, 18 ps above sign-off's 1,056.1 ps, because the
+       hand-off extraction holds 8.2 % more net capacitance. A grade signed
+       off at +10 ps would hand over a view of about 1,008 ps, and chip
+       timing at 1.0 ns would fail on the block.
+     - The router's extraction counts vias and the metal inside cells,
+       which sign-off's does not. The grade's views take sign-off's
+       extractor on the final DEF (``VIEW_EXTRACTION=matched``), which gives
+       sign-off's parasitics, and the grade closes with +61.3 ps.
+     - ``make view-period`` in the grade's own checks: the slow view's
+       minimum period at most 1,000 ps and no negative setup slack in flat
+       timing with the hand-off SPEF. ``make view-period-case`` shows it
+       failing on release 1.1's view at 1,000 ps and on four bad tables.
+   * - G2
+     - Serious
+     - The release bar asked the own checks to pass on all three
+       configurations, but the stage margins cannot run on the ECO database.
+       A bench fault listed in ``tb/pending`` keeps its item failing under
+       ``--release``.
+     - Own checks as in run r10, with the stage margins not applicable to
+       the ECO database. A configuration with pending rows ends in SIGNOFF
+       OPEN on exactly those rows, and the README names them.
+     - The release record of release 1.2.
+   * - G3
+     - Serious
+     - The worst path of release 1.0 ends at ``u_refill.rready``, a port
+       register. Sign-off holds port registers within 5 % of the period
+       (50 ps at 1.0 ns) of the mean clock arrival, and the latest register
+       already lay about 39 ps after it. Spending the insertion headroom as
+       useful skew there fails the clocks check, while skew and insertion
+       still pass.
+     - No useful skew. The grade's flow balances leaves only towards the
+       latest register and meets 1.0 ns on the data paths.
+     - Sign-off ``clocks`` on ``ipe_1ghz``. In run r13 the 704 core-clock
+       port registers lay within 15.6 ps of the mean arrival at SS.
+   * - G4
+     - Serious
+     - Re-measured hold margins had nowhere to go. The technology chapter
+       forbade a block to override the margins file, and a larger margin in
+       the generator changes release 1.0's hold repair, so release 1.0 would
+       no longer rebuild to its database.
+     - The technology chapter lets a block raise, never lower, its own
+       stage margins in a file that ``BLOCK_MARGINS`` names, with the
+       measuring run. Releases 1.0 and 1.1 keep theirs. The grade measured
+       28 and 25 ps, tried them in run r14 and keeps the generated ones.
+     - ``make grade-hold-margins`` (in the independent checks of ``make
+       signoff``), ``make tech-check``, ``rebuilt`` and ``record`` on
+       ``ipe``, and ``scripts/check_block_margins.py`` with its bad case in
+       ``make check-cases``.
+   * - G5
+     - Serious
+     - The M9 straps are the block's supply pins, and the frozen check's
+       ``pins`` skips supply terminals. A grid change for the grade could
+       move them, and the chip's supply would no longer line up, with no
+       check failing.
+     - The M9 straps (1.6 um wide at a 21.6 um pitch, offset 4.0 um) stay
+       as they are, and the grade's ``[frozen]`` table keeps layer M9 as
+       well as the ports, pins, pin order and outline. The first grade run
+       (r12) moved 570 signal pins, so the grade places every signal pin
+       from a table of release 1.1's routed DEF.
+     - Sign-off ``frozen`` on ``ipe_1ghz`` (run r13).
 
 Changes from the plan
 ---------------------

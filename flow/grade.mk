@@ -10,7 +10,7 @@ GRADE_PERIOD_NS = 1.0
 GRADE_SIGNOFF_CONFIG = signoff/ipe_1ghz.toml
 
 .PHONY: grade-pins grade-src grade-flow grade-place grade-early grade-grt grade-views grade-checks grade-update-views \
-        grade-path-classes grade-hold-margins
+        grade-path-classes grade-hold-margins grade-picture
 
 # release 1.1's patched copy with the grade's constraints, and a design description that names it
 grade-src: $(GRADE_SRC)/design.json
@@ -82,3 +82,9 @@ grade-checks: grade-views
 GRADE_MARGIN_WORK = $(PROJECT_DIR)/build/flow_1ghz-margins
 grade-hold-margins: grade-src
 	$(GRADE_MAKE) MARGIN_WORK=$(GRADE_MARGIN_WORK) hold-margins
+
+# the routed layout of release 1.2, scaled down for the README
+grade-picture: grade-src
+	$(GRADE_MAKE) routed-picture
+	$(IMAGEMAGICK)
+	convert $(GRADE_WORK)/reports/6_final.png -resize 560x -colors 48 -strip doc/images/ipe_1ghz_layout.png
