@@ -88,3 +88,7 @@ grade-picture: grade-src
 	$(GRADE_MAKE) routed-picture
 	$(IMAGEMAGICK)
 	convert $(GRADE_WORK)/reports/6_final.png -resize 560x -colors 48 -strip doc/images/ipe_1ghz_layout.png
+
+# any other target of the block's flow on the grade, for example make grade-do-reference-registers
+grade-do-%: grade-src
+	$(GRADE_MAKE) $*
