@@ -493,7 +493,8 @@ Rows G1 to G5 come from a review of the grade's job by reading, against the
 budgets and the limits, with release 1.1's repository at hand. Rows from G6
 onward come from the review of the grade's plan, which worked the budgets
 through from the requirements and the specification's section on release
-1.2.
+1.2. Rows G6 to G8 are that review's; rows G9 and G10
+were found in the grade's own runs.
 
 .. list-table::
    :header-rows: 1
@@ -567,6 +568,57 @@ through from the requirements and the specification's section on release
        (r12) moved 570 signal pins, so the grade places every signal pin
        from a table of release 1.1's routed DEF.
      - Sign-off ``frozen`` on ``ipe_1ghz`` (run r13).
+   * - G6
+     - Serious
+     - The limits keep each core-clock port budget's share of the period
+       (450, 405 and 549 ps), which assumes that the logic outside the block
+       got 10 % faster. The requirements give 500, 450 and 610 ps. At 610 ps
+       run r13's worst path, ``axi_rdata[89]`` to ``u_refill.in_data[89]``,
+       would have +0.3 ps in place of +61.3 ps, and the AXI inputs carry hold
+       cells of about 221 ps at SS.
+     - Pending. Run r15 timed the grade at the requirements' figures: setup
+       +6.3 ps and hold +9.0 ps at sign-off, but seven register clock pins
+       broke the 60 ps slew limit (row G10). Release 1.2 stays on the
+       limits' budgets; the specification (Release 1.2, Port budgets) and the
+       integration notes say what the chip must keep.
+     - Run r15 (sign-off ``slack`` and ``clocks`` on ``ipe_1ghz``).
+   * - G7
+     - Minor
+     - Chain 15's scan ports run on ``ring_clk`` (10 ns) but in ``func``
+       take the core ports' scan budget, 405 ps, against 450 ps in release
+       1.1, so the share rule was applied to a clock that did not change.
+     - None. On a 10 ns clock 45 ps cannot decide a path, and the chain's
+       ports pass with the slack of the ring clock.
+     - Sign-off ``sdc`` and ``slack`` on ``ipe_1ghz``.
+   * - G8
+     - Minor
+     - The specification's power estimate put the macros at 26.7 mW. Sign-off
+       gives them 60.7 mW of run r13's 76.6 mW, and its IR drop was 1.175 %
+       against the 1.0 % estimated.
+     - The Estimates table of the specification gives run r13's figures and
+       the split.
+     - Sign-off ``power`` and ``ir`` on ``ipe_1ghz`` (run r13).
+   * - G9
+     - Minor
+     - On run r13's database the slow Liberty view differs from flat timing
+       by 1.25 ps at ``scan_out[12]``, against the 1 ps tolerance of ``make
+       check-liberty``. The timing model interpolates across a wide gap of
+       the output's load axis, where a 10.3 fF wire sits. Added load points
+       took that port to 0.56 ps but left ``scan_out[7]`` at 1.11 ps, so the
+       change was not kept.
+     - None in release 1.2: the miss is listed in the README and the check
+       stays failing. Run r15's database passed the check within 0.59 ps.
+     - ``make grade-checks`` (``check-liberty``), runs r13 and r16.
+   * - G10
+     - Serious
+     - The tree builder clusters a leaf's sinks by distance alone (up to
+       100 um), so one leaf can hold registers on both sides of a macro
+       pair, and the router takes its net round the macros. In run r15 seven
+       register clock pins reached 69 to 110 ps of slew at TT, against 60 ps.
+     - Not fixed: releases 1.0 to 1.2 pass the clocks check as built. A
+       grade that changes placement should keep a leaf to one side of a
+       macro.
+     - Sign-off ``clocks`` (run r15 fails, runs r13 and r16 pass).
 
 Changes from the plan
 ---------------------

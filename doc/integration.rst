@@ -525,6 +525,51 @@ contents. The chip must place the real memories' layout under the macro names
 and check that their pins, size and timing match the abstract views. Every
 figure that depends on the macros' timing or power is an estimate until then.
 
+Release 1.2, the 1,000 MHz grade
+--------------------------------
+
+Release 1.2 takes the place of release 1.1 where ``core_clk`` runs at
+1,000 MHz. Its function, ports, pins, outline and M9 supply straps are those
+of release 1.1, so the chip floorplan takes it without change; only the
+timing differs (specification, Release 1.2). Its hand-off views stand in
+``views/1ghz/`` and are built by ``make grade-views`` into
+``build/flow_1ghz/views`` (abstract, Liberty at SS and FF, netlist, SPEF at SS
+and FF, one SDC a mode). They take sign-off's extractor on the final DEF
+(``VIEW_EXTRACTION=matched``), and the SDC picks its reference registers after
+the parasitics are loaded.
+
+=============================== ======================== ===============================
+Figure (run r13)                Release 1.2              Release 1.1 (run r10)
+=============================== ======================== ===============================
+``core_clk`` period             1.000 ns                 1.111 ns
+Request input, result output    450 ps, 405 ps           500 ps, 450 ps
+AXI input and output            549 ps                   610 ps
+Scan ports in ``func``          405 ps                   450 ps
+Ring ports, ``ring_clk``        4 ns of 10 ns            4 ns of 10 ns
+Insertion delay at SS           290 ps                   333.7 ps
+Skew at SS                      46.7 ps                  56.1 ps
+Port registers around the mean  within 15.6 ps           within the 5 % window
+Power, bench workload           76.6 mW                  68.2 mW
+Static IR drop                  1.17 %                   0.91 %
+=============================== ======================== ===============================
+
+The budgets are the outside delays that the block was timed against, from
+the mean clock arrival at its registers. They keep release 1.1's share of the
+period, so a chip whose logic outside the block keeps release 1.1's delays
+in picoseconds (500, 450 and 610 ps) leaves the block 50, 45 and 61 ps less
+than it was timed with. Run r15 timed the grade at those delays and did not
+close (specification, Release 1.2, Port budgets); until a release does, the
+chip must keep its side within the budgets of this table.
+
+The reference registers of the ``func`` SDC view are
+``u_context.g_context[7].pointer[0]`` for ``core_clk`` (302.4 ps at SS,
+derated) and ``u_ring.refused_sticky`` for ``ring_clk``. ``make view-period``
+passes on the grade's views: the slow view's minimum period of ``core_clk``
+is 924.05 ps, and flat timing with the hand-off SPEF has +62.54 ps of setup
+slack at 1.0 ns (run r13). ``make check-liberty`` misses its 1 ps tolerance on
+one port, ``scan_out[12]``, at SS, where the view's arc differs from flat
+timing by 1.25 ps; the README lists it.
+
 Technology set-up
 -----------------
 

@@ -846,6 +846,38 @@ Scan, func   405 ps                       405 ps                       The resul
 Ring         4 ns of 10 ns                4 ns of 10 ns                Unchanged
 ============ ============================ ============================ ==========================
 
+Port budgets
+~~~~~~~~~~~~
+
+The grade's limits keep each core-clock port budget's share of the period.
+The requirements give the outside delays in picoseconds: 500 ps for the
+request inputs, 450 ps for the result outputs and 610 ps for AXI. If the
+logic outside the block keeps those delays at 1,000 MHz, the block has 50,
+45 and 61 ps less than the table above gives it, and the limits understate
+what the block must meet. This item is pending: the sign-off command holds
+the SDC to the limits, which the constraints above meet, and no release
+meets the requirements' figures at 1.0 ns yet.
+
+Run r15 timed the grade at 500, 450 and 610 ps (the constraint patch with
+the budgets of release 1.1, and the scan ports at the result port's 450 ps).
+The flow repaired to -0.0 ps at global route, and sign-off gave +6.3 ps of
+setup slack at SS on ``axi_rdata[218]`` to ``u_refill.in_data[218]`` and
++9.0 ps of hold at FF. It failed the clocks check: seven register clock pins
+reached 69 to 110 ps of slew at TT, against 60 ps, on leaf nets whose sinks
+lie on both sides of the ``u_ikey1`` and ``u_ikey2`` macro pair, which the
+router passes round through the middle of the core. The worst AXI input path
+carries two hold cells (HB4xp67, about 100 ps each at SS) while it has 58 ps
+of hold slack at FF: the second was added at global route after a leaf
+balancing buffer delayed the capture clock, by the last hold pass, which may
+spend setup slack down to zero. Release 1.2 therefore stays on the limits'
+budgets. The next attempt is to keep a tree leaf to one side of a macro and
+to let the last hold pass keep the stage's setup margin.
+
+Chain 15's scan ports run on ``ring_clk``, but in ``func`` they take the
+scan budget of the core ports, 405 ps, where release 1.1 gave them 450 ps.
+On a 10 ns clock the difference cannot decide a path; the item stands as
+found.
+
 The release 1.0 flow places the pins after global placement, so a second
 implementation would move them. The grade's floorplan therefore places
 every signal pin from a table written from release 1.1's routed DEF
@@ -957,18 +989,24 @@ every cycle at 900 MHz, so at 1,000 MHz the same access rate takes 2.78 mW
 per 256x128 macro and 1.11 mW per 256x32 macro. Sign-off's power and IR
 analysis take these figures.
 
-================================ ================== ======================================= ==========
-Figure                           Release 1.1 (r10)  Estimate at 1,000 MHz and its basis     r12
-================================ ================== ======================================= ==========
-Placed instances                 56,586             About 58,000: more repair buffers       57,975
+================================ ================== ======================================= ========== ==========
+Figure                           Release 1.1 (r10)  Estimate at 1,000 MHz and its basis     r12        r13
+================================ ================== ======================================= ========== ==========
+Placed instances                 56,586             About 58,000: more repair buffers       57,975     59,222
                                                     for a 10 % shorter period
-SLVT share                       3.6 %              At most 10 %, from the repair's swaps   6.1 % at
-                                                                                            global
-                                                                                            route
-Power on the bench workload      68.2 mW            76 mW: logic and clock power scaled by  75.3 mW
+SLVT share                       3.6 %              At most 10 %, from the repair's swaps   6.1 % at   7.9 % at
+                                                                                            global     global
+                                                                                            route      route
+Power on the bench workload      68.2 mW            76 mW: logic and clock power scaled by  75.3 mW    76.6 mW
                                                     1.11, the macros at 26.7 mW
-Static IR drop                   0.91 %             1.0 %, in proportion to the current     1.11 %
-================================ ================== ======================================= ==========
+Static IR drop                   0.91 %             1.0 %, in proportion to the current     1.11 %     1.175 %
+================================ ================== ======================================= ========== ==========
+
+The power estimate's split was wrong, though its total held: in run r13
+sign-off gives the twelve macros 60.7 mW of the 76.6 mW and the cells about
+15.9 mW, so the macros' access power, not the logic, carries the grade's
+power and IR drop. The IR drop rose by 29 % against 12 % more power; the
+cause was not traced.
 
 Margins
 ~~~~~~~

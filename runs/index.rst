@@ -21,6 +21,11 @@ r08   b89373a      make signoff, clean clone    56,425     +54.4     0       +13
 r09   5884c2f      make signoff and --release   56,425     +54.4     0       +13.5  359 soft 0     8,204             Release 1.0
 r10   a22228f      make signoff --release, ECO  56,586     +54.9     0       +13.5  359 soft 0     8,216             Release 1.1
 r11   b89373a      global route, 22 rebuilds    n/a        +1.2 mean n/a     n/a    n/a      n/a   n/a               Slack trace r07 to r08
+r12   2d92ac4      1 GHz, whole sign-off        57,975     +53.0     0       +12.1  n/a      n/a   n/a               Grade runs r12 to r15
+r13   53e7c8a      1 GHz, whole sign-off        59,222     +61.3     0       +12.2  n/a      0     8,486             Grade runs r12 to r15
+r13m  53e7c8a      1 GHz, hold margins          n/a        n/a       n/a     n/a    n/a      n/a   n/a               Grade runs r12 to r15
+r14   2fa46f7      1 GHz, global route, ECO     n/a        +37.0 own 0       n/a    n/a      n/a   n/a               Grade runs r12 to r15
+r15   138cfb2      1 GHz, 500/450/610 ps        n/a        +6.3      0       +9.0   n/a      0     8,475             Grade runs r12 to r15
 ===== ============ ============================ ========== ========= ======= ====== ======== ===== ================= ============================
 
 "Placed" counts standard cells after placement, without taps and macros.
@@ -33,4 +38,7 @@ Row r10 gives release 1.1, the functional ECO on the routed database of
 release 1.0. Release 1.0, rebuilt in the same run, gave r09's row again. The
 overflow is that of release 1.0's global route, since the ECO routes only its
 own nets, incrementally.
-
+Rows r12 to r15 are the 1,000 MHz grade (release 1.2) before its release
+run; r13m is run r13-margins, and r15 ran on commit 138cfb2 with the port
+budgets of its record. Their records share one file,
+``runs/r12_grade_runs.rst``.
