@@ -539,17 +539,18 @@ and FF, one SDC a mode). They take sign-off's extractor on the final DEF
 the parasitics are loaded.
 
 =============================== ======================== ===============================
-Figure (run r13)                Release 1.2              Release 1.1 (run r10)
+Figure (run r16)                Release 1.2              Release 1.1
 =============================== ======================== ===============================
 ``core_clk`` period             1.000 ns                 1.111 ns
 Request input, result output    450 ps, 405 ps           500 ps, 450 ps
 AXI input and output            549 ps                   610 ps
 Scan ports in ``func``          405 ps                   450 ps
 Ring ports, ``ring_clk``        4 ns of 10 ns            4 ns of 10 ns
-Insertion delay at SS           290 ps                   333.7 ps
-Skew at SS                      46.7 ps                  56.1 ps
-Port registers around the mean  within 15.6 ps           within the 5 % window
-Power, bench workload           76.6 mW                  68.2 mW
+Mean clock latency at SS        290.5 ps                 278.3 ps
+Latest sink at SS (own check)   341.7 ps                 333.7 ps
+Skew at SS (sign-off)           46.7 ps                  51.9 ps
+Port registers around the mean  within 15.6 ps           within 19.6 ps
+Power, bench workload           76.6 mW                  68.1 mW
 Static IR drop                  1.17 %                   0.91 %
 =============================== ======================== ===============================
 

@@ -26,6 +26,7 @@ r13   53e7c8a      1 GHz, whole sign-off        59,222     +61.3     0       +12
 r13m  53e7c8a      1 GHz, hold margins          n/a        n/a       n/a     n/a    n/a      n/a   n/a               Grade runs r12 to r15
 r14   2fa46f7      1 GHz, global route, ECO     n/a        +37.0 own 0       n/a    n/a      n/a   n/a               Grade runs r12 to r15
 r15   138cfb2      1 GHz, 500/450/610 ps        n/a        +6.3      0       +9.0   n/a      0     8,475             Grade runs r12 to r15
+r16   fec2224      make signoff --release, 3    59,222     +61.3     0       +12.2  n/a      0     8,486             Release 1.2
 ===== ============ ============================ ========== ========= ======= ====== ======== ===== ================= ============================
 
 "Placed" counts standard cells after placement, without taps and macros.
@@ -41,4 +42,5 @@ own nets, incrementally.
 Rows r12 to r15 are the 1,000 MHz grade (release 1.2) before its release
 run; r13m is run r13-margins, and r15 ran on commit 138cfb2 with the port
 budgets of its record. Their records share one file,
-``runs/r12_grade_runs.rst``.
+``runs/r12_grade_runs.rst``. Row r16 gives release 1.2; releases 1.0 and 1.1,
+rebuilt in the same run, gave the rows of r09 and r10 again.
