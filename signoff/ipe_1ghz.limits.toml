@@ -28,18 +28,19 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
 
-# core-clock port budgets keep their share of the period at 900 MHz (500, 450 and 610 ps of 1.111 ns)
+# core-clock port budgets as the requirements give them: the logic outside the block keeps its
+# 500, 450 and 610 ps at 1,000 MHz, as at 900 MHz
 [[timing.port]]
 name = ["req_*", "res_*"]
 modes = ["func"]
-input_pct = [0.0, 45.0]
-output_pct = [0.0, 40.5]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
-input_pct = [0.0, 54.9]
-output_pct = [0.0, 54.9]
+input_ns = [0.0, 0.61]
+output_ns = [0.0, 0.61]
 
 [[timing.port]]
 name = ["ring_*"]

@@ -1,5 +1,5 @@
-# release 1.2, the 1,000 MHz speed grade: release 1.1's sources with the grade's constraints (make grade-src),
-# implemented anew by the block's flow on the outline and pins of releases 1.0 and 1.1
+# release 1.3, the 1,000 MHz speed grade at the requirements' port delays: release 1.1's sources with the grade's
+# constraints (make grade-src), implemented anew by the block's flow on the outline and pins of releases 1.0 and 1.1
 include = "signoff/ipe_1ghz.limits.toml"
 name = "ipe_1ghz"
 design = "build/grade/src/design.json"
@@ -51,26 +51,28 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# in func mode the chains hold functional data, and their ports take the result port's budget, 405 ps
-# against the mean arrival of their own clock (chain 15 runs on ring_clk)
+# in func mode the chains hold functional data, and their ports take the result port's budget in ns, 0.45, against
+# the mean arrival of their own clock. Chain 15 runs on ring_clk and takes the same 0.45 ns: the logic outside
+# that drives and reads a scan port in func mode is the same whichever clock the chain runs on, and the limits
+# give no budget of their own to scan ports
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 0.405]
-output_ns = [0.0, 0.405]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
 
-# the shift mode shares the func mode's budgets at the grade's figures (its constraints are common)
+# the shift mode shares the func mode's port budgets (its constraints are common), in ns as the limits give them
 [[timing.port]]
 name = ["req_*", "res_*"]
 modes = ["shift"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.405]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = ["axi_*"]
 modes = ["shift"]
-input_ns = [0.0, 0.549]
-output_ns = [0.0, 0.549]
+input_ns = [0.0, 0.61]
+output_ns = [0.0, 0.61]
 
 [[timing.port]]
 name = ["ring_*"]
@@ -118,9 +120,9 @@ reason = "the refill tracker counts the beats of every burst it requested, so th
 start = "build/flow/results/asap7/ipe/function_eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M9"]
-reason = "the chip floorplan takes release 1.2 in place of release 1.1 without change"
+reason = "the chip floorplan takes the grade in place of release 1.1 without change"
 
-# the committed hand-off views of release 1.2 (views/1ghz/) equal the ones that make grade-views has just written
+# the committed hand-off views of the grade (views/1ghz/) equal the ones that make grade-views has just written
 [[rebuilt]]
 committed = "views/1ghz/ipe.lef"
 built = "build/flow_1ghz/views/ipe.lef"
