@@ -16,6 +16,15 @@ CLOCK_GATE_ROOT_BUFFER ?= $(CLOCK_HTREE_BUFFER)
 HOLD_REPAIR ?= 1
 # a block's own stage margins, which may raise the generated ones and never lower them
 BLOCK_MARGINS ?=
+# 1 keeps the stage's setup margin in the last hold repair pass of each stage, which otherwise may spend
+# setup slack down to zero
+HOLD_KEEPS_SETUP_MARGIN ?= 0
+# input ports (patterns, colon-separated) whose capture registers leaf balancing leaves undelayed within the
+# window around the mean
+CLOCK_INPUT_PORTS ?=
+CLOCK_PORT_WINDOW ?= 45
+# 1 gives a leaf whose sinks lie on both sides of a macro a second leaf buffer on the far side
+CLOCK_LEAF_MACRO_SPLIT ?= 0
 CTS_SETTINGS = \
   SKIP_CTS_REPAIR_TIMING=1 \
   PRE_CTS_TCL=$(PROJECT_DIR)/flow/cts.tcl \
@@ -43,6 +52,10 @@ CTS_SETTINGS = \
   CTS_BUF_LIST="$(CLOCK_BUFFERS)" \
   HOLD_BUF_CELL=$(HOLD_BUFFER) \
   HOLD_REPAIR=$(HOLD_REPAIR) \
+  HOLD_KEEPS_SETUP_MARGIN=$(HOLD_KEEPS_SETUP_MARGIN) \
+  CLOCK_INPUT_PORTS="$(CLOCK_INPUT_PORTS)" \
+  CLOCK_PORT_WINDOW=$(CLOCK_PORT_WINDOW) \
+  CLOCK_LEAF_MACRO_SPLIT=$(CLOCK_LEAF_MACRO_SPLIT) \
   BLOCK_MARGINS=$(BLOCK_MARGINS)
 
 # global and detailed route
@@ -130,7 +143,7 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/clock_cells
 	SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" RCX_RULES=$(RCX_RULES) \
 	SDC=$(SDC) FILL_CELLS="$(FILL_CELLS)" HOLD_BUF_CELL=$(HOLD_BUFFER) HOLD_REPAIR=$(HOLD_REPAIR) \
 	DONT_USE_CELLS="$(DONT_USE)" CLOCK_CELLS="$(call tech_cell,CLOCK_CELLS)" PROJECT_DIR=$(PROJECT_DIR) \
-	BLOCK_MARGINS=$(BLOCK_MARGINS) \
+	BLOCK_MARGINS=$(BLOCK_MARGINS) HOLD_KEEPS_SETUP_MARGIN=$(HOLD_KEEPS_SETUP_MARGIN) \
 	  $(PNR_RUN) flow/eco.tcl > $(REPORTS)/eco.log 2>&1 || { tail -30 $(REPORTS)/eco.log; exit 1; }
 	$(ORFS) $(BACKEND_SETTINGS) FLOW_VARIANT=eco do-gds
 	grep -E '^(setup|hold|repaired)' $(REPORTS)/eco_summary.rpt

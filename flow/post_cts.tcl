@@ -17,6 +17,10 @@ foreach entry $::macro_clock_pins {
     -buffer_name macro_clock_buf -net_name macro_clock_net
 }
 
+if {$::env(CLOCK_LEAF_MACRO_SPLIT)} {
+  split_leaves_at_macros $reports/clock_leaf_splits.rpt
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

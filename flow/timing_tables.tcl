@@ -228,7 +228,7 @@ proc vt_share {} {
 }
 
 # hold repair with the technology set-up's hold cell as the only buffer
-proc repair_hold {hold_cell margin} {
+proc repair_hold {hold_cell margin {setup_margin ""}} {
   set blocked {}
   foreach cell [get_lib_cells -filter "is_buffer == 1" */*] {
     if {![get_property $cell dont_use] && [get_name $cell] ne $hold_cell} {
@@ -236,7 +236,11 @@ proc repair_hold {hold_cell margin} {
     }
   }
   set_dont_use $blocked
-  repair_timing -hold -hold_margin $margin -verbose
+  if {$setup_margin eq ""} {
+    repair_timing -hold -hold_margin $margin -verbose
+  } else {
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
+  }
   unset_dont_use $blocked
 }
 
@@ -314,13 +318,18 @@ proc repair_pin_hold {pins hold_cell margin setup_floor name retime} {
 }
 
 # scan inputs and macro inputs first, each by its own name, then whatever still misses; the setup floor is
-# the stage's setup margin and about one hold cell at SS (110 ps)
+# the stage's setup margin and about one hold cell at SS (110 ps). With HOLD_KEEPS_SETUP_MARGIN at 1, the last
+# pass also leaves every path the stage's setup margin, where by default it may take setup slack down to zero
 proc repair_all_hold {hold_cell stage retime} {
   set margin $::hold_margin($stage)
   set setup_floor [expr {$::setup_margin($stage) + 110}]
   repair_pin_hold [scan_input_pins] $hold_cell $margin $setup_floor hold_scan $retime
   repair_pin_hold [macro_input_pins] $hold_cell $margin $setup_floor hold_macro $retime
-  repair_hold $hold_cell $margin
+  if {[info exists ::env(HOLD_KEEPS_SETUP_MARGIN)] && $::env(HOLD_KEEPS_SETUP_MARGIN)} {
+    repair_hold $hold_cell $margin $::setup_margin($stage)
+  } else {
+    repair_hold $hold_cell $margin
+  }
 }
 
 proc worst_slack_at {corner path_delay} {
@@ -346,10 +355,32 @@ proc write_summary {file_name} {
   close $out
 }
 
+# clock pins of the registers that capture from the ports that CLOCK_INPUT_PORTS names
+proc input_port_registers {} {
+  set pins [dict create]
+  if {![info exists ::env(CLOCK_INPUT_PORTS)] || $::env(CLOCK_INPUT_PORTS) eq ""} {
+    return $pins
+  }
+  set ports [get_ports -quiet -filter "direction == input" [split $::env(CLOCK_INPUT_PORTS) :]]
+  if {[llength $ports] == 0} {
+    utl::error FLW 952 "CLOCK_INPUT_PORTS ($::env(CLOCK_INPUT_PORTS)) names no input port"
+  }
+  foreach pin [get_fanout -from $ports -endpoints_only -flat] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_sequential]} {
+      dict set pins "[get_full_name $cell]/CLK" 1
+    }
+  }
+  return $pins
+}
+
 # leaf nets whose sinks come more than the window early against the latest register of their clock get a
-# buffer in front of all their sinks; the script re-times the design between rounds
+# buffer in front of their sinks; the script re-times the design between rounds. A register that captures
+# from an input port stays off that buffer while it lies within CLOCK_PORT_WINDOW of the mean arrival, because
+# every ps of delay on its clock comes back as hold cells at FF that cost more than that at SS
 proc balance_leaves {rounds retime} {
   set block [ord::get_db_block]
+  set port_registers [input_port_registers]
   for {set round 1} {$round <= $rounds} {incr round} {
     set register_arrivals [dict create]
     set leaves [dict create]
@@ -363,27 +394,121 @@ proc balance_leaves {rounds retime} {
     set targets [dict map {clock values} $register_arrivals {
       expr {[lindex [lsort -real $values] end] - $::env(CLOCK_SKEW_WINDOW)}
     }]
+    set means [dict map {clock values} $register_arrivals {
+      expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+    }]
     set inserted 0
+    set kept 0
     dict for {leaf rows} $leaves {
       set sum 0.0
       foreach row $rows {
         set sum [expr {$sum + [lindex $row 4]}]
       }
-      if {[dict get $targets [lindex $rows 0 1]] - $sum / [llength $rows] < $::env(CLOCK_SKEW_STEP)} {
+      set clock [lindex $rows 0 1]
+      if {[dict get $targets $clock] - $sum / [llength $rows] < $::env(CLOCK_SKEW_STEP)} {
         continue
       }
       set pins {}
       foreach row $rows {
-        lassign [split [lindex $row 0] /] inst_name pin_name
+        lassign $row pin - - - late
+        if {[dict exists $port_registers $pin] && $late >= [dict get $means $clock] - $::env(CLOCK_PORT_WINDOW)} {
+          incr kept
+          continue
+        }
+        lassign [split $pin /] inst_name pin_name
         lappend pins [sta::db_to_sta_pin [[$block findInst $inst_name] findITerm $pin_name]]
+      }
+      if {[llength $pins] == 0} {
+        continue
       }
       insert_buffer -buffer_cell $::env(CLOCK_SKEW_BUFFER) -load_pins $pins -buffer_name skew_buf -net_name skew_net
       incr inserted
     }
-    puts "skew round $round: $inserted leaf nets delayed"
+    puts "skew round $round: $inserted leaf nets delayed, $kept input port registers left on their leaves"
     if {$inserted == 0} {
       return
     }
     uplevel #0 $retime
   }
+}
+
+# a leaf net whose driver and a sink lie on opposite sides of a macro, both within its span across, is routed
+# round the macro. such sinks move to a copy of the leaf buffer on their side, driven by the same parent net,
+# so the tree keeps its depth
+proc split_leaves_at_macros {report_file} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set out [open $report_file w]
+  puts $out "leaf_net,macro_side,sinks_moved,new_buffer,x_um,y_um"
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![string match clkbuf_leaf* [[$driver getInst] getName]] || [llength $sinks] < 2} {
+      continue
+    }
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set groups [dict create]
+    foreach sink $sinks {
+      lassign [$sink getAvgXY] - x y
+      foreach box $macros {
+        set across_x [expr {$y > [$box yMin] && $y < [$box yMax] && $driver_y > [$box yMin] && $driver_y < [$box yMax]
+                            && min($x, $driver_x) < [$box xMin] && max($x, $driver_x) > [$box xMax]}]
+        set across_y [expr {$x > [$box xMin] && $x < [$box xMax] && $driver_x > [$box xMin] && $driver_x < [$box xMax]
+                            && min($y, $driver_y) < [$box yMin] && max($y, $driver_y) > [$box yMax]}]
+        if {$across_x || $across_y} {
+          set side [expr {$across_x ? ($x < $driver_x ? "west" : "east") : ($y < $driver_y ? "south" : "north")}]
+          dict lappend groups "[$box xMin]_[$box yMin]_$side" $sink
+          break
+        }
+      }
+    }
+    set driver_inst [$driver getInst]
+    set parent [[$driver_inst findITerm A] getNet]
+    dict for {key members} $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $members {
+        lassign [$sink getAvgXY] - x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / [llength $members]}]
+      set y [expr {$sum_y / [llength $members]}]
+      set name "[$driver_inst getName]_side$split"
+      set buffer [odb::dbInst_create $block [$driver_inst getMaster] $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $parent
+      set leaf [odb::dbNet_create $block "[$net getName]_side$split"]
+      $leaf setSigType CLOCK
+      [$buffer findITerm Y] connect $leaf
+      foreach sink $members {
+        $sink disconnect
+        $sink connect $leaf
+      }
+      puts $out [format "%s,%s,%d,%s,%.2f,%.2f" [$net getName] [lindex [split $key _] end] [llength $members] $name \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr split
+    }
+  }
+  close $out
+  puts "leaf nets split at macros: $split new leaf buffers"
+  return $split
 }
