@@ -10,7 +10,7 @@ GRADE_PERIOD_NS = 1.0
 GRADE_SIGNOFF_CONFIG = signoff/ipe_1ghz.toml
 
 .PHONY: grade-pins grade-src grade-flow grade-place grade-early grade-grt grade-views grade-checks grade-update-views \
-        grade-path-classes grade-hold-margins grade-picture
+        grade-path-classes grade-hold-margins grade-picture grade-trial-signoff
 
 # release 1.1's patched copy with the grade's constraints, and a design description that names it
 grade-src: $(GRADE_SRC)/design.json
@@ -32,13 +32,45 @@ grade-pins: $(RELEASE_1_1_DEF) scripts/pin_table.py
 # the block's flow targets on the grade's sources, work folder and settings
 GRADE_MAKE = $(MAKE) --no-print-directory FLOW_WORK=$(GRADE_WORK) FLOW_CONFIG=$(PROJECT_DIR)/flow/config_1ghz.mk \
   RTL_FILES="$(addprefix $(GRADE_SRC)/rtl/,$(notdir $(RTL_FILES)))" SDC=$(GRADE_SRC)/constraints/ipe_func.sdc \
-  SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) SIGNOFF_SPEF_DIR=$(PROJECT_DIR)/build/signoff/ipe_1ghz/parasitics \
+  SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) SIGNOFF_SPEF_DIR=$(GRADE_SIGNOFF_OUT)/parasitics \
   FLOORPLAN_INPUTS=$(PROJECT_DIR)/grade/pins.tcl BASE_VIEWS_ONLY=1 $(GRADE_SETTINGS)
 
 # the grade's views take sign-off's extraction, and its SDC picks the reference registers on it (integration
 # notes, Hand-off views). the grade keeps the generated stage margins: raising the hold margins to those its
 # own flow measured cost 19 ps of setup and 6,300 hold cells in run r14 (specification, Release 1.2, Margins)
-GRADE_SETTINGS = VIEW_EXTRACTION=matched VIEW_REFERENCE_AFTER_PARASITICS=1
+GRADE_SETTINGS = VIEW_EXTRACTION=matched VIEW_REFERENCE_AFTER_PARASITICS=1 $(GRADE_TRIAL_SAVED)
+
+# a trial of the grade (GRADE_TRIAL=NAME GRADE_TRIAL_SETTINGS="X=1 Y=2") runs in build/flow_1ghz-NAME. Its settings
+# are saved there at the first call and read at every later one, because settings given only on one command line
+# fell back to the grade's own at the next call: the tree stage's stamp changed and the stages were rebuilt
+# without them (run r15). A trial's ECO reads sign-off parasitics only from a sign-off run of its own folder
+GRADE_TRIAL ?=
+GRADE_TRIAL_SETTINGS ?=
+ifneq ($(GRADE_TRIAL),)
+GRADE_WORK := $(PROJECT_DIR)/build/flow_1ghz-$(GRADE_TRIAL)
+GRADE_TRIAL_FILE := $(GRADE_WORK)/trial_settings
+GRADE_TRIAL_SAVED := $(shell cat $(GRADE_TRIAL_FILE) 2>/dev/null)
+ifeq ($(wildcard $(GRADE_TRIAL_FILE)),)
+ifeq ($(strip $(GRADE_TRIAL_SETTINGS)),)
+$(error trial $(GRADE_TRIAL) has no saved settings and GRADE_TRIAL_SETTINGS is empty)
+endif
+$(shell mkdir -p $(GRADE_WORK) && echo '$(strip $(GRADE_TRIAL_SETTINGS))' > $(GRADE_TRIAL_FILE))
+GRADE_TRIAL_SAVED := $(strip $(GRADE_TRIAL_SETTINGS))
+else ifneq ($(strip $(GRADE_TRIAL_SETTINGS)),)
+ifneq ($(strip $(GRADE_TRIAL_SETTINGS)),$(GRADE_TRIAL_SAVED))
+$(error trial $(GRADE_TRIAL) was started with "$(GRADE_TRIAL_SAVED)", not "$(strip $(GRADE_TRIAL_SETTINGS))")
+endif
+endif
+GRADE_SIGNOFF_OUT = $(GRADE_WORK)/signoff
+else
+GRADE_SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff/ipe_1ghz
+endif
+
+# the grade's sign-off configuration with a trial's files, run into the trial's folder
+grade-trial-signoff: grade-src
+	test -n "$(GRADE_TRIAL)" || { echo "FAIL GRADE_TRIAL is empty"; exit 1; }
+	sed -e 's|build/flow_1ghz/|build/flow_1ghz-$(GRADE_TRIAL)/|' $(GRADE_SIGNOFF_CONFIG) > $(GRADE_WORK)/ipe_1ghz.toml
+	signoff run $(GRADE_WORK)/ipe_1ghz.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(GRADE_SIGNOFF_OUT)
 
 grade-place: grade-src
 	$(GRADE_MAKE) synth floorplan place
