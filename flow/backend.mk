@@ -86,7 +86,7 @@ SIGNOFF_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/$(TOP)/parasitics
 SCAN_SIM ?= $(PROJECT_DIR)/tools/scan_sim.sh
 
 .PHONY: cts equiv-cts grt route finish eco views update-views check-liberty compare-spef reference-registers tables checks \
-        power-groups check-cases hold-margins tech-check signoff view-period view-period-case
+        power-groups ir-map check-cases hold-margins tech-check signoff view-period view-period-case
 
 # clock tree, then setup and hold repair against the built tree
 cts: $(RESULTS)/4_cts.odb
@@ -350,6 +350,24 @@ power-groups: $(VIEWS)/$(TOP).gds flow/power_groups.tcl
 	DATABASE=$(FINAL_RESULTS)/6_final.odb SDC=$(CHECK_SDC) SPEF_SLOW=$(VIEWS)/$(TOP)_slow.spef SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
 	  $(PNR_RUN) flow/power_groups.tcl > $(CHECKS)/power_groups.log 2>&1 || { tail -30 $(CHECKS)/power_groups.log; exit 1; }
 	grep -A 10 '^Group' $(CHECKS)/power_groups.log
+
+# static drop by rail and bin of the core from a sign-off output folder, with the current per bin by kind of
+# instance; IR_MAP_BEFORE names a second output folder to compare with, and each folder needs its configuration
+# for the macros' added power. the bad case must fail on a line it cannot read and on a missing rail
+IR_MAP_DIR ?= $(PROJECT_DIR)/build/signoff/$(TOP)
+IR_MAP_CONFIG ?= $(SIGNOFF_CONFIG)
+IR_MAP_BEFORE ?=
+IR_MAP_BEFORE_CONFIG ?=
+IR_MAP_BINS ?= 12x8
+ir-map: scripts/ir_map.py
+	mkdir -p $(CHECKS)/ir_map
+	! python3 scripts/ir_map.py tests/cases/ir_map_bad --nets VDD > $(CHECKS)/ir_map/bad_line.log
+	grep -q '^FAIL .*VDD.voltage.csv:5: cannot read' $(CHECKS)/ir_map/bad_line.log
+	! python3 scripts/ir_map.py tests/cases/ir_map_bad --nets VSS > $(CHECKS)/ir_map/bad_file.log
+	grep -q '^FAIL .*VSS.voltage.csv: no such file' $(CHECKS)/ir_map/bad_file.log
+	python3 scripts/ir_map.py $(IR_MAP_BEFORE) $(IR_MAP_DIR) $(addprefix --config ,$(IR_MAP_BEFORE_CONFIG) $(IR_MAP_CONFIG)) \
+	  --lef $(MACRO_LEFS) --bins $(IR_MAP_BINS) > $(CHECKS)/ir_map/ir_map.txt; \
+	  status=$$?; cat $(CHECKS)/ir_map/ir_map.txt; exit $$status
 
 # each check must fail on its bad case
 check-cases:
