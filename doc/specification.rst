@@ -1042,3 +1042,166 @@ integration notes give the cause of release 1.1's 8.2 % capacitance gap. An
 own check (``make view-period``) holds the slow view's minimum period of
 ``core_clk`` to the period, 1,000 ps, and flat timing with the hand-off SPEF
 to no negative setup slack.
+
+
+Release 1.3: the grade at the requirements' port delays
+-------------------------------------------------------
+
+Release 1.2 meets 1.0 ns only with the core-clock port budgets scaled to the
+period. The logic outside the block does not get faster because the block's
+clock does, so release 1.3 implements release 1.1's function at 1,000 MHz
+again with the outside delays of the requirements. It keeps the outline, the
+pins, their order and the M9 straps of releases 1.1 and 1.2, and it replaces
+release 1.2 as the grade's hand-off. The RTL and the testbench are release
+1.1's, and releases 1.0 and 1.1 stay as they are.
+
+Port budgets
+~~~~~~~~~~~~
+
+The grade's limits give the core-clock budgets in nanoseconds, and the
+constraint patch keeps release 1.1's budgets. It changes only the core
+period and the bounds of one core period.
+
+============ ============ ============ ===============================================
+Interface    Input delay  Output delay Note
+============ ============ ============ ===============================================
+Request      500 ps       450 ps       ``req_*`` and ``res_ready`` in, the rest out
+AXI          610 ps       610 ps
+Scan, func   450 ps       450 ps       The result port's budget, chains 0 to 15
+Ring         4 ns         4 ns         Against ``ring_clk`` (10 ns)
+============ ============ ============ ===============================================
+
+In ``func`` mode a scan port carries functional data, and the limits give it
+no budget of its own. Every scan port, chain 15 on ``ring_clk`` included,
+takes the result port's 450 ps, as in release 1.1. The logic outside that
+drives and reads a scan port is the same whichever clock the chain runs on,
+so chain 15 has no reason for a figure of its own. The ``shift`` mode shares
+these budgets, since its constraints are common.
+
+Where the paths stand
+~~~~~~~~~~~~~~~~~~~~~
+
+Run r17 took the present grade flow (commit ae7589d, release 1.2's flow and
+settings) at the new budgets to placement and global route. The table gives
+the worst path of each class (``make grade-path-classes`` with a 200 ps
+limit). At placement the clocks are ideal. At global route the tree is built
+and the hold cells are in.
+
+=============================== ====================== ================================= =====================================
+Class                           Placement, paths       Global route, paths within 200 ps Worst path at global route
+                                within 200 ps, worst   (failing), worst
+=============================== ====================== ================================= =====================================
+AXI input                       17, +137.8 ps          286 (31), -4.8 ps                 ``axi_rdata[190]`` to
+                                                                                         ``u_refill.in_data[190]``
+Request input                   2, +152.6 ps           297, +25.0 ps                     ``req_valid`` to
+                                                                                         ``u_request.write_ptr``
+Result output                   none                   none                              Outputs come from flip-flops
+AXI output                      40, +133.4 ps          53, +40.0 ps                      ``u_refill.ar_addr[12]`` to
+                                                                                         ``axi_araddr[12]``
+Register, context to residency  166, +55.6 ps          206, +37.2 ps
+Register, residency to context  95, +119.7 ps          383, +28.2 ps
+Register, context to bank       47 to 70, +75.2 ps     154, +13.2 ps                     ``g_context[5].req_bank[0]`` to
+pipelines                                                                                ``u_pipe_fence0.a_data[100]``
+Macro access                    none                   7, +128.6 ps                      ``u_ikey1`` read into its pipeline
+Clock gate enables              none                   4, +54.3 ps                       ``older[45]`` to ``u_gate_fill``
+=============================== ====================== ================================= =====================================
+
+Every class other than the AXI inputs keeps more than the 20 ps stage margin
+at global route. The clock class is judged by sign-off's clocks check, which
+run r15 failed on seven register clock pins at 69 to 110 ps of slew at TT
+(design review G10).
+
+For the 100 worst paths of each input class at global route, r17 gives the
+following. Delays are per hold cell (HB4xp67). The capture clock is the
+arrival at the capture register's clock pin at SS, less the arrival at the
+reference register that the SDC takes for the mean.
+
+============== =========== ========== ========== ================ ======================
+Input class    Hold cells  Delay, SS  Delay, FF  Least hold slack Capture clock against
+                                                 at FF            the reference, SS
+============== =========== ========== ========== ================ ======================
+AXI            129         103.0 ps   38.3 ps    28.1 ps          Up to +7.5 ps
+Request        199         108.2 ps   35.1 ps    59.0 ps          Up to +7.2 ps
+============== =========== ========== ========== ================ ======================
+
+The 31 failing AXI paths carry two hold cells each and keep about 60 ps of
+hold slack at FF, where one cell leaves about 33 ps. The first cell comes
+from the tree stage. The second comes at global route, after the leaf
+balancing there has put a buffer on the capture register's leaf. A hold cell
+costs about 2.7 ps at SS for each ps it gives at FF, so a delay on an input
+port register's clock that hold repair answers with hold cells costs more
+setup slack at SS than the delay gave.
+
+The fix for each class
+~~~~~~~~~~~~~~~~~~~~~~
+
+* AXI and request inputs: leaf balancing leaves the registers that capture
+  from a core-clock input port on their own leaf, as long as they lie within
+  45 ps of the mean arrival, 5 ps inside the 50 ps window that sign-off
+  allows port registers (``CLOCK_INPUT_PORTS``, ``CLOCK_PORT_WINDOW``). The
+  last hold pass of each stage keeps the stage's setup margin
+  (``HOLD_KEEPS_SETUP_MARGIN``), where it could spend setup slack down to
+  zero. What that pass leaves below the hold margin is repaired by the ECO
+  round on the routed database, which keeps setup too.
+* Clock: a net of the tree builder whose driver and a sink lie on opposite
+  sides of a macro, both within its span, is split at the macro edges found
+  in the database. The sinks beyond the macro move to a copy of the driving
+  buffer on their side, fed from the same parent net, so the tree gets no
+  new level and the insertion delay stays within 350 ps
+  (``CLOCK_LEAF_MACRO_SPLIT``).
+* Register to register and macro access: no change. Each class keeps more
+  than the stage margin at global route, and the repair's SLVT swaps stay
+  within the 35 % share.
+* Hold cells: the technology set-up's hold cell stays. With the capture
+  clocks undelayed, one cell per input path is left, which the paths can
+  carry.
+
+No path report shows a path that cannot meet 1.0 ns at these budgets, so
+the RTL is not changed, and the review table has no row for an RTL patch.
+Each setting above defaults to off, so releases 1.0 and 1.1 rebuild to
+their databases, and the grade sets them in ``flow/grade.mk``.
+
+Estimates
+~~~~~~~~~
+
+The estimates below come from release 1.2's run r16 and run r15, and were
+written before release 1.3's first routed run.
+
+================================ ================== =======================================================
+Figure                           Release 1.2 (r16)  Estimate for release 1.3 and its basis
+================================ ================== =======================================================
+Placed instances                 59,222             About 59,500: up to 80 split leaf buffers, fewer hold
+                                                    cells on the input paths
+SLVT share                       7.9 %              At most 13 %, from the repair's swaps at global route
+Power on the bench workload      76.6 mW            77 mW: the macros' 60.7 mW are unchanged and the cells
+                                                    take a few more buffers
+Static IR drop                   1.17 %             About 1.2 %, set by where the taps stand against the
+                                                    rows' last via stacks (below)
+Insertion, latest sink           341.7 ps           At most 345 ps: the split buffers hang from the same
+                                                    parent, which takes one more load
+================================ ================== =======================================================
+
+IR drop
+~~~~~~~
+
+``make ir-map`` maps sign-off's static drop by rail and by bin of the core,
+with the current of each bin by kind of instance. It was run on release
+1.1's sign-off output (68.09 mW, 0.91 %) and on that of run r15 (76.89 mW,
+1.20 %), which has release 1.2's flow at the requirements' budgets. In both
+the worst node is a strong clock buffer at the end of a cell row in a 15 um
+channel between two macros, 3.5 to 4.4 um past the row's last via stack
+down from M5. Release 1.1's worst is on VSS at ``clock_tap_30``
+(179.3, 146.9 um): 2.5 mV at the via stack and 3.9 mV along the rail. The
+grade's worst is on VDD at ``clock_tap_10`` (69.2, 147.7 um), in the channel
+between ``u_fence0`` and ``u_fence1``: 3.2 mV at the via stack and 5.2 mV
+along the rail. Release 1.1 has no tap there, and its drop at that spot is
+1.8 mV.
+
+The drop therefore follows the current of one cell beyond the last via
+stack, not the total. The macros draw about 80 % of the current, spread over
+their own grid, and their share of the drop at the via stacks rose with the
+power (2.5 to 3.2 mV). The clock current rose by 24 % (9.1 to 11.2 mA)
+against 11 % for the macros, and the bins where the drop grew most are those
+where taps and balancing buffers were added beside the channels. The grid
+keeps its M9 straps and is not changed, since the drop stays well below the
+2 % limit.
