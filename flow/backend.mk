@@ -372,6 +372,10 @@ ir-map: scripts/ir_map.py
 # each check must fail on its bad case
 check-cases:
 	rm -rf $(CHECKS)/cases && mkdir -p $(CHECKS)/cases
+	! python3 scripts/ir_map.py tests/cases/ir_map_bad --nets VDD > $(CHECKS)/cases/ir_map_line.log
+	grep -q '^FAIL .*VDD.voltage.csv:5: cannot read' $(CHECKS)/cases/ir_map_line.log
+	! python3 scripts/ir_map.py tests/cases/ir_map_bad --nets VSS > $(CHECKS)/cases/ir_map_file.log
+	grep -q '^FAIL .*VSS.voltage.csv: no such file' $(CHECKS)/cases/ir_map_file.log
 	$(MAKE) --no-print-directory view-period-case
 	! python3 scripts/check_block_margins.py --generated tech/margins.tcl tests/cases/block_margins_lower.tcl \
 	  > $(CHECKS)/cases/block_margins.log

@@ -26,8 +26,8 @@ step "sign-off lock, design, bench, mutants and coverage" \
 step "release 1.1: the patched copy" make eco-src
 step "release 1.1: sign-off lock, design and bench on the patched copy" \
   signoff run signoff/ipe_eco.toml --only lock,design,bench -j "$threads" --out build/signoff/ci-eco-function
-step "release 1.2: the grade's copy" make grade-src
-step "release 1.2: sign-off lock and design at 1.0 ns" \
+step "release 1.3: the grade's copy" make grade-src
+step "release 1.3: sign-off lock and design at 1.0 ns" \
   signoff run signoff/ipe_1ghz.toml --only lock,design -j "$threads" --out build/signoff/ci-1ghz-function
 step "four-state reset check and its bad input" make reset-x
 step "release 1.1: four-state reset check and its bad inputs" make eco-reset-x
@@ -42,7 +42,7 @@ step "placed netlist equivalent to the RTL" make NUM_CORES="$threads" equiv
 step "early sign-off on the placed design" make early
 step "clock tree stage and its netlist equivalent to the RTL" \
   make NUM_CORES="$threads" cts equiv-cts
-step "release 1.2: synthesis, floorplan and placement at 1.0 ns, early sign-off" \
+step "release 1.3: synthesis, floorplan and placement at 1.0 ns, early sign-off" \
   make NUM_CORES="$threads" grade-early
 
 echo "ci: $passed passed, $failed failed"
