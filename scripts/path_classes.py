@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Sorts the worst setup path of each endpoint (flow/path_classes.tcl) into classes: register to register by
-the pair of units, macro read and write, input and output ports, and clock gate enables. Prints the count and
-the worst slack of each class, worst first, with the count of failing paths beside it. Fails on an empty table or a line it cannot read."""
+the pair of units, macro read and write, input and output ports by interface, and clock gate enables. Prints
+the count and the worst slack of each class, worst first, with the count of failing paths beside it. A table
+with no path says so. Fails on a wrong header or a line it cannot read."""
 import argparse
 import csv
 import sys
@@ -27,14 +28,27 @@ def kind(master):
     return "other"
 
 
+def port_group(port, direction):
+    name = port.split("[")[0]
+    if name.startswith("axi_"):
+        return f"AXI {direction}"
+    if name.startswith("scan_"):
+        return f"scan {direction}"
+    if name.startswith("ring_"):
+        return f"ring {direction}"
+    if name.startswith(("req_", "res_")):
+        return "request input" if direction == "input" else "result output"
+    return f"{name} {direction}"
+
+
 def path_class(row):
     start, end = kind(row["start_master"]), kind(row["end_master"])
     if start == "port" and end == "port":
         return "port to port"
     if start == "port":
-        return f"input port to {unit(row['endpoint'])}"
+        return f"{port_group(row['startpoint'], 'input')} to {unit(row['endpoint'])}"
     if end == "port":
-        return f"{unit(row['startpoint'])} to output port"
+        return f"{unit(row['startpoint'])} to {port_group(row['endpoint'], 'output')}"
     if start == "macro":
         return f"macro read, {unit(row['startpoint'])} to {unit(row['endpoint'])}"
     if end == "macro":
@@ -46,33 +60,43 @@ def path_class(row):
     return f"{start} to {end}, {unit(row['startpoint'])} to {unit(row['endpoint'])}"
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("table")
-    args = parser.parse_args()
+def read_classes(table):
+    """{class: [paths, failing, worst slack, startpoint, endpoint]} of a table"""
     classes = {}
-    with open(args.table) as handle:
+    with open(table) as handle:
         reader = csv.DictReader(handle)
         if reader.fieldnames != HEADER:
-            sys.exit(f"FAIL {args.table}: header {reader.fieldnames}")
-        rows = 0
+            sys.exit(f"FAIL {table}: header {reader.fieldnames}")
         for line, row in enumerate(reader, start=2):
             try:
                 slack = float(row["slack_ps"])
             except (TypeError, ValueError):
-                sys.exit(f"FAIL {args.table}:{line}: cannot read {row}")
-            rows += 1
+                sys.exit(f"FAIL {table}:{line}: cannot read {row}")
             entry = classes.setdefault(path_class(row), [0, 0, slack, row["startpoint"], row["endpoint"]])
             entry[0] += 1
             entry[1] += slack < 0
             if slack < entry[2]:
                 entry[2:] = [slack, row["startpoint"], row["endpoint"]]
-    if rows == 0:
-        sys.exit(f"FAIL {args.table}: no paths")
-    print(f"{'class':<44} {'paths':>6} {'failing':>7} {'worst_ps':>9}  worst path")
+    return classes
+
+
+def class_lines(classes, limit):
+    if not classes:
+        limit_text = f" below the {limit:g} ps limit" if limit is not None else ""
+        return [f"no endpoint has setup slack{limit_text}, so the table is empty"]
+    lines = [f"{'class':<44} {'paths':>6} {'failing':>7} {'worst_ps':>9}  worst path"]
     for name, (count, failing, worst, start, end) in sorted(classes.items(), key=lambda item: item[1][2]):
-        print(f"{name:<44} {count:>6} {failing:>7} {worst:>9.1f}  {start} -> {end}")
-    print(f"{'all':<44} {sum(c[0] for c in classes.values()):>6} {sum(c[1] for c in classes.values()):>7}")
+        lines.append(f"{name:<44} {count:>6} {failing:>7} {worst:>9.1f}  {start} -> {end}")
+    lines.append(f"{'all':<44} {sum(c[0] for c in classes.values()):>6} {sum(c[1] for c in classes.values()):>7}")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("table")
+    parser.add_argument("--limit-ps", type=float, help="slack limit of the table, named when it is empty")
+    args = parser.parse_args()
+    print("\n".join(class_lines(read_classes(args.table), args.limit_ps)))
 
 
 if __name__ == "__main__":
