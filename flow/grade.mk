@@ -10,7 +10,7 @@ GRADE_PERIOD_NS = 1.0
 GRADE_SIGNOFF_CONFIG = signoff/ipe_1ghz.toml
 
 .PHONY: grade-pins grade-src grade-flow grade-place grade-early grade-grt grade-views grade-checks grade-update-views \
-        grade-path-classes grade-hold-margins grade-picture grade-trial-signoff
+        grade-path-classes grade-stage-report grade-hold-margins grade-picture grade-trial-signoff
 
 # release 1.1's patched copy with the grade's constraints, and a design description that names it
 grade-src: $(GRADE_SRC)/design.json
@@ -85,18 +85,44 @@ grade-flow: grade-src
 grade-grt: grade-src
 	$(GRADE_MAKE) synth floorplan place cts grt
 
-# the worst path of every endpoint below PATH_SLACK_LIMIT_PS at a stage, sorted into classes
+# the worst path of every endpoint below PATH_SLACK_LIMIT_PS at a stage, sorted into classes. at placement no
+# endpoint may be below 50 ps, and PATH_SLACK_LIMIT_PS=1000 then gives the worst path of every class
 PATH_STAGE ?= place
 PATH_SLACK_LIMIT_PS ?= 50
-PATH_STAGE_DB = $(if $(filter place,$(PATH_STAGE)),3_place,$(if $(filter cts,$(PATH_STAGE)),4_cts,5_1_grt))
+INPUT_PATH_COUNT ?= 100
+PATH_DIR = $(GRADE_WORK)/paths
+PATH_STAGE_DB = $(GRADE_WORK)/results/asap7/$(TOP)/$(if $(filter final,$(PATH_STAGE)),eco/6_final,base/$(PATH_STAGE_DB_$(PATH_STAGE))).odb
+PATH_STAGE_DB_place = 3_place
+PATH_STAGE_DB_cts = 4_cts
+PATH_STAGE_DB_grt = 5_1_grt
+
+# one session on the stage database: path classes, the worst input paths and the clock sinks, in PATH_DIR
+define stage_session
+@test -n "$(filter place cts grt final,$(PATH_STAGE))" || { echo "PATH_STAGE must be place, cts, grt or final"; exit 1; }
+mkdir -p $(PATH_DIR)
+rm -f $(PATH_DIR)/$(PATH_STAGE).csv $(PATH_DIR)/$(PATH_STAGE)_*.csv $(PATH_DIR)/$(PATH_STAGE)*.rpt
+DATABASE=$(PATH_STAGE_DB) STAGE=$(PATH_STAGE) SDC=$(GRADE_SRC)/constraints/ipe_func.sdc \
+SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
+SPEF_SLOW=$(GRADE_VIEWS)/$(TOP)_slow.spef SPEF_FAST=$(GRADE_VIEWS)/$(TOP)_fast.spef \
+SLACK_LIMIT_PS=$(PATH_SLACK_LIMIT_PS) INPUT_PATH_COUNT=$(INPUT_PATH_COUNT) HOLD_CELL=$(HOLD_BUFFER) \
+OUT_DIR=$(PATH_DIR) PROJECT_DIR=$(PROJECT_DIR) \
+  $(PNR_RUN) flow/stage_report.tcl > $(PATH_DIR)/$(PATH_STAGE).log 2>&1 \
+  || { tail -20 $(PATH_DIR)/$(PATH_STAGE).log; exit 1; }
+endef
+
 grade-path-classes:
-	mkdir -p $(GRADE_WORK)/paths
-	DATABASE=$(GRADE_WORK)/results/asap7/$(TOP)/base/$(PATH_STAGE_DB).odb STAGE=$(PATH_STAGE) \
-	SDC=$(GRADE_SRC)/constraints/ipe_func.sdc LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SLACK_LIMIT_PS=$(PATH_SLACK_LIMIT_PS) \
-	OUT=$(GRADE_WORK)/paths/$(PATH_STAGE).csv PROJECT_DIR=$(PROJECT_DIR) \
-	  $(PNR_RUN) flow/path_classes.tcl > $(GRADE_WORK)/paths/$(PATH_STAGE).log 2>&1 \
-	  || { tail -20 $(GRADE_WORK)/paths/$(PATH_STAGE).log; exit 1; }
-	python3 scripts/path_classes.py $(GRADE_WORK)/paths/$(PATH_STAGE).csv | tee $(GRADE_WORK)/paths/$(PATH_STAGE).rpt
+	$(stage_session)
+	python3 scripts/path_classes.py $(PATH_DIR)/$(PATH_STAGE).csv --limit-ps $(PATH_SLACK_LIMIT_PS) > $(PATH_DIR)/$(PATH_STAGE).rpt
+	cat $(PATH_DIR)/$(PATH_STAGE).rpt
+
+# the stage report of a clock-tree trial: path classes, hold cells and capture clocks of the worst input paths,
+# and the tree's insertion, skew, slew and port registers against the grade's targets
+CLOCK_TARGETS = --max-insertion-ps 350 --max-skew-ps 80 --max-slew-ps $(CLOCK_TREE_MAX_SLEW) --port-window-ps 50
+grade-stage-report:
+	$(stage_session)
+	python3 scripts/stage_report.py --stage $(PATH_STAGE) --dir $(PATH_DIR) --limit-ps $(PATH_SLACK_LIMIT_PS) \
+	  $(CLOCK_TARGETS) > $(PATH_DIR)/$(PATH_STAGE)_stage.rpt
+	cat $(PATH_DIR)/$(PATH_STAGE)_stage.rpt
 
 # hand-off views, committed copies and own checks of release 1.2, by the block's targets in the grade's folder
 GRADE_VIEWS = $(GRADE_WORK)/views
