@@ -10,7 +10,8 @@ GRADE_PERIOD_NS = 1.0
 GRADE_SIGNOFF_CONFIG = signoff/ipe_1ghz.toml
 
 .PHONY: grade-pins grade-src grade-flow grade-place grade-early grade-grt grade-views grade-checks grade-update-views \
-        grade-path-classes grade-stage-report grade-hold-margins grade-picture grade-trial-signoff
+        grade-path-classes grade-stage-report grade-stage-report-case grade-hold-margins grade-picture \
+        grade-trial-signoff
 
 # release 1.1's patched copy with the grade's constraints, and a design description that names it
 grade-src: $(GRADE_SRC)/design.json
@@ -123,6 +124,22 @@ grade-stage-report:
 	python3 scripts/stage_report.py --stage $(PATH_STAGE) --dir $(PATH_DIR) --limit-ps $(PATH_SLACK_LIMIT_PS) \
 	  $(CLOCK_TARGETS) > $(PATH_DIR)/$(PATH_STAGE)_stage.rpt
 	cat $(PATH_DIR)/$(PATH_STAGE)_stage.rpt
+
+# the summarizer must reject the bad tables in tests/cases/stage_report_bad: an unreadable hold slack at cts,
+# no clock sinks at grt and no reference table at final. an empty class table is reported, not rejected
+STAGE_CASES = $(GRADE_WORK)/paths/cases
+STAGE_REPORT_CASE = python3 scripts/stage_report.py --dir tests/cases/stage_report_bad --limit-ps 50 $(CLOCK_TARGETS)
+grade-stage-report-case:
+	rm -rf $(STAGE_CASES) && mkdir -p $(STAGE_CASES)
+	! $(STAGE_REPORT_CASE) --stage cts > $(STAGE_CASES)/cts.log 2>&1
+	grep -q 'cts_inputs.csv:3: cannot read' $(STAGE_CASES)/cts.log
+	! $(STAGE_REPORT_CASE) --stage grt > $(STAGE_CASES)/grt.log 2>&1
+	grep -q 'grt_clock_sinks.csv: no rows' $(STAGE_CASES)/grt.log
+	! $(STAGE_REPORT_CASE) --stage final > $(STAGE_CASES)/final.log 2>&1
+	grep -q 'final_reference.csv: missing' $(STAGE_CASES)/final.log
+	python3 scripts/path_classes.py tests/cases/path_classes_empty.csv --limit-ps 50 > $(STAGE_CASES)/empty.log
+	grep -q '^no endpoint has setup slack below the 50 ps limit' $(STAGE_CASES)/empty.log
+	@echo "stage report cases: rejected as expected"
 
 # hand-off views, committed copies and own checks of release 1.2, by the block's targets in the grade's folder
 GRADE_VIEWS = $(GRADE_WORK)/views
