@@ -432,9 +432,9 @@ proc balance_leaves {rounds retime} {
   }
 }
 
-# a leaf net whose driver and a sink lie on opposite sides of a macro, both within its span across, is routed
-# round the macro. such sinks move to a copy of the leaf buffer on their side, driven by the same parent net,
-# so the tree keeps its depth
+# a net of the tree builder whose driver and a sink lie on opposite sides of a macro, both within its span
+# across, is routed round the macro. such sinks move to a copy of the driving buffer on their side, driven by
+# the same parent net, so the tree keeps its depth
 proc split_leaves_at_macros {report_file} {
   set block [ord::get_db_block]
   set macros {}
@@ -460,7 +460,7 @@ proc split_leaves_at_macros {report_file} {
         lappend sinks $iterm
       }
     }
-    if {$driver eq "NULL" || ![string match clkbuf_leaf* [[$driver getInst] getName]] || [llength $sinks] < 2} {
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] || [llength $sinks] < 2} {
       continue
     }
     lassign [$driver getAvgXY] - driver_x driver_y
