@@ -171,11 +171,14 @@ VIEW_EXTRACTION ?= kit
 # 1 reads the parasitics before the constraints, so that the SDC's reference registers are picked on the
 # extracted clock tree, as sign-off picks them
 VIEW_REFERENCE_AFTER_PARASITICS ?= 0
+# 1 gives each output's tables in the Liberty views the load that the hand-off SDC puts on the port, timed
+# flat in the view's session (scripts/view_load_axis.py)
+VIEW_CHECKED_LOADS ?= 0
 
 views: $(VIEWS)/$(TOP).gds
 
 $(VIEWS)/$(TOP).gds: $(FINAL_RESULTS)/6_final.gds flow/views.tcl flow/view_extraction.tcl scripts/view_header.py \
-                     $(VIEW_SDC_FILES) $(KIT_RC)
+                     scripts/view_load_axis.py $(VIEW_SDC_FILES) $(KIT_RC)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/sdc
 	for file in $(VIEW_SDC_FILES); do grep -v '^ *set_driving_cell' $$file > $(VIEWS)/sdc/$$(basename $$file); done
 	if [ "$(VIEW_EXTRACTION)" = matched ]; then \
@@ -191,6 +194,7 @@ $(VIEWS)/$(TOP).gds: $(FINAL_RESULTS)/6_final.gds flow/views.tcl flow/view_extra
 	  DATABASE=$(FINAL_RESULTS)/6_final.odb VIEWS=$(VIEWS) CORNER=$$corner MODE=$$mode LIBS="$$libs" \
 	  RCX_RULES=$(RCX_RULES) KIT_RC=$(KIT_RC) TOP=$(TOP) PHYSICAL_CELLS="$(PHYSICAL_CELLS)" \
 	  VIEW_EXTRACTION=$(VIEW_EXTRACTION) VIEW_REFERENCE_AFTER_PARASITICS=$(VIEW_REFERENCE_AFTER_PARASITICS) \
+	  VIEW_CHECKED_LOADS=$(VIEW_CHECKED_LOADS) \
 	    $(PNR_RUN) flow/views.tcl > $(VIEWS)/views_$${corner}_$$mode.log 2>&1 \
 	    || { tail -30 $(VIEWS)/views_$${corner}_$$mode.log; exit 1; }; \
 	done

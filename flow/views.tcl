@@ -6,11 +6,15 @@ set views $::env(VIEWS)
 set top $::env(TOP)
 set extraction $::env(VIEW_EXTRACTION)
 set reference_after_parasitics $::env(VIEW_REFERENCE_AFTER_PARASITICS)
+set checked_loads $::env(VIEW_CHECKED_LOADS)
 if {$extraction ni {kit matched}} {
   error "VIEW_EXTRACTION is $extraction, not kit or matched"
 }
 if {$reference_after_parasitics ni {0 1}} {
   error "VIEW_REFERENCE_AFTER_PARASITICS is $reference_after_parasitics, not 0 or 1"
+}
+if {$checked_loads ni {0 1}} {
+  error "VIEW_CHECKED_LOADS is $checked_loads, not 0 or 1"
 }
 
 foreach lib $::env(LIBS) {
@@ -85,6 +89,63 @@ if {$mode eq "func"} {
     read_parasitics
   }
   write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
+}
+
+# the model takes an output's load axis from the cell that drives the port, so the port's own wire plus the
+# SDC's set_load lies between two points of it. Each output's tables get that load as a point of their own,
+# timed here with the derates off, since the model's arcs are underated (scripts/view_load_axis.py)
+if {$mode eq "func" && $checked_loads} {
+  set lib $views/${top}_$corner.lib
+  set handoff_sdc $views/${top}_func.sdc
+  set load_axis [file join [file dirname [info script]] .. scripts view_load_axis.py]
+  set arcs [lmap line [lrange [split [string trim [exec python3 $load_axis arcs $lib --sdc $handoff_sdc]] \n] 1 end] {
+    split $line ,
+  }]
+  unset_timing_derate
+  foreach arc $arcs {
+    lassign $arc port - - pin_load
+    set_load -pin_load $pin_load [get_ports $port]
+  }
+
+  set times_file $views/${top}_${corner}_checked_loads.csv
+  set times [open $times_file w]
+  puts $times [join {port related edge slew max_rise max_fall min_rise min_fall max_rise_transition
+    max_fall_transition min_rise_transition min_fall_transition} ,]
+  foreach related [lsort -unique [lmap arc $arcs {lindex $arc 1}]] {
+    set clocks [lmap clock [all_clocks] {
+      if {$related ni [lmap source [get_property $clock sources] {get_full_name $source}]} continue
+      set clock
+    }]
+    if {[llength $clocks] != 1} {
+      error "$related is the source of [llength $clocks] clocks, not one"
+    }
+    set related_arcs [lsearch -all -inline -exact -index 1 $arcs $related]
+    foreach slew [lsort -real -unique [concat {*}[lmap arc $related_arcs {lindex $arc 4}]]] {
+      set_input_transition $slew [get_ports $related]
+      foreach arc $related_arcs {
+        lassign $arc port - edge - slews
+        if {$slew ni $slews} {
+          continue
+        }
+        set row [list $port $related $edge $slew]
+        foreach delay {max min} {
+          foreach output_edge {rise fall} {
+            set path [lindex [find_timing_paths -${edge}_from $clocks -path_delay $delay -${output_edge}_to [get_ports $port]] 0]
+            if {$path eq ""} {
+              error "no $delay path from $related to $port with a $output_edge edge"
+            }
+            lappend row [format %.4f [get_property $path arrival]]
+          }
+        }
+        foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+          lappend row [format %.4f [get_property [get_ports $port] $property]]
+        }
+        puts $times [join $row ,]
+      }
+    }
+  }
+  close $times
+  puts [exec python3 $load_axis insert $lib $times_file --sdc $handoff_sdc --out $lib]
 }
 
 if {$mode eq "func" && $corner eq "slow"} {
