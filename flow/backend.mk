@@ -208,15 +208,19 @@ update-views: $(VIEWS)/$(TOP).gds
 	cp $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) views/
 
 # the Liberty views against flat timing of the routed block, each side and corner in a fresh session, and the
-# same check on a fast view that holds the slow delays, which must fail
+# same check on a fast view that holds the slow delays, which must fail. With VIEW_CHECKED_LOADS, every table of
+# an output must also hold the load that the hand-off SDC puts on it, which a view with one such table short and
+# an SDC with an unreadable set_load must fail
 LIBERTY_CHECK = $(CHECKS)/liberty
 LIBERTY_TOLERANCE_PS = 1.0
 LIBERTY_APART = core_rst_n ring_rst_n
+LOAD_AXIS_CASES = tests/cases/view_load_axis
 liberty_session = SIDE=$(1) CORNER=$(2) LIBS="$(3)" VIEW_LIB=$(4) DATABASE=$(FINAL_RESULTS)/6_final.odb \
   SPEF=$(VIEWS)/$(TOP)_$(2).spef SDC=$(VIEWS)/$(TOP)_func.sdc WRAPPER=$(LIBERTY_CHECK)/wrapper.v \
   WRAPPER_TOP=$(TOP)_liberty_top WORK=$(5) OUT=$(5)/$(1)_$(2).csv $(PNR_RUN) flow/liberty_check.tcl \
   > $(5)/$(1)_$(2).log 2>&1 || { tail -20 $(5)/$(1)_$(2).log; exit 1; }
-check-liberty: $(VIEWS)/$(TOP).gds flow/liberty_check.tcl scripts/check_liberty.py
+check-liberty: $(VIEWS)/$(TOP).gds flow/liberty_check.tcl scripts/check_liberty.py scripts/view_load_axis.py \
+               $(wildcard $(LOAD_AXIS_CASES)/*)
 	rm -rf $(LIBERTY_CHECK) && mkdir -p $(LIBERTY_CHECK)/bad
 	python3 scripts/check_liberty.py wrapper --top $(TOP) $(VIEWS)/$(TOP).v > $(LIBERTY_CHECK)/wrapper.v
 	$(call liberty_session,flat,slow,$(SLOW_LIBS) $(MACRO_LIBS),,$(LIBERTY_CHECK))
@@ -228,8 +232,22 @@ check-liberty: $(VIEWS)/$(TOP).gds flow/liberty_check.tcl scripts/check_liberty.
 	python3 scripts/check_liberty.py compare $(LIBERTY_CHECK)/bad --corners fast --tolerance $(LIBERTY_TOLERANCE_PS) \
 	  --apart $(LIBERTY_APART) > $(LIBERTY_CHECK)/bad/compare.log; test $$? -eq 1
 	grep -q '^FAIL fast max_arrival' $(LIBERTY_CHECK)/bad/compare.log
+	python3 scripts/view_load_axis.py check $(LOAD_AXIS_CASES)/ipe_slow.lib --sdc $(LOAD_AXIS_CASES)/ipe_func.sdc \
+	  > $(LIBERTY_CHECK)/bad/load_axis.log; test $$? -eq 1
+	grep -q '^FAIL load axis: scan_out\[1\] ' $(LIBERTY_CHECK)/bad/load_axis.log
+	! grep -q '^FAIL load axis: scan_out\[0\] ' $(LIBERTY_CHECK)/bad/load_axis.log
+	! python3 scripts/view_load_axis.py check $(LOAD_AXIS_CASES)/ipe_slow.lib --sdc $(LOAD_AXIS_CASES)/unparsed.sdc \
+	  > $(LIBERTY_CHECK)/bad/load_axis_unparsed.log 2>&1
+	grep -q 'unparsed.sdc:2: cannot read' $(LIBERTY_CHECK)/bad/load_axis_unparsed.log
+	status=0; \
 	python3 scripts/check_liberty.py compare $(LIBERTY_CHECK) --tolerance $(LIBERTY_TOLERANCE_PS) --apart $(LIBERTY_APART) \
-	  > $(LIBERTY_CHECK)/compare.log; status=$$?; cat $(LIBERTY_CHECK)/compare.log; exit $$status
+	  > $(LIBERTY_CHECK)/compare.log || status=1; \
+	cat $(LIBERTY_CHECK)/compare.log; \
+	if [ "$(VIEW_CHECKED_LOADS)" = 1 ]; then \
+	  python3 scripts/view_load_axis.py check $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib --sdc $(VIEWS)/$(TOP)_func.sdc \
+	    || status=1; \
+	else echo "NOT RUN load axes: VIEW_CHECKED_LOADS is 0, so the views keep the driver's axes"; fi; \
+	exit $$status
 
 # the hand-off SPEF against sign-off's of the same database at SS: total capacitance and resistance, and the setup
 # slack of every endpoint, timed with each SPEF in a session of its own. sign-off's parasitics come from a sign-off
