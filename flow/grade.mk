@@ -36,10 +36,12 @@ GRADE_MAKE = $(MAKE) --no-print-directory FLOW_WORK=$(GRADE_WORK) FLOW_CONFIG=$(
   SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) SIGNOFF_SPEF_DIR=$(GRADE_SIGNOFF_OUT)/parasitics \
   FLOORPLAN_INPUTS=$(PROJECT_DIR)/grade/pins.tcl BASE_VIEWS_ONLY=1 $(GRADE_SETTINGS)
 
-# the grade's views take sign-off's extraction, and its SDC picks the reference registers on it (integration
-# notes, Hand-off views). the grade keeps the generated stage margins: raising the hold margins to those its
-# own flow measured cost 19 ps of setup and 6,300 hold cells in run r14 (specification, Release 1.2, Margins)
-GRADE_SETTINGS = VIEW_EXTRACTION=matched VIEW_REFERENCE_AFTER_PARASITICS=1 $(GRADE_TRIAL_SAVED)
+# the grade's views take sign-off's extraction, its SDC picks the reference registers on it, and each output's
+# tables hold the SDC's load on the port (integration notes, Hand-off views). the grade keeps the generated
+# stage margins: raising the hold margins to those its own flow measured cost 19 ps of setup and 6,300 hold
+# cells in run r14 (specification, Release 1.2, Margins)
+GRADE_SETTINGS = VIEW_EXTRACTION=matched VIEW_REFERENCE_AFTER_PARASITICS=1 VIEW_CHECKED_LOADS=1 \
+  $(GRADE_TRIAL_SAVED)
 
 # a trial of the grade (GRADE_TRIAL=NAME GRADE_TRIAL_SETTINGS="X=1 Y=2") runs in build/flow_1ghz-NAME. Its settings
 # are saved there at the first call and read at every later one, because settings given only on one command line
