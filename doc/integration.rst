@@ -571,6 +571,36 @@ slack at 1.0 ns (run r13). ``make check-liberty`` misses its 1 ps tolerance on
 one port, ``scan_out[12]``, at SS, where the view's arc differs from flat
 timing by 1.25 ps; the README lists it.
 
+The miss comes from the load axis of the outputs' arcs. The timing model
+gives each output the load axis of the cell that drives the port, starting at
+the port's own wire capacitance and leaving out inner points where it takes a
+table to be linear. The SDC adds a 5 fF pin load to every output, so each
+output is timed between two points of its axis, up to 35 fF apart, and the
+delay along the long scan wires is not linear across such a gap. With
+``VIEW_CHECKED_LOADS=1``, which the grade sets, each ``func`` session of
+``make views`` times every output flat at its own load (the wire and the
+``set_load`` of the hand-off SDC) at each clock slew of its tables, with the
+derates off as in the model's arcs, and ``scripts/view_load_axis.py`` adds
+that load as a point of each of the output's tables. ``make check-liberty``
+then also requires every clock-to-output table of both views to hold its
+output's load, and fails on the view and SDC in
+``tests/cases/view_load_axis/`` at every run. The default 0 leaves the views
+of releases 1.0 and 1.1 as they were, and on the grade's database it gives
+the same Liberty views byte for byte as the flow did before the setting. On the grade's
+database built from commit ae7589d:
+
+=========================================== ============================ ============================
+Figure                                      ``VIEW_CHECKED_LOADS=0``     ``VIEW_CHECKED_LOADS=1``
+=========================================== ============================ ============================
+Worst difference from flat timing at SS     0.59 ps (``scan_out[4]``)    0.04 ps (``axi_rresp[1]``)
+Worst difference from flat timing at FF     0.50 ps (``scan_out[14]``)   0.02 ps (``axi_rresp[0]``)
+Tables without their output's load          all 1,040 in each view       none
+Slow view's minimum period of ``core_clk``  953.26 ps                    953.26 ps
+=========================================== ============================ ============================
+
+The committed views in ``views/1ghz/`` were written before the setting and
+keep the driver's axes.
+
 Technology set-up
 -----------------
 
