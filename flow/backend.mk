@@ -12,6 +12,8 @@ CLOCK_LEAF_DIAMETER_UM ?= 100
 CLOCK_TREE_MAX_SKEW ?= 50
 CLOCK_TREE_MAX_SLEW ?= 60
 CLOCK_GATE_ROOT_BUFFER ?= $(CLOCK_HTREE_BUFFER)
+# the clock gate that every gate of the netlist becomes, strong enough for a leaf tree or a macro clock pin
+CLOCK_GATE_CELL ?= ICGx4_ASAP7_75t_SL
 # 0 leaves hold unrepaired before routing and in the ECO, for measuring the stage margins
 HOLD_REPAIR ?= 1
 # a block's own stage margins, which may raise the generated ones and never lower them
@@ -25,6 +27,8 @@ CLOCK_INPUT_PORTS ?=
 CLOCK_PORT_WINDOW ?= 45
 # 1 gives a leaf whose sinks lie on both sides of a macro a second leaf buffer on the far side
 CLOCK_LEAF_MACRO_SPLIT ?= 0
+# 1 moves each buffer of the tree builder that drives only clock buffers to the centroid of its loads
+CLOCK_TREE_BUFFERS_CENTRED ?= 0
 CTS_SETTINGS = \
   SKIP_CTS_REPAIR_TIMING=1 \
   PRE_CTS_TCL=$(PROJECT_DIR)/flow/cts.tcl \
@@ -42,7 +46,7 @@ CTS_SETTINGS = \
   CLOCK_HTREE_BUFFER=$(CLOCK_HTREE_BUFFER) \
   CLOCK_TAP_BUFFER=$(call tech_cell,CLOCK_ROOT_BUFFER) \
   CLOCK_GATE_ROOT_BUFFER=$(CLOCK_GATE_ROOT_BUFFER) \
-  CLOCK_GATE_CELL=ICGx4_ASAP7_75t_SL \
+  CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) \
   CLOCK_MACRO_BUFFER=BUFx12f_ASAP7_75t_L \
   CLOCK_TREE_MAX_SKEW=$(CLOCK_TREE_MAX_SKEW) \
   CLOCK_TREE_MAX_SLEW=$(CLOCK_TREE_MAX_SLEW) \
@@ -56,6 +60,7 @@ CTS_SETTINGS = \
   CLOCK_INPUT_PORTS="$(CLOCK_INPUT_PORTS)" \
   CLOCK_PORT_WINDOW=$(CLOCK_PORT_WINDOW) \
   CLOCK_LEAF_MACRO_SPLIT=$(CLOCK_LEAF_MACRO_SPLIT) \
+  CLOCK_TREE_BUFFERS_CENTRED=$(CLOCK_TREE_BUFFERS_CENTRED) \
   BLOCK_MARGINS=$(BLOCK_MARGINS)
 
 # global and detailed route

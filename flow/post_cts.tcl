@@ -20,6 +20,9 @@ foreach entry $::macro_clock_pins {
 if {$::env(CLOCK_LEAF_MACRO_SPLIT)} {
   split_leaves_at_macros $reports/clock_leaf_splits.rpt
 }
+if {$::env(CLOCK_TREE_BUFFERS_CENTRED)} {
+  centre_tree_buffers $reports/clock_tree_centres.rpt
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -512,3 +512,54 @@ proc split_leaves_at_macros {report_file} {
   puts "leaf nets split at macros: $split new leaf buffers"
   return $split
 }
+
+# the tree builder may leave a buffer that drives other clock buffers well off the middle of its loads, so
+# that one branch takes a long wire and sets the latest sink; each such buffer moves to the centroid of its
+# loads, and the next detailed placement legalizes it
+proc centre_tree_buffers {report_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set out [open $report_file w]
+  puts $out "buffer,loads,from_x_um,from_y_um,to_x_um,to_y_um"
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] - x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+      if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+        incr buffers
+      }
+    }
+    if {$buffers == 0 || $buffers != $loads} {
+      continue
+    }
+    lassign [$inst getLocation] from_x from_y
+    set master [$inst getMaster]
+    set x [expr {$sum_x / $loads - [$master getWidth] / 2}]
+    set y [expr {$sum_y / $loads - [$master getHeight] / 2}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts $out [format "%s,%d,%.2f,%.2f,%.2f,%.2f" [$inst getName] $loads [expr {double($from_x) / $dbu}] \
+      [expr {double($from_y) / $dbu}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr moved
+  }
+  close $out
+  puts "clock buffers moved to the centroid of their loads: $moved"
+  return $moved
+}
