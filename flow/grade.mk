@@ -41,7 +41,14 @@ GRADE_MAKE = $(MAKE) --no-print-directory FLOW_WORK=$(GRADE_WORK) FLOW_CONFIG=$(
 # stage margins: raising the hold margins to those its own flow measured cost 19 ps of setup and 6,300 hold
 # cells in run r14 (specification, Release 1.2, Margins)
 GRADE_SETTINGS = VIEW_EXTRACTION=matched VIEW_REFERENCE_AFTER_PARASITICS=1 VIEW_CHECKED_LOADS=1 \
-  $(GRADE_TRIAL_SAVED)
+  $(GRADE_TREE_SETTINGS) $(GRADE_TRIAL_SAVED)
+
+# the tree and hold settings of release 1.3 at the requirements' port budgets (specification, Release 1.3):
+# input port registers stay off the balancing buffers, the last hold pass keeps the setup margin, the tree's
+# nets are split at the macros and its buffers centred on their loads, and the gated trees start from the
+# strongest clock buffer, which kept the latest sink within 350 ps (runs r18 to r20)
+GRADE_TREE_SETTINGS = HOLD_KEEPS_SETUP_MARGIN=1 CLOCK_INPUT_PORTS=req_*:res_ready:axi_* CLOCK_LEAF_MACRO_SPLIT=1 \
+  CLOCK_TREE_BUFFERS_CENTRED=1 CLOCK_GATE_ROOT_BUFFER=BUFx24_ASAP7_75t_SL
 
 # a trial of the grade (GRADE_TRIAL=NAME GRADE_TRIAL_SETTINGS="X=1 Y=2") runs in build/flow_1ghz-NAME. Its settings
 # are saved there at the first call and read at every later one, because settings given only on one command line
