@@ -451,7 +451,7 @@ hold-margins:
 	cat $(MARGIN_WORK)/hold_margins.rpt
 
 # from a clean checkout to GDS and the views of the three releases, then the sign-off command on release 1.0,
-# release 1.1 and release 1.2, each followed by the own checks of its database; the checks that need no layout
+# release 1.1 and release 1.3 (the grade), each followed by the own checks of its database; the checks that need no layout
 # run beside them (independent-checks). SIGNOFF_ARGS passes options such as -j 8 --record
 SIGNOFF_ARGS ?=
 INDEPENDENT_LOG = $(PROJECT_DIR)/build/independent_checks.log

@@ -1,6 +1,6 @@
-# Release 1.2: release 1.1's function implemented anew at 1,000 MHz on the same outline and pins
-# (specification, "Release 1.2: the 1,000 MHz grade"). rtl/, tb/, constraints/ and the flows of releases 1.0
-# and 1.1 stay as they are. The grade's sources are release 1.1's patched copy with the constraint patch in
+# The 1,000 MHz grade, release 1.3: release 1.1's function implemented anew at 1,000 MHz on the same outline and
+# pins, at the requirements' port delays (specification, "Release 1.3: the grade at the requirements' port
+# delays"). rtl/, tb/, constraints/ and the flows of releases 1.0 and 1.1 stay as they are. The grade's sources are release 1.1's patched copy with the constraint patch in
 # grade/, and its layout runs the block's flow targets in a work folder of its own, with its own settings.
 
 GRADE_SRC  = $(PROJECT_DIR)/build/grade/src
@@ -150,7 +150,7 @@ grade-stage-report-case:
 	grep -q '^no endpoint has setup slack below the 50 ps limit' $(STAGE_CASES)/empty.log
 	@echo "stage report cases: rejected as expected"
 
-# hand-off views, committed copies and own checks of release 1.2, by the block's targets in the grade's folder
+# hand-off views, committed copies and own checks of the grade, by the block's targets in the grade's folder
 GRADE_VIEWS = $(GRADE_WORK)/views
 grade-views: grade-src
 	$(GRADE_MAKE) views
@@ -167,7 +167,7 @@ GRADE_MARGIN_WORK = $(PROJECT_DIR)/build/flow_1ghz-margins
 grade-hold-margins: grade-src
 	$(GRADE_MAKE) MARGIN_WORK=$(GRADE_MARGIN_WORK) hold-margins
 
-# the routed layout of release 1.2, scaled down for the README
+# the routed layout of the grade, scaled down for the README
 grade-picture: grade-src
 	$(GRADE_MAKE) routed-picture
 	$(IMAGEMAGICK)
