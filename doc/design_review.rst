@@ -5,7 +5,7 @@ Rows R1 to R21 are the faults found in review of the plan of ``ipe`` before
 design work, and rows S1 to S5 those found in the second review. Rows C1 to
 C9, in their own table below, come from the review of the clock tree as
 built, rows E1 to E6 from the review of release 1.1, and rows G1 onward from
-the reviews of release 1.2, the 1,000 MHz grade. Every row
+the reviews of the 1,000 MHz grade (releases 1.2 and 1.3). Every row
 gives the failing case, its severity, the fix, and the test or run that
 covers it. Bench runs are runs of the testbench ``ipe_tb`` selected with
 ``+test=NAME``.
@@ -576,20 +576,22 @@ were found in the grade's own runs.
        run r13's worst path, ``axi_rdata[89]`` to ``u_refill.in_data[89]``,
        would have +0.3 ps in place of +61.3 ps, and the AXI inputs carry hold
        cells of about 221 ps at SS.
-     - Pending. Run r15 timed the grade at the requirements' figures: setup
-       +6.3 ps and hold +9.0 ps at sign-off, but seven register clock pins
-       broke the 60 ps slew limit (row G10). Release 1.2 stays on the
-       limits' budgets; the specification (Release 1.2, Port budgets) and the
-       integration notes say what the chip must keep.
-     - Run r15 (sign-off ``slack`` and ``clocks`` on ``ipe_1ghz``).
+     - Release 1.2 stays on the limits' budgets. The limits now give 500,
+       450 and 610 ps, and release 1.3 meets them (rows G11 to G15). Run r15
+       had timed the grade at these figures with release 1.2's flow: setup
+       +6.3 ps and hold +9.0 ps at sign-off, and seven register clock pins
+       over the 60 ps slew limit (row G10).
+     - Sign-off ``sdc``, ``slack`` and ``clocks`` on ``ipe_1ghz`` (runs r21
+       and r22, release 1.3).
    * - G7
      - Minor
      - Chain 15's scan ports run on ``ring_clk`` (10 ns) but in ``func``
        take the core ports' scan budget, 405 ps, against 450 ps in release
        1.1, so the share rule was applied to a clock that did not change.
-     - None. On a 10 ns clock 45 ps cannot decide a path, and the chain's
-       ports pass with the slack of the ring clock.
-     - Sign-off ``sdc`` and ``slack`` on ``ipe_1ghz``.
+     - Release 1.3 states every scan port's ``func`` budget in ns, 0.45,
+       chain 15 included, since the logic outside that drives a scan port
+       is the same whichever clock the chain runs on.
+     - Sign-off ``sdc`` and ``slack`` on ``ipe_1ghz`` (runs r21 and r22).
    * - G8
      - Minor
      - The specification's power estimate put the macros at 26.7 mW. Sign-off
@@ -607,18 +609,113 @@ were found in the grade's own runs.
        took that port to 0.56 ps but left ``scan_out[7]`` at 1.11 ps, so the
        change was not kept.
      - None in release 1.2: the miss is listed in the README and the check
-       stays failing. Run r15's database passed the check within 0.59 ps.
-     - ``make grade-checks`` (``check-liberty``), runs r13 and r16.
+       stays failing. Release 1.3 adds each output's checked load to its
+       tables (row G14).
+     - ``make grade-checks`` (``check-liberty``), runs r13 and r16 (release
+       1.2 fails), runs r21 and r22 (release 1.3).
    * - G10
      - Serious
      - The tree builder clusters a leaf's sinks by distance alone (up to
        100 um), so one leaf can hold registers on both sides of a macro
        pair, and the router takes its net round the macros. In run r15 seven
        register clock pins reached 69 to 110 ps of slew at TT, against 60 ps.
-     - Not fixed: releases 1.0 to 1.2 pass the clocks check as built. A
-       grade that changes placement should keep a leaf to one side of a
-       macro.
-     - Sign-off ``clocks`` (run r15 fails, runs r13 and r16 pass).
+     - Releases 1.0 to 1.2 pass the clocks check as built. Release 1.3
+       splits every net of the tree builder whose driver and a sink lie on
+       opposite sides of a macro (``CLOCK_LEAF_MACRO_SPLIT``). Run r19 split
+       the leaves only and left one register at 78 ps, on a first-level net
+       across ``u_ikey1`` and ``u_ikey2``, so the split takes every level.
+     - Sign-off ``clocks`` (run r15 fails, runs r13 and r16 pass, run r19
+       fails, runs r19b, r21 and r22 pass).
+
+Release 1.3
+-----------
+
+Rows G11 to G15 come from a review of the job that closes the grade at the
+requirements' port delays, by reading, against release 1.2's records (runs
+r13, r15 and r16) and the limits. No RTL patch was made, so no row starts at
+G16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G11
+     - Serious
+     - Release 1.2's latest sink arrives at 341.7 ps against the 350 ps
+       target, so a tree that splits leaves at the macros, or adds a buffer
+       level for them, can spend the 8.3 ps left, and the slew fix then
+       fails insertion.
+     - The split copies a buffer of the tree builder and feeds it from the
+       same parent net, so no level is added. Run r19b met the slew limit
+       and missed insertion (358.1 ps). Moving each buffer that drives only
+       clock buffers to the centroid of its loads and giving the gated
+       trees BUFx24 roots brought the latest sink to 345.9 ps (run r20).
+     - ``make grade-stage-report`` at global route and on the final
+       database for each tree trial (runs r18 to r21), and the own insertion
+       and slew checks in ``make grade-checks`` (runs r21 and r22).
+   * - G12
+     - Serious
+     - Leaf balancing buffers the early leaves towards the latest register,
+       input port registers included. With a minimum input delay of 0, each
+       ps of capture delay is repaired at FF with hold cells whose delay at
+       SS is larger. In run r15 ``skew_buf14088`` delayed the capture clock
+       of ``u_refill.in_data[218]``, and the last hold pass added a second
+       HB4xp67, which left the path 6.3 ps of setup.
+     - Registers that capture from a core-clock input port stay off the
+       balancing buffers while they lie within 45 ps of the mean
+       (``CLOCK_INPUT_PORTS``, ``CLOCK_PORT_WINDOW``), and the last hold pass
+       keeps the stage's setup margin (``HOLD_KEEPS_SETUP_MARGIN``). At
+       global route the worst AXI input went from -4.8 ps with two hold
+       cells to +65.1 ps, with 0.86 hold cells a path over the 100 worst
+       input paths (runs r17 and r21).
+     - Hold cells and their SS and FF delays on the 100 worst input paths in
+       ``make grade-stage-report`` at global route and on the final
+       database, and the port registers' distance from the mean in sign-off
+       ``clocks`` (runs r21 and r22).
+   * - G13
+     - Serious
+     - The locked limits now fail release 1.2's constraints (450, 405 and
+       549 ps against 500, 450 and 610). A README that keeps calling 1.2 a
+       signed-off hand-off is then wrong against the present limits, and
+       ``make signoff`` on main fails until 1.3 lands.
+     - Release 1.3 replaces 1.2 in the configuration ``ipe_1ghz``. The
+       README keeps 1.2 in its release table as signed off against its own
+       limits at its commit, superseded and not a hand-off.
+     - Sign-off ``sdc`` on ``ipe_1ghz`` (runs r21 and r22), and the README's
+       release table.
+   * - G14
+     - Serious
+     - The Liberty miss moves when load points are added, from
+       ``scan_out[12]`` to ``scan_out[7]``, because every output shares its
+       driver's load axis and each port is checked at its own wire plus the
+       SDC's 5 fF, which almost never falls on a point.
+     - ``VIEW_CHECKED_LOADS=1`` times every output flat at its checked load
+       in the view's own session and adds that load to each of its tables,
+       at both corners. The tolerance stays at 1 ps, and a second own check
+       fails a view whose output lacks its checked load.
+     - ``make check-liberty`` on release 1.3's views at SS and FF, its bad
+       case (a fast view with the slow delays) and the load-axis bad cases
+       in ``tests/cases/view_load_axis`` (runs r21 and r22).
+   * - G15
+     - Serious
+     - After run r15 a later views step left the routed DEFs of the two
+       trial folders byte-identical to the main build's. The trials' settings
+       had been given on one command line only. The next call into the
+       folder changed the tree stage's stamp back to the grade's settings,
+       and the stages were rebuilt without them, so the trials reported the
+       main design.
+     - A trial (``GRADE_TRIAL``) keeps its settings in its own folder from
+       its first call, refuses other settings later, and reads sign-off
+       parasitics only from its own sign-off folder.
+     - Trial t9 (``CLOCK_LEAF_DIAMETER_UM=50``) routed to DEF checksum
+       0b3342ac against the main build's 8299228b, unchanged after a later
+       views call without settings; trial t7 with the grade's settings gave
+       the main build's checksum (run r21).
 
 Changes from the plan
 ---------------------

@@ -14,19 +14,19 @@ ipe,synth_cells,47492
 ipe,timed_endpoints,46424
 ipe,wire_length_um,653384
 ipe_1ghz,bench_cycles_per_lookup,9.36
-ipe_1ghz,cell_area_um2,8485.59
+ipe_1ghz,cell_area_um2,8293.83
 ipe_1ghz,core_area_um2,40413.3
 ipe_1ghz,die_area_um2,42216.8
 ipe_1ghz,excepted_endpoints,524
 ipe_1ghz,exceptions,11
-ipe_1ghz,hold_slack_ns,0.0122
+ipe_1ghz,hold_slack_ns,0.012455
 ipe_1ghz,max_delays_ns,1.5
 ipe_1ghz,period_ns,1
-ipe_1ghz,power_mw,76.5682
-ipe_1ghz,setup_slack_ns,0.06132
-ipe_1ghz,synth_cells,49000
-ipe_1ghz,timed_endpoints,46442
-ipe_1ghz,wire_length_um,706547
+ipe_1ghz,power_mw,76.0394
+ipe_1ghz,setup_slack_ns,0.055873
+ipe_1ghz,synth_cells,48292
+ipe_1ghz,timed_endpoints,46454
+ipe_1ghz,wire_length_um,671189
 ipe_eco,bench_cycles_per_lookup,9.73
 ipe_eco,cell_area_um2,8216.15
 ipe_eco,core_area_um2,40413.3
