@@ -525,51 +525,49 @@ contents. The chip must place the real memories' layout under the macro names
 and check that their pins, size and timing match the abstract views. Every
 figure that depends on the macros' timing or power is an estimate until then.
 
-Release 1.2, the 1,000 MHz grade
+The 1,000 MHz grade, release 1.3
 --------------------------------
 
-Release 1.2 takes the place of release 1.1 where ``core_clk`` runs at
-1,000 MHz. Its function, ports, pins, outline and M9 supply straps are those
-of release 1.1, so the chip floorplan takes it without change; only the
-timing differs (specification, Release 1.2). Its hand-off views stand in
-``views/1ghz/`` and are built by ``make grade-views`` into
-``build/flow_1ghz/views`` (abstract, Liberty at SS and FF, netlist, SPEF at SS
-and FF, one SDC a mode). They take sign-off's extractor on the final DEF
-(``VIEW_EXTRACTION=matched``), and the SDC picks its reference registers after
-the parasitics are loaded.
+Release 1.3 takes the place of release 1.1 where ``core_clk`` runs at
+1,000 MHz, and replaces release 1.2, which is not a hand-off. Its function,
+ports, pins, outline and M9 supply straps are those of release 1.1, so the
+chip floorplan takes it without change; only the timing differs
+(specification, Release 1.3). Its hand-off views stand in ``views/1ghz/``
+and are built by ``make grade-views`` into ``build/flow_1ghz/views``
+(abstract, Liberty at SS and FF, netlist, SPEF at SS and FF, one SDC a mode).
+They take sign-off's extractor on the final DEF (``VIEW_EXTRACTION=matched``),
+and the SDC picks its reference registers after the parasitics are loaded.
 
-=============================== ======================== ===============================
-Figure (run r16)                Release 1.2              Release 1.1
-=============================== ======================== ===============================
-``core_clk`` period             1.000 ns                 1.111 ns
-Request input, result output    450 ps, 405 ps           500 ps, 450 ps
-AXI input and output            549 ps                   610 ps
-Scan ports in ``func``          405 ps                   450 ps
-Ring ports, ``ring_clk``        4 ns of 10 ns            4 ns of 10 ns
-Mean clock latency at SS        290.5 ps                 278.3 ps
-Latest sink at SS (own check)   341.7 ps                 333.7 ps
-Skew at SS (sign-off)           46.7 ps                  51.9 ps
-Port registers around the mean  within 15.6 ps           within 19.6 ps
-Power, bench workload           76.6 mW                  68.1 mW
-Static IR drop                  1.17 %                   0.91 %
-=============================== ======================== ===============================
+=============================== ======================== ======================== ========================
+Figure                          Release 1.3 (run r21)    Release 1.2 (run r16)    Release 1.1 (run r16)
+=============================== ======================== ======================== ========================
+``core_clk`` period             1.000 ns                 1.000 ns                 1.111 ns
+Request input, result output    500 ps, 450 ps           450 ps, 405 ps           500 ps, 450 ps
+AXI input and output            610 ps                   549 ps                   610 ps
+Scan ports in ``func``          450 ps                   405 ps                   450 ps
+Ring ports, ``ring_clk``        4 ns of 10 ns            4 ns of 10 ns            4 ns of 10 ns
+Mean clock latency at SS        296.5 ps                 290.5 ps                 278.3 ps
+Latest sink at SS (own check)   345.9 ps                 341.7 ps                 333.7 ps
+Skew at SS (sign-off)           52.5 ps                  46.7 ps                  51.9 ps
+Port registers around the mean  within 26.4 ps           within 15.6 ps           within 19.6 ps
+Power, bench workload           76.0 mW                  76.6 mW                  68.1 mW
+Static IR drop                  1.20 %                   1.17 %                   0.91 %
+=============================== ======================== ======================== ========================
 
 The budgets are the outside delays that the block was timed against, from
-the mean clock arrival at its registers. They keep release 1.1's share of the
-period, so a chip whose logic outside the block keeps release 1.1's delays
-in picoseconds (500, 450 and 610 ps) leaves the block 50, 45 and 61 ps less
-than it was timed with. Run r15 timed the grade at those delays and did not
-close (specification, Release 1.2, Port budgets); until a release does, the
-chip must keep its side within the budgets of this table.
+the mean clock arrival at its registers, and they are the requirements'
+figures in picoseconds at both frequencies. A chip that took release 1.2
+keeps 50, 45 and 61 ps more on its side of each core-clock port with release
+1.3.
 
 The reference registers of the ``func`` SDC view are
-``u_context.g_context[7].pointer[0]`` for ``core_clk`` (302.4 ps at SS,
-derated) and ``u_ring.refused_sticky`` for ``ring_clk``. ``make view-period``
-passes on the grade's views: the slow view's minimum period of ``core_clk``
-is 924.05 ps, and flat timing with the hand-off SPEF has +62.54 ps of setup
-slack at 1.0 ns (run r13). ``make check-liberty`` misses its 1 ps tolerance on
-one port, ``scan_out[12]``, at SS, where the view's arc differs from flat
-timing by 1.25 ps; the README lists it.
+``u_runs.g_run[4].fence_last[4]`` for ``core_clk`` and
+``u_ring.refused_sticky`` for ``ring_clk``. ``make view-period`` passes on
+the grade's views: the slow view's minimum period of ``core_clk`` is
+944.18 ps, and flat timing with the hand-off SPEF has +55.72 ps of setup
+slack at 1.0 ns (run r21). ``make check-liberty`` agrees with flat timing
+within 0.04 ps at SS and 0.03 ps at FF at every port. Release 1.2's views
+missed by 1.25 ps at ``scan_out[12]``.
 
 The miss comes from the load axis of the outputs' arcs. The timing model
 gives each output the load axis of the cell that drives the port, starting at
@@ -598,8 +596,8 @@ Tables without their output's load          all 1,040 in each view       none
 Slow view's minimum period of ``core_clk``  953.26 ps                    953.26 ps
 =========================================== ============================ ============================
 
-The committed views in ``views/1ghz/`` were written before the setting and
-keep the driver's axes.
+The committed views in ``views/1ghz/`` are release 1.3's and hold these
+points.
 
 Technology set-up
 -----------------

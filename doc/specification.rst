@@ -1167,19 +1167,23 @@ Estimates
 The estimates below come from release 1.2's run r16 and run r15, and were
 written before release 1.3's first routed run.
 
-================================ ================== =======================================================
-Figure                           Release 1.2 (r16)  Estimate for release 1.3 and its basis
-================================ ================== =======================================================
-Placed instances                 59,222             About 59,500: up to 80 split leaf buffers, fewer hold
+================================ ================== ======================================================= ==========
+Figure                           Release 1.2 (r16)  Estimate for release 1.3 and its basis                  r21
+================================ ================== ======================================================= ==========
+Placed instances                 59,222             About 59,500: up to 80 split leaf buffers, fewer hold   58,560
                                                     cells on the input paths
-SLVT share                       7.9 %              At most 13 %, from the repair's swaps at global route
-Power on the bench workload      76.6 mW            77 mW: the macros' 60.7 mW are unchanged and the cells
+SLVT share                       7.9 %              At most 13 %, from the repair's swaps at global route   8.0 %
+Power on the bench workload      76.6 mW            77 mW: the macros' 60.7 mW are unchanged and the cells  76.0 mW
                                                     take a few more buffers
-Static IR drop                   1.17 %             About 1.2 %, set by where the taps stand against the
+Static IR drop                   1.17 %             About 1.2 %, set by where the taps stand against the    1.20 %
                                                     rows' last via stacks (below)
-Insertion, latest sink           341.7 ps           At most 345 ps: the split buffers hang from the same
+Insertion, latest sink           341.7 ps           At most 345 ps: the split buffers hang from the same    345.9 ps
                                                     parent, which takes one more load
-================================ ================== =======================================================
+================================ ================== ======================================================= ==========
+
+The insertion estimate missed by 0.9 ps. The split alone took the latest
+sink to 358.1 ps (run r19b), and two more changes to the tree were needed
+(Results, below).
 
 IR drop
 ~~~~~~~
@@ -1205,3 +1209,48 @@ against 11 % for the macros, and the bins where the drop grew most are those
 where taps and balancing buffers were added beside the channels. The grid
 keeps its M9 straps and is not changed, since the drop stays well below the
 2 % limit.
+
+Results
+~~~~~~~
+
+Runs r17 to r21 took the grade from release 1.2's flow to release 1.3. The
+gain of each change is read at global route, except where it acts on the
+routed clock tree.
+
+============================================== ==================================== ================================
+Change                                         Run and trial                        Gain
+============================================== ==================================== ================================
+Last hold pass keeps the stage's setup margin  r18, t3 against r17                  -0.0 to +27.0 ps at global
+                                                                                    route, hold 16.3 to 5.5 ps
+Input port registers off the balancing         r18, t4 against r17, t2 against t3   Nothing alone. With the above,
+                                                                                    27.0 to 18.1 ps of setup and 5.5
+                                                                                    to 12.1 ps of hold, and one hold
+                                                                                    cell on the AXI paths for two
+Tree nets split at the macros                  r19b against r19 and t2              Register clock slew within 60 ps
+                                                                                    (78 ps at TT in r19, 102 ps at
+                                                                                    SS in t2 without the split)
+Tree buffers centred on their loads            r20, t5 against t1                   Latest sink 358.1 to 350.8 ps
+BUFx24 roots on the gated trees                r20, t7 against t5                   Latest sink 350.8 to 345.9 ps
+Each output's checked load in its tables       r21 against r19b                     Liberty views 1.01 to 0.04 ps
+                                                                                    from flat timing
+============================================== ==================================== ================================
+
+At sign-off (run r21) release 1.3 has +55.9 ps of setup slack at SS and
++12.5 ps of hold at FF, against +61.3 and +12.2 ps for release 1.2 at its
+own budgets. The worst path of each class on the final database is:
+
+=============================== =========== ================================================================
+Class                           Worst       Path
+=============================== =========== ================================================================
+Register, context to residency  +55.8 ps    ``g_context[12].f_slot[2]`` to ``g_port[0].g_slot[5].slot_tag[6]``
+AXI input                       +56.6 ps    ``axi_rvalid`` to ``u_refill.in_valid``
+AXI output                      +58.6 ps    ``u_refill.ar_addr[9]`` to ``axi_araddr[9]``
+Register, context to refill     +85.6 ps    ``older[75]`` to ``u_refill.rready``
+Request input                   +97.8 ps    ``req_key[115]`` to ``u_request.entry1[115]``
+Result output, macro access     over 200 ps
+=============================== =========== ================================================================
+
+The 100 worst input paths carry 71 hold cells on 75 AXI paths and 48 on 25
+request paths (104 and 108 ps each at SS, 42 and 35 ps at FF), against 129
+and 199 at run r17's global route. The port registers lie within 26.4 ps of
+the mean arrival (sign-off ``clocks``), inside the 50 ps window.

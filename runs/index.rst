@@ -27,6 +27,12 @@ r13m  53e7c8a      1 GHz, hold margins          n/a        n/a       n/a     n/a
 r14   2fa46f7      1 GHz, global route, ECO     n/a        +37.0 own 0       n/a    n/a      n/a   n/a               Grade runs r12 to r15
 r15   138cfb2      1 GHz, 500/450/610 ps        n/a        +6.3      0       +9.0   n/a      0     8,475             Grade runs r12 to r15
 r16   fec2224      make signoff --release, 3    59,222     +61.3     0       +12.2  n/a      0     8,486             Release 1.2
+r17   ae7589d      1 GHz, 500/450/610, GR       n/a        -0.0 own  0       +16.3  n/a      n/a   n/a               Grade runs r17 to r21
+r18   4c0394c      1 GHz, GR trials t1 to t4    n/a        +27.6 own 0       +17.9  n/a      n/a   n/a               Grade runs r17 to r21
+r19   4c0394c      1 GHz, t1, slack and clocks  n/a        +39.6     0       +14.1  n/a      n/a   n/a               Grade runs r17 to r21
+r19b  dce5e28      1 GHz, t1, slack and clocks  n/a        +58.5     0       +14.6  n/a      n/a   n/a               Grade runs r17 to r21
+r20   7303263      1 GHz, trials t5 to t8       n/a        +35.8 own 0       +13.3  n/a      n/a   n/a               Grade runs r17 to r21
+r21   fbf418c      1 GHz, whole sign-off        58,560     +55.9     0       +12.5  n/a      0     8,294             Grade runs r17 to r21
 ===== ============ ============================ ========== ========= ======= ====== ======== ===== ================= ============================
 
 "Placed" counts standard cells after placement, without taps and macros.
@@ -44,3 +50,7 @@ run; r13m is run r13-margins, and r15 ran on commit 138cfb2 with the port
 budgets of its record. Their records share one file,
 ``runs/r12_grade_runs.rst``. Row r16 gives release 1.2; releases 1.0 and 1.1,
 rebuilt in the same run, gave the rows of r09 and r10 again.
+Rows r17 to r21 take the grade to the requirements' port delays (release
+1.3), with their records in ``runs/r17_grade_port_delays.rst``. The global-route
+figures of r18 and the ECO figures of r20 are those of the adopted trial
+(t1 and t7).
