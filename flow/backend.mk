@@ -97,8 +97,8 @@ SCAN_SIM ?= $(PROJECT_DIR)/tools/scan_sim.sh
 cts: $(RESULTS)/4_cts.odb
 
 STAMP_WORDS_cts = $(BACKEND_SETTINGS)
-$(STAMPS)/cts.sha: flow/cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/timing_tables.tcl flow/clock_cells.tcl \
-                   tech/cells.mk tech/margins.tcl tech/rc.tcl $(BLOCK_MARGINS)
+$(STAMPS)/cts.sha: flow/cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/timing_tables.tcl flow/clock_tree_edits.tcl \
+                   flow/hold_repair.tcl flow/clock_cells.tcl tech/cells.mk tech/margins.tcl tech/rc.tcl $(BLOCK_MARGINS)
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*

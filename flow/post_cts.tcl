@@ -1,4 +1,6 @@
 source $::env(PROJECT_DIR)/flow/timing_tables.tcl
+source $::env(PROJECT_DIR)/flow/clock_tree_edits.tcl
+source $::env(PROJECT_DIR)/flow/hold_repair.tcl
 source $::env(PROJECT_DIR)/tech/margins.tcl
 # a block's own margins may raise the generated ones (technology chapter)
 if {[info exists ::env(BLOCK_MARGINS)] && $::env(BLOCK_MARGINS) ne ""} {
