@@ -608,9 +608,9 @@ were found in the grade's own runs.
        the output's load axis, where a 10.3 fF wire sits. Added load points
        took that port to 0.56 ps but left ``scan_out[7]`` at 1.11 ps, so the
        change was not kept.
-     - None in release 1.2: the miss is listed in the README and the check
-       stays failing. Release 1.3 adds each output's checked load to its
-       tables (row G14).
+     - None in release 1.2: the miss is listed in the specification under
+       Release 1.2, and the check stays failing. Release 1.3 adds each
+       output's checked load to its tables (row G14).
      - ``make grade-checks`` (``check-liberty``), runs r13 and r16 (release
        1.2 fails), runs r21 and r22 (release 1.3).
    * - G10

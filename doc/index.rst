@@ -9,7 +9,8 @@ these chapters.
 Chapter                   Contents
 ========================= =====================================================
 Specification             Lookup, memories, pipeline, throughput, clocks,
-                          resets, floorplan, timing budget and targets
+                          resets, floorplan, timing budget, targets, and the
+                          design and results of releases 1.1 to 1.3
 Interface                 Ports, ring registers and DRAM layout, as seen from
                           outside the block
 Microarchitecture         Units, the search step and the signals between units
@@ -18,7 +19,7 @@ Refill protocol           The residency, refill and apply protocol and its
 Technology set-up         Cell lists, RC table and stage margins generated from
                           the kit
 Integration notes         Clocks, resets, budgets, power and hand-off views for
-                          the chip
+                          the chip, the make targets and the known weaknesses
 Design review             The faults found in review, their fixes and the tests
                           that cover them
 ========================= =====================================================

@@ -621,3 +621,215 @@ What the chip must supply
   interconnect port around a core reset.
 * Power at the M9 pins within the chip's share of the IR budget.
 * The real SRAM layout and views in place of the fakeram macros.
+
+Building and testing
+--------------------
+
+The test command is ``make ci``. It runs, in order:
+
+1. the sign-off command on the lock, the design description, the testbench,
+   its mutants and coverage
+2. the patched copy of release 1.1 (``make eco-src``), with the sign-off
+   command on its lock, design description and testbench
+3. the grade's copy (``make grade-src``), with the sign-off command on its
+   lock and design description at 1.0 ns
+4. the four-state reset check of both releases, with their failing inputs
+5. the failing inputs of the two mutant harnesses of release 1.1
+6. bench run ``random`` at seed 3 in the four-state simulator over eight
+   scheduling seeds, with its failing input
+7. synthesis, floorplan and placement
+8. the floorplan and scan target check and its failing case
+9. the failing cases of the layout checks (``make check-cases``)
+10. equivalence of the placed netlist with the RTL
+11. the early sign-off of the constraints and taps on the placed design
+12. the clock tree stage, with the sign-off equivalence check of its
+    netlist, where the clock gate copies first appear
+13. the grade's synthesis, floorplan and placement, with the early sign-off
+    on them (``make grade-early``)
+
+It ends with a line ``ci: N passed, N failed``. CI leaves out the tree,
+routing, views and whole sign-off of every release except release 1.0's
+tree stage, the own checks of the routed databases, the independent checks,
+the grade's trials and stage reports, and the Murphi models, which ``make
+signoff`` and the targets below run.
+
+``make signoff`` rebuilds release 1.0 from a clean checkout to GDS and its
+hand-off views, then release 1.1 (``eco-src``, ``function-eco``,
+``eco-views``), then release 1.3 (``grade-flow``, ``grade-views``). It runs
+the whole sign-off on ``signoff/ipe.toml``, on ``signoff/ipe_eco.toml`` and
+on ``signoff/ipe_1ghz.toml``. ``SIGNOFF_ARGS`` passes options to all three
+(``-j 8``, ``--release`` for the release bars, ``--record`` to renew
+``runs/signoff.csv``). Each sign-off is followed by the project's own checks
+of its database (``make checks``, ``make eco-checks`` and ``make
+grade-checks``):
+
+* skew and insertion by sink group, insertion by stage and the slew of every
+  clock net
+* the SLVT share, and no clock-only cell on a data net
+* global-route correlation
+* setup and hold stage margins, on releases 1.0 and 1.3 only, since the
+  functional ECO of release 1.1 has no stage databases of its own
+* the scan-shift simulation
+* the Liberty views against flat timing, and the hand-off SPEF against
+  sign-off's
+* for release 1.3, the views against its period (``make view-period``)
+
+Beside them it runs ``make independent-checks``, with its log in
+``build/independent_checks.log``:
+
+* ``make tech-check``: ``make tech`` from an empty work folder must give
+  ``tech/`` exactly
+* the four-state run of ``random`` at seed 3, and the four-state reset check
+  of release 1.1
+* the mutants of every new RTL line of release 1.1 (``make eco-mutants``),
+  with the harness's failing input and the equivalence proof
+* the replay of release 1.0's surviving mutants against the testbench of
+  release 1.1 (``make mutant-replay``), with its failing input
+* the hold-margin measuring run on the grade's flow (``make
+  grade-hold-margins``)
+
+``runs/signoff.csv`` holds the figures of the last whole sign-off runs that
+recorded them: run r08 for ``ipe``, which runs r09 and r10 reproduced within
+the record check's 2 %, the development run of ``ipe_eco`` that run r10
+reproduced, and run r21 for ``ipe_1ghz``.
+
+The other targets are described where the Makefile, ``flow/backend.mk``,
+``flow/function_eco.mk`` or ``flow/grade.mk`` defines them.
+
+=============================== ===============================================================
+Target                          Use
+=============================== ===============================================================
+``views``                       GDS, abstract, Liberty at SS and FF, netlist, SPEF at SS and
+                                FF and one SDC a mode, for releases 1.0 and 1.1 (Hand-off
+                                views)
+``update-views``                Copies the abstract and the Liberty views into ``views/``
+``check-liberty``               The Liberty views against flat timing
+``compare-spef``                The hand-off SPEF against sign-off's, which must stand in
+                                ``SIGNOFF_SPEF_DIR``
+``reference-registers``         Clock arrival at the reference registers (Clocks)
+``view-period``,                The slow Liberty view's minimum period and the flat setup
+``view-period-case``            slack with the hand-off SPEF, against ``VIEW_PERIOD_PS``
+``hold-margins``                The measuring run behind the hold margins, in a work folder
+                                of its own
+``power-groups``                Power by group at SS
+``ir-map``                      Sign-off's static drop by rail and bin, with the current by
+                                kind of instance, for one sign-off output folder
+                                (``IR_MAP_DIR``) or two compared (``IR_MAP_BEFORE``)
+``model``                       The two Murphi models of the refill protocol, outside CI,
+                                about six minutes
+``tech``                        Regenerates the technology set-up from the installed kit
+``picture``                     Picture of the placed layout
+``routed-picture``              Picture of the routed layout after the ECO round
+``clean-flow``                  Removes the flow's work folder
+``eco-synth``                   Release 1.1: synthesis of the patched copy
+``eco-update-views``            Release 1.1: copies its abstract and Liberty views into
+                                ``views/eco/``
+``eco-checks``                  Release 1.1: the own checks of its database
+``grade-src``                   The grade's copy of release 1.1's patched sources
+``grade-pins``                  The grade's pin table from release 1.1's routed DEF
+``grade-place``, ``grade-grt``, The grade's flow to placement, to global route, and to
+``grade-flow``                  GDS and the ECO round
+``grade-early``                 The grade's early sign-off on its placed design
+``grade-views``                 The grade's views
+``grade-update-views``          Copies the grade's views into ``views/1ghz/``
+``grade-checks``                The own checks of the grade's database
+``grade-path-classes``          The worst path of every endpoint below
+                                ``PATH_SLACK_LIMIT_PS`` at ``PATH_STAGE``, by class
+``grade-stage-report``          At ``PATH_STAGE=place|cts|grt|final``: path classes, the hold
+                                cells and capture clocks of the worst input paths, and
+                                insertion, skew, slew and port registers against their
+                                targets
+``grade-stage-report-case``     The stage report's failing inputs
+``grade-trial-signoff``         Sign-off on a trial's own folder. A trial is
+                                ``GRADE_TRIAL=NAME GRADE_TRIAL_SETTINGS="..."`` on any grade
+                                target, in ``build/flow_1ghz-NAME``
+``grade-hold-margins``          The hold-margin measuring run on the grade's flow
+``grade-picture``               Picture of the grade's routed layout
+``grade-do-TARGET``             Any flow target on the grade's work folder,
+                                ``build/flow_1ghz``
+=============================== ===============================================================
+
+Known weaknesses
+----------------
+
+The weaknesses of each release's own design are given in the specification
+under that release. The others are these.
+
+* The insertion delay of releases 1.0 and 1.1 leaves 16.3 ps of the 350 ps
+  target (6.8 ps as read in run r09, before the views' parasitics carried the
+  kit's via resistances). A tree with one stage fewer needs clock gates
+  strong enough to drive their leaf buffers, and the strong gates load the
+  taps past the 60 ps slew limit.
+* Release 1.0's own draw still shows its four surviving mutants (28 of 30
+  and 18 of 20), because its testbench is frozen with it: 29 (a refill
+  tag's reset value), 35 (bit 7 of a fence pipeline candidate tag), 94
+  (``state == DRAIN`` held true in the run table's install) and 95 (bit 1
+  of a filter pipeline's wait count held at 1). None is equivalent. The
+  testbench of release 1.1 catches all four (``make mutant-replay``, and
+  30 of 30 and 20 of 20 in the draws of ``ipe_eco``). Two of the new checks
+  go beyond the interface chapter. The AXI address must read 0 while
+  ``axi_arvalid`` is low after a core reset, and one case relies on the
+  victim choice placing consecutive fills in one filter bank.
+* Run ``directed`` cannot give a stray beat to fetch IDs 0 and 7, so the same
+  mutant on those entries would survive, and its fence clamp case is reached
+  only through fences kept across a core reset.
+* The failing input of ``make bench-four-state`` fails only at scheduling
+  seeds 2 and 6, so a change to the bench may hide the race it stands for.
+* The testbench of release 1.1 takes about 37 s in sign-off's bench check,
+  close to the 40 s that sign-off allows all runs together, and the
+  unpatched bench measured 35 to 40 s on the same machine under load.
+* The hold margins rest on two measuring runs, about 1 ps apart, and the
+  measuring run still holds the 93 hold cells that setup repair adds.
+* The re-stitched chains end up to 60 um from their scan pins, against
+  31 um before, and the CI floorplan check still reads the placement stitch.
+* Sign-off setup slack fell from +95.1 ps (run r07) to +54.4 ps (run r08).
+  Run r11 traced it to the clock-cell reservation, which changes the
+  synthesis and repair netlists, and to the hold rounds at global route,
+  which have no setup repair after them. The tree is not the cause. Release
+  1.0 keeps its flow as frozen.
+* The comparison runs r08-lvt-tree and r08-lvt-flops ran the flow and the
+  own checks only, not the sign-off command. The Murphi models were not
+  rerun, because the RTL of release 1.0 is unchanged and no model covers
+  the apply handshake that release 1.1 changes (refill protocol chapter,
+  Models).
+* Sign-off's ``rtl`` check on ``ipe_1ghz`` notes that 23 of 33,635 compare
+  points (bits of ``u_request.stage1_parity``) rest on 20,000 random cycles
+  and are not proved.
+* The Liberty views hold the ``func`` mode only. Shift timing at the chip
+  needs the netlist, the parasitics and the ``shift`` SDC. The SDC views are
+  resolved at SS, so their reference registers are those of the SS mean
+  arrival. The Liberty check compares the views with flat timing of the same
+  extraction, and leaves out the setup of the two reset pins, which a
+  Liberty view cannot bound the way the flat constraints do.
+* The Liberty views hold each output's exact load only at the SDC's 5 fF
+  (``VIEW_CHECKED_LOADS``). A chip top that loads an output otherwise is
+  still interpolated across the gaps of the driver's load axis.
+* The router's extraction gives 8.2% more net capacitance than sign-off's,
+  so flat timing with the hand-off SPEF sees the block's worst setup path
+  18.1 ps later than sign-off does, against a tolerance of 20 ps (``make
+  compare-spef``, run r10). It counts via and cell capacitance that
+  sign-off's extractor leaves out. ``VIEW_EXTRACTION=matched`` extracts the
+  views with sign-off's extractor instead, but releases 1.0 and 1.1 keep the
+  router's extraction, so that their committed views stay as they are
+  (Hand-off views).
+* The SDC views name reference registers that were picked before the
+  parasitics were loaded (the mean without wires), so they are not the
+  registers nearest the extracted mean arrival. In release 1.1 the
+  ``core_clk`` register arrives 6.6 ps after the nearest one at SS.
+  ``VIEW_REFERENCE_AFTER_PARASITICS=1`` picks them after the parasitics, and
+  changes the SDC views of both releases, so it is not their default.
+* The grade's stage report reads capture clocks and port registers at the
+  late arrival at SS and the early one at FF, not at the midpoint of each
+  corner that the constraints and sign-off take, and picks its reference
+  register on two corners, so its figures differ a little from sign-off's
+  ``clocks``.
+* A grade trial is the grade's present settings with the trial's saved
+  settings on top, so a trial rebuilt after the grade's settings change is
+  not the trial that was first run.
+* The shared flow settings and the technology set-up have served this block
+  only. No second block has been built on them, and the views script still
+  reads constraint files named after ``ipe``.
+* After a ring reset, FENCE_FAIL can report an apply copied before the reset.
+  The interface chapter gives firmware the procedure.
+* The AR address register reloads in every idle cycle, which costs a little
+  clock power.

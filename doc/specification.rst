@@ -25,7 +25,8 @@ results of its Murphi models are described in the refill protocol chapter.
 
 Figures that rest on the abstract SRAM models (``fakeram_256x128`` and
 ``fakeram7_256x32``, whose Liberty views are typical-only) are marked as
-estimates. Measured results are kept in the README and in the run records.
+estimates. Measured results are kept in the README, in the sections on each
+release below and in the run records.
 
 Lookup
 ------
@@ -762,19 +763,28 @@ the reset state falls, and the bit must not read clear before CORE_RESET is
 set. Release 1.1 therefore bounds every first stage of a core-to-ring
 synchronizer to 500 ps in place of one core period. The reset state then
 arrives at least 1.111 - 0.5 ns, less the clock skew, ahead of the toggle, so
-no ring edge can take the toggle first.
+no ring edge can take the toggle first. Only sign-off's timing of the 500 ps
+bounds shows this order. No gate-level simulation with delays shows it, and
+the testbench runs at zero delay.
 
 The ECO
 ~~~~~~~
 
-The RTL change, its constraint change and the testbench change are patches,
-which ``make eco-src`` applies to a copy under ``build/``. The ECO stage
+Release 1.1 leaves ``rtl/``, ``tb/``, ``constraints/`` and the base flow as
+they are. The RTL change, its constraint change and the testbench change are
+patches in ``eco/``, which ``make eco-src`` applies to a copy under
+``build/eco/src``, described by ``signoff/ipe_eco.toml``. The ECO stage
+(``make function-eco``, ``flow/function_eco.tcl``)
 synthesizes the patched RTL and compares its registers with the routed
 database by name. Registers whose fan-in cone changed, and new registers,
 take their cone from the new netlist. Every other cell and net is left where
 it is and locked. The new cells are placed legally in the free sites near
 their loads, and only their nets are routed again. The database is then filled
-and written to GDS.
+and written to GDS. The RTL of release 1.0 is frozen as it stands since
+commit c963a3f, and the outline is fixed at 254.124 x 159.030 um. After
+commit a22228f the documents, the run records and ``make views``, which
+builds the views of both releases, changed, and no input of either layout
+did.
 
 The five new flip-flops are scan flip-flops. ``install_seen`` runs on the
 core clock and is stitched into a core chain beside ``apply_seen``, the
@@ -799,9 +809,43 @@ Setup and hold slack                Within 5 ps  The new logic sits in slow-chan
                                     of 1.0       paths with over 100 ps of slack
 =================================== ============ ================================================
 
-Run r10 measured 175 cells added, 14 removed, none moved and 338 nets
-rerouted, with setup slack of +54.9 ps and hold slack of +13.5 ps.
+Results
+~~~~~~~
 
+Run r10 built releases 1.0 and 1.1 from commit a22228f with the release
+bars. The figures below are those of release 1.1 from that run unless the
+table says otherwise, and release 1.0 gave the same figures in the same run
+except where the record gives both. The ECO limits are the estimates above.
+
+========================================== ================= ================================== ===== =======
+Target                                     Limit             Measured                           Run   Commit
+========================================== ================= ================================== ===== =======
+Core clock at SS, 0.63 V, 100 C, 5% OCV    1.111 ns          setup slack +54.9 ps (sign-off)    r10   a22228f
+Hold at FF                                 0 ps slack        +13.5 ps (sign-off)                r10   a22228f
+Setup and hold uncertainty                 35 ps, 10 ps      in the SDC, sign-off sdc passes    r10   a22228f
+Port budgets (request, result, AXI, ring)  500/450/610/4000  sign-off sdc and clocks pass       r10   a22228f
+Clock skew                                 80 ps             56.1 ps (own, SS, extracted)       r10   a22228f
+Insertion delay                            350 ps            333.7 ps (own, SS, extracted)      r10   a22228f
+Slew of every clock net                    60 ps             54.6 ps (own, SS, extracted)       r10   a22228f
+SLVT share of instances                    35 %              3.6 %                              r10   a22228f
+Static IR drop per rail                    2 %               0.91 % (sign-off)                  r10   a22228f
+GR against extracted delay, 1,000 paths    5 % / 10 %        0.75 % / 6.10 % (median / 95th)    r10   a22228f
+Endpoints passing at the stage margins     none fail later   0 of 23,224 fail (release 1.0)     r10   a22228f
+Liberty views against flat timing          1 ps (own)        0.46 ps at SS, 0.46 ps at FF       r10   a22228f
+Throughput, third-run hits, warm caches    10 cycles/lookup  9.73 (bench workload)              r10   a22228f
+Die area                                   42,300 um2        42,217 um2 (sign-off)              r10   a22228f
+Placed instances                           about 50,000      56,586 without taps and fill       r10   a22228f
+Starting utilization                       54 %              53.9 % (frozen outline)            r07   d3468da
+ECO cells added, removed, moved            300, 60, 0        175, 14, 0 (sign-off goals)        r10   a22228f
+ECO nets rerouted                          500               338 (sign-off goals)               r10   a22228f
+========================================== ================= ================================== ===== =======
+
+The placed count exceeds the planned 50,000 because 13 contexts are the
+fewest that meet the throughput bar (run r02, and Floorplan above). The
+stage margins of release 1.1 are not checked, because the functional ECO
+has no tree-stage or global-route database of its own. The acknowledge
+delay's reset value (mutant ``ack_delay_reset_high``) is proved equivalent
+rather than caught, by a proof on the ring node alone.
 
 Release 1.2: the 1,000 MHz grade
 --------------------------------
@@ -1043,6 +1087,18 @@ own check (``make view-period``) holds the slow view's minimum period of
 ``core_clk`` to the period, 1,000 ps, and flat timing with the hand-off SPEF
 to no negative setup slack.
 
+Release run
+~~~~~~~~~~~
+
+Release 1.2 (commit fec2224) was signed off by the command against its own
+limits at that commit, in run r16, with ``check-liberty`` missing its 1 ps
+tolerance by 0.25 ps at ``scan_out[12]``. Its port budgets are scaled to the
+period (450, 405 and 549 ps), which the present limits no longer accept, so
+it is superseded by release 1.3 and is not a hand-off. It stays in the
+README's release table as signed off against its own limits at its commit
+(design review G9 and G13). Its figures at its own budgets are given in the
+record of run r16.
+
 
 Release 1.3: the grade at the requirements' port delays
 -------------------------------------------------------
@@ -1054,6 +1110,21 @@ again with the outside delays of the requirements. It keeps the outline, the
 pins, their order and the M9 straps of releases 1.1 and 1.2, and it replaces
 release 1.2 as the grade's hand-off. The RTL and the testbench are release
 1.1's, and releases 1.0 and 1.1 stay as they are.
+
+Sources and flow
+~~~~~~~~~~~~~~~~
+
+The grade (release 1.3, as release 1.2 before it) leaves release 1.1's files
+as they are. ``make grade-src`` copies release 1.1's patched sources to
+``build/grade/src`` and applies ``grade/constraints.patch`` (the 1.0 ns
+period and the bounds of one period), described by
+``signoff/ipe_1ghz.toml``. The grade's flow runs the block's flow targets in
+``build/flow_1ghz`` with the pins of ``grade/pins.tcl`` and the tree and hold
+settings of ``flow/grade.mk``. Each of these settings defaults to off in the
+block's flow, so releases 1.0 and 1.1 rebuild to their databases. The
+``[frozen]`` table of the grade's sign-off configuration holds release 1.1's
+ports, pins, pin order, outline and M9 straps. The commits from bd3a4e1 up
+to run r22's record change the documents and the run records only.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1208,7 +1279,9 @@ power (2.5 to 3.2 mV). The clock current rose by 24 % (9.1 to 11.2 mA)
 against 11 % for the macros, and the bins where the drop grew most are those
 where taps and balancing buffers were added beside the channels. The grid
 keeps its M9 straps and is not changed, since the drop stays well below the
-2 % limit.
+2 % limit. The taps stand where the H-tree's median split of the clock gates
+puts them, so the worst drop follows one tap's place and not the total
+power.
 
 Results
 ~~~~~~~
@@ -1253,4 +1326,23 @@ Result output, macro access     over 200 ps
 The 100 worst input paths carry 71 hold cells on 75 AXI paths and 48 on 25
 request paths (104 and 108 ps each at SS, 42 and 35 ps at FF), against 129
 and 199 at run r17's global route. The port registers lie within 26.4 ps of
-the mean arrival (sign-off ``clocks``), inside the 50 ps window.
+the mean arrival (sign-off ``clocks``), inside the 50 ps window. The same
+check gives a worst clock-pin slew of 27.2 ps at TT against 60 ps. The cell
+area is 8,293.8 um2, and sign-off's ``frozen`` check passes against release
+1.1's ports, pins, pin order, outline and M9 straps.
+
+The tree meets its targets with little to spare. The latest sink arrives at
+345.9 ps against 350 ps, and the slowest clock net, the tap net
+``clock_tap_10_out``, reaches 59.1 ps against 60 ps at SS, since the BUFx24
+roots of the gated trees load the taps more. The estimate of insertion at
+global route reads about 80 ps above the extracted figure, so a tree trial
+is judged on the routed database (design review G11).
+
+Run r22 built releases 1.0, 1.1 and 1.3 with ``make signoff`` from a clean
+checkout of commit bd3a4e1 with the release bars
+(``SIGNOFF_ARGS="-j 8 --release"``). The sign-off command gave ``SIGNOFF PASS`` for ``ipe``,
+``ipe_eco`` and ``ipe_1ghz``, the independent checks passed, the own checks
+passed on all three databases, and ``make signoff`` exited 0. Release 1.3
+gave the figures of run r21 again. No sign-off item was open at that run,
+so the project had no ``signoff/pending`` file, and ``tb/pending`` was not
+used.

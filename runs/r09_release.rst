@@ -94,8 +94,8 @@ The surviving mutants are the two of r08 in the whole draw (29, a refill
 tag's reset value; 35, a reset bit of a fence pipeline candidate tag) and,
 in the control draw, 94 (``state == DRAIN`` stuck at 1 in the run table's
 install) and 95 (bit 1 of a filter pipeline's wait count stuck at 1), which
-r08 had too and its record left out. All four are listed in the README's
-known weaknesses.
+r08 had too and its record left out. All four are listed in the integration
+notes under Known weaknesses.
 
 Views
 -----
