@@ -48,11 +48,12 @@ overflow is that of release 1.0's global route, since the ECO routes only its
 own nets, incrementally.
 Rows r12 to r15 are the 1,000 MHz grade (release 1.2) before its release
 run; r13m is run r13-margins, and r15 ran on commit 138cfb2 with the port
-budgets of its record. Their records share one file,
-``runs/r12_grade_runs.rst``. Row r16 gives release 1.2; releases 1.0 and 1.1,
-rebuilt in the same run, gave the rows of r09 and r10 again.
+budgets of its record. They share one record, "Runs r12 to r15: the
+1,000 MHz grade". Row r16 gives release 1.2; releases 1.0 and 1.1, rebuilt
+in the same run, gave the rows of r09 and r10 again.
 Rows r17 to r21 take the grade to the requirements' port delays (release
-1.3), with their records in ``runs/r17_grade_port_delays.rst``. The global-route
-figures of r18 and the ECO figures of r20 are those of the adopted trial
-(t1 and t7). Row r22 gives release 1.3; releases 1.0 and 1.1, rebuilt in the
-same run, gave the rows of r09 and r10 again.
+1.3), and share the record "Runs r17 to r21: the grade at the requirements'
+port delays". The global-route figures of r18 and the ECO figures of r20
+are those of the adopted trial (t1 and t7). Row r22 gives release 1.3;
+releases 1.0 and 1.1, rebuilt in the same run, gave the rows of r09 and r10
+again.

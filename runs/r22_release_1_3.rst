@@ -62,11 +62,11 @@ Cell area                             8,216.2 um2         8,485.6 um2         8,
 Liberty views against flat timing     0.46 ps             1.25 ps (missed)    0.04 ps
 ===================================== =================== =================== ===================
 
-The empty cells were not measured on those releases' databases, which this
-session did not rebuild at their commits. Run r17 gives release 1.2's flow at
-the new budgets (-4.8 ps on the AXI inputs at global route, 328 hold cells on
-the 200 worst input paths). The changes and what each gained are in the
-specification (Release 1.3, Results) and in ``runs/r17_grade_port_delays.rst``.
+The empty cells were not measured on those releases' databases, which were
+not rebuilt at their commits. Run r17 gives release 1.2's flow at the new
+budgets (-4.8 ps on the AXI inputs at global route, 328 hold cells on the
+200 worst input paths). The changes and what each gained are in the
+specification (Release 1.3, Results) and in the record of runs r17 to r21.
 
 Not run
 -------
