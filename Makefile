@@ -149,4 +149,5 @@ handoff: views
 # clock tree, routing, ECO, views, own checks and sign-off
 include flow/backend.mk
 include flow/function_eco.mk
+include flow/power_eco.mk
 include flow/grade.mk
