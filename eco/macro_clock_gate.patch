@@ -5,7 +5,7 @@ macros' clock pins, which the macro model charges at every edge whether the macr
 
 --- a/rtl/sram_256x128.v
 +++ b/rtl/sram_256x128.v
-@@ -10,18 +10,20 @@
+@@ -10,18 +10,19 @@
  
    wire macro_clk;
  
@@ -13,9 +13,8 @@ macros' clock pins, which the macro model charges at every edge whether the macr
 +  // shift data must never reach the array
 +  wire access = ce & ~scan_en;
 +
-+  // the gate keeps the macro clock as deep as the register clocks, and passes an edge only after a cycle
-+  // with an access: the macro's clock pin draws its energy at every edge, and a cycle without an access
-+  // changes neither the array nor rd_out. In shift the gate's scan enable keeps the clock running
++  // the gate opens only after an access, to save the macro's clock-pin power
++  // rdata is taken only in the cycle after a read
    clock_gate u_gate (
      .clk     (clk),
 -    .enable  (1'b1),
@@ -33,7 +32,7 @@ macros' clock pins, which the macro model charges at every edge whether the macr
      .addr_in (addr),
 --- a/rtl/sram_256x32.v
 +++ b/rtl/sram_256x32.v
-@@ -10,18 +10,20 @@
+@@ -10,18 +10,19 @@
  
    wire macro_clk;
  
@@ -41,9 +40,8 @@ macros' clock pins, which the macro model charges at every edge whether the macr
 +  // shift data must never reach the array
 +  wire access = ce & ~scan_en;
 +
-+  // the gate keeps the macro clock as deep as the register clocks, and passes an edge only after a cycle
-+  // with an access: the macro's clock pin draws its energy at every edge, and a cycle without an access
-+  // changes neither the array nor rd_out. In shift the gate's scan enable keeps the clock running
++  // the gate opens only after an access, to save the macro's clock-pin power
++  // rdata is taken only in the cycle after a read
    clock_gate u_gate (
      .clk     (clk),
 -    .enable  (1'b1),
