@@ -717,6 +717,137 @@ G16.
        views call without settings; trial t7 with the grade's settings gave
        the main build's checksum (run r21).
 
+Release 1.4
+-----------
+
+Rows M1 to M3 come from a review of the plan for release 1.4 by reading,
+against the requirements, release 1.1's RTL and routed netlist and its
+sign-off timing. Rows M4 to M10 come from a review of the RTL patch by
+reading, against the requirements, the specification and the patch, with
+RTL simulations of the testbench and of the wrappers on both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - Minor
+     - The plan put ten macros under 20 % of cycles. The bench workload's
+       two index blocks take slots 0 and 1, both in bank 0, so ``u_ikey0``
+       and ``u_iptr0`` are accessed in about 72 % of lookup cycles and the
+       other six index macros almost never. A table against the plan's
+       shares could not tell a wiring fault from the plan's error.
+     - The plan gives each macro's share: fences about 92 %, ``u_ikey0`` and
+       ``u_iptr0`` about 72 %, filters about 15 %, the other six near 0.
+     - Each macro's power before and after from sign-off's instance power
+       (``make power-kinds``), against these shares and against the clock
+       edges that the gating check counts (runs r23 and r24).
+   * - M2
+     - Minor
+     - The gating check as first worded (the clock pin toggles in exactly
+       the cycles in which the access is high) fails on a correct netlist.
+       The gate's latch takes the enable while the clock is low, so a read
+       whose ``ce_in`` is high in cycle k clocks the macro at edge k+1, when
+       ``ce_in`` is low again. At zero delay ``ce_in`` also changes in the
+       time step of the edge, and before reset has acted it is unknown.
+     - After reset has acted, at every rising ``core_clk`` edge the macro's
+       clock pin rises exactly when its ``ce_in`` was high at the falling
+       edge before.
+     - ``make check-gating`` on the ECO netlist, and ``make
+       check-gating-case`` on release 1.1's netlist and on a netlist with two
+       enables swapped (runs r23 and r24).
+   * - M3
+     - Serious
+     - Reusing release 1.1's functional ECO stage breaks the metal-only
+       claim. Its sweep removes each tie-high cell, whose only load is the
+       changed enable, its cone copy adds cells for ``ce & ~scan_en``, and it
+       removes and places the fill again, so sign-off ``frozen`` with
+       ``base_layers`` fails.
+     - A stage of its own (``flow/metal_eco.tcl``) that adds, removes and
+       moves no cell and leaves the fill, with the unloaded tie-high cells
+       kept.
+     - Sign-off ``frozen`` (base layers, clock tree, ports, pins, outline,
+       M8 and M9) and its goals of no cell added, removed, moved or resized
+       on ``ipe_power``, and ``scripts/route_changes.py`` with its bad case
+       (runs r23 and r24).
+   * - M4
+     - Minor
+     - The macro model gives unknown read data after an edge without a
+       read, and the pipelines relied on that to show a read taken late.
+       With the gated clock an idle cycle has no edge, so ``rdata`` keeps
+       the old word (9,717 of 40,000 random wrapper cycles). A later change
+       that took ``rdata`` a cycle late would pass on the old word whenever
+       no access came in between.
+     - An own check tests the rule itself: every capture of the U stage
+       follows a read edge of its macro, and takes known data.
+     - ``make check-read-capture`` on every testbench run of releases 1.1
+       and 1.4, and ``make check-read-capture-case`` on a copy whose capture
+       is a cycle late.
+   * - M5
+     - Minor
+     - The patch's comment said that a cycle without an access changes
+       neither the array nor ``rd_out``. An ungated edge without a read
+       makes ``rd_out`` unknown in both macro models. What makes the gating
+       safe is that ``rdata`` is taken only in the cycle after a read.
+     - The comment gives that reason in two short lines.
+     - The patch as committed.
+   * - M6
+     - Note
+     - The macro gates have no reset input, unlike every other gate, which
+       the synchronized reset forces open. In release 1.4 the macro clocks
+       stop during a core reset once the access registers clear. The plan
+       does not say so, and the gating check holds only after reset has
+       acted.
+     - The specification says it (Release 1.4, Reset and power-up).
+     - An RTL gate monitor on the ``core_reset`` and ``resets_random`` runs
+       at two seeds each found no mismatch. ``make check-gating`` runs the
+       workload only.
+   * - M7
+     - Note
+     - Before the synchronous reset has acted, the access is unknown, so in
+       release 1.4 the macro clock is unknown for the first three
+       ``core_clk`` edges. Both macro models ignore such an edge, and the
+       caches are invalid after reset.
+     - None needed. The specification says it (Release 1.4, Reset and
+       power-up).
+     - ``scripts/reset_x_check.sh`` on release 1.4's sources passed with 206
+       core and 23 ring samples, as on release 1.1.
+   * - M8
+     - Note
+     - The gating rule samples ``ce_in`` at the falling edge, but the latch
+       holds the value present at the rising edge. At SS an enable may
+       settle after the falling edge, so the rule as worded would be wrong
+       in a simulation with delays.
+     - The check runs at zero delay, where both give the same value. Sign-
+       off's gating setup check at SS covers the late enable.
+     - The gating setup of each enable at SS after the metal-only stage's
+       extraction, at least +371.2 ps (run r23), and sign-off ``slack`` on
+       ``ipe_power``, which times the gating checks with the rest.
+   * - M9
+     - Note
+     - The plan's shares are per cycle of the steady lookup phase. The
+       workload run also spends cycles on applies and refills, and its RTL
+       edge counts were about 78 % for the fences, 18 % and 9 % for the two
+       filters and 53 % for ``u_ikey0`` and ``u_iptr0``. A check against
+       the plan's shares would disagree with a correct netlist.
+     - Each macro's share is taken from the run that sign-off's power uses,
+       and set beside the plan's.
+     - ``make power-kinds`` and the gating check's edge counts (runs r23
+       and r24).
+   * - M10
+     - Note
+     - The requirements ask that every cell serves the function. The
+       metal-only change leaves twelve tie-high cells unloaded in the
+       hand-off netlist and GDS.
+     - Kept, because the base layers are frozen in a metal-only change, and
+       listed as a weakness of release 1.4 (specification, Release 1.4).
+     - None: a consequence of the frozen base layers.
+
 Changes from the plan
 ---------------------
 

@@ -1346,3 +1346,189 @@ passed on all three databases, and ``make signoff`` exited 0. Release 1.3
 gave the figures of run r21 again. No sign-off item was open at that run,
 so the project had no ``signoff/pending`` file, and ``tb/pending`` was not
 used.
+
+Release 1.4: macro clocks gated by their access
+-----------------------------------------------
+
+Release 1.1 spends most of its power in the twelve macros, and most of that
+in their clock pins. The abstract macro model charges 1.345 pJ at each clock
+edge whether the macro is accessed or not, and each wrapper's clock gate has
+its enable tied high, so every macro clock runs free. Release 1.4 gives each
+wrapper's gate the macro's access (``ce & ~scan_en``, the net that drives
+``ce_in``) as its enable. A macro then sees a clock edge only after a cycle
+with an access. A cycle without one leaves the array and ``rd_out`` as they
+were, and no unit reads ``rd_out`` after a cycle without a read. In ``shift``
+the gate's scan enable keeps the clock running, as before.
+
+Release 1.4 is made as a metal-only change on release 1.1's routed
+database, and it replaces release 1.1 as the 900 MHz hand-off. Release 1.1
+keeps rebuilding to its database, and release 1.3 keeps free-running macro
+clocks. The RTL change is ``eco/macro_clock_gate.patch``, which ``make
+power-src`` applies to a copy of release 1.1's patched sources under
+``build/power/src``. ``signoff/ipe_power.toml`` describes release 1.4, with
+the block's limits at 900 MHz and a power goal of 56.0 mW on the bench
+workload.
+
+Power of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Run r23 took sign-off's power and IR checks on release 1.1's routed database
+(``signoff run signoff/ipe_eco.toml --only power,ir``), and ``make
+power-kinds`` sorted its instance power by kind. The macro's fixed figure is
+the requirements' 2.5 mW (``fakeram_256x128``) or 1.0 mW
+(``fakeram7_256x32``) for an access every cycle, which sign-off adds to each
+instance. A macro that the workload never accesses (``u_ikey1`` to
+``u_ikey3``, ``u_iptr1`` to ``u_iptr3``) shows its clock pin alone, 2.419 mW
+at 900 MHz, which is 2.69 pJ a cycle.
+
+==================== ========= ==========================================================
+Kind                 Power     Note
+==================== ========= ==========================================================
+Macro fixed figure   24.00 mW  Eight 2.5 mW and four 1.0 mW macros
+Macro clock pins     29.03 mW  Twelve free-running clock pins at 2.419 mW
+Macro data pins      0.12 mW   Address, data and enable pins
+Macro leakage        1.55 mW
+Register clock tree  5.69 mW   Clock buffers, taps, leaf and skew buffers (sign-off's
+                               clock network without the gates)
+Clock gates          0.67 mW   401 gates, the twelve macro gates among them
+Registers            4.45 mW
+Hold cells           0.15 mW
+Logic                2.43 mW
+Total                68.09 mW  Sign-off's ``power_mw``
+==================== ========= ==========================================================
+
+Access shares and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench workload (third-run hits, 9.73 cycles a lookup) reads about 18
+fence words, 3 filter words, 7 index keys and 7 pointers a lookup. The two
+fence banks are therefore accessed in about 92 % of cycles and the filter
+banks in about 15 %. The workload's two index blocks take slots 0 and 1, the
+lowest invalid slots after a core reset, which both map to bank 0, so
+``u_ikey0`` and ``u_iptr0`` are accessed in about 72 % of cycles and the other
+six index macros almost never.
+
+============================== ============ ================== ====================
+Macros                         Share (plan) Clock pins, 1.1    Clock pins, 1.4
+                                                               (estimate)
+============================== ============ ================== ====================
+``u_fence0``, ``u_fence1``     92 %         4.84 mW            4.45 mW
+``u_filter0``, ``u_filter1``   15 %         4.84 mW            0.73 mW
+``u_ikey0``, ``u_iptr0``       72 %         4.84 mW            3.48 mW
+Other six index macros         0 %          14.51 mW           0.00 mW
+Total                                       29.03 mW           8.66 mW
+============================== ============ ================== ====================
+
+The estimate saves 20.4 mW, so release 1.4 should give about 47.7 mW against
+the limit of 56.0 mW. The gated clock also stops the macro clock buffers
+below each gate (a BUFx12f, and a BUFx16f for three macros) in idle cycles,
+which saves a little more. Every figure rests on the abstract macro model
+and is an estimate. The release record checks each macro's power against
+its share (design review M1).
+
+The IR drop still takes the fixed figure of every macro, an access every
+cycle, since sign-off adds it whatever the activity. With less clock power
+at the macros, release 1.4's drop should stay at or below release 1.1's
+0.91 % (run r23).
+
+The gates and their enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make metal-eco-plan`` (``flow/metal_eco.tcl`` with ``PLAN_ONLY=1``) finds
+each gate by query on release 1.1's database, from the macro's clock pin
+back through the macro clock buffer and the skew buffer, checks that the
+gate's enable is the only load of a tie-high cell, and takes the driver of
+``ce_in``. Where repair split the access net, that driver is the buffered
+copy (a rebuffer inverter or a hold buffer). The new wire runs from the
+gate's enable to the nearest pin of that net. With the connection made and
+every net estimated from placement, the gating checks stand as follows
+(run r23), beside the slack of the macro's own ``ce_in``:
+
+================ ============================ ============== ========== ============ ===========
+Macro            Access driver                New wire (um)  Gating     Gating hold  ``ce_in``
+                                                             setup, SS  at FF        setup, SS
+================ ============================ ============== ========== ============ ===========
+``u_fence0``     ``rebuffer6787`` (INVx1)     2.5            +479.0 ps  +189.5 ps    +536.9 ps
+``u_fence1``     ``rebuffer6789`` (INVx1)     3.2            +495.9 ps  +174.1 ps    +553.2 ps
+``u_filter0``    ``rebuffer6835`` (INVx1)     2.7            +463.0 ps  +199.0 ps    +513.0 ps
+``u_filter1``    ``rebuffer6785`` (INVxp67)   3.3            +392.3 ps  +226.1 ps    +444.8 ps
+``u_ikey0``      ``rebuffer6791`` (INVx2)     3.1            +540.7 ps  +172.1 ps    +584.4 ps
+``u_ikey1``      ``rebuffer2531`` (INVx1)     2.8            +445.8 ps  +177.8 ps    +496.6 ps
+``u_ikey2``      ``rebuffer2528`` (INVx1)     3.8            +483.4 ps  +165.9 ps    +526.4 ps
+``u_ikey3``      ``rebuffer2527`` (INVx1)     2.2            +424.2 ps  +189.8 ps    +473.7 ps
+``u_iptr0``      ``hold_macro10414`` (HB4)    0.6            +504.1 ps  +167.8 ps    +565.0 ps
+``u_iptr1``      ``hold10603`` (HB4)          1.4            +493.0 ps  +173.0 ps    +537.7 ps
+``u_iptr2``      ``hold10474`` (HB4)          3.1            +473.9 ps  +160.1 ps    +522.9 ps
+``u_iptr3``      ``rebuffer1929`` (INVxp67)   1.2            +534.7 ps  +147.9 ps    +579.7 ps
+================ ============================ ============== ========== ============ ===========
+
+The new wire is the distance from the enable to the nearest pin of the
+access net, since the macros' ``ce_in`` pins lie within a few microns of
+their gates. The gate's clock pin is a tap output, earlier than the macro's
+clock pin by the macro clock buffer and, for three macros, the skew buffer,
+so the gating setup check has less slack than ``ce_in`` but still most of
+the cycle. Hold at the earlier gate clock is easier than at ``ce_in``.
+
+The metal-only change
+~~~~~~~~~~~~~~~~~~~~~
+
+``make metal-eco`` runs ``flow/metal_eco.tcl`` on release 1.1's routed
+database in ``metal_eco``, a work folder of its own, and saves its database,
+DEF, netlist and extraction there. For each macro it disconnects the gate's
+enable from its tie-high cell and connects it to the access net. Only the
+24 changed nets lose their wires, and the router routes them again
+incrementally. No cell is added, removed, moved or resized, every tie-high
+cell stays in place unloaded, and the fill and the M8 and M9 grid are not
+touched. The stage stops if any cell changed. Release 1.1's functional ECO
+stage is not used, because it sweeps a cell whose only load goes (the
+tie-high cells), builds new cells for a changed cone, and removes and places
+the fill again.
+
+Only wires and vias on M1 to M7 may change. The M8 and M9 grid, the supply
+wiring below it, the pins and every cell are held. ``scripts/route_changes.py``
+compares the routed DEF with release 1.1's and fails on a changed cell, pin,
+die area or supply wire, a changed net on M8 or M9, a signal wire above M7,
+or more rerouted nets than the estimate below. If an enable missed its gating
+check, no cell could be added to mend it, so the enable could take only
+another existing net that carries the same access (the other copy of a split
+access net). Otherwise the miss would be listed.
+
+================================ ============== ==================================================
+Figure                           Estimate       Basis
+================================ ============== ==================================================
+Cells added, removed, moved,     0              The change is in wires and vias only
+resized
+Nets rerouted                    At most 60     The twelve access nets and the twelve tie-high
+                                                nets, and neighbours that the router moves to
+                                                clear its markers, up to about one for each
+                                                changed net
+Setup and hold slack             Within 5 ps    The access nets gain a few microns of wire and
+                                 of release 1.1 one pin each
+================================ ============== ==================================================
+
+Reset and power-up
+~~~~~~~~~~~~~~~~~~
+
+The macro gates have no reset input, unlike the other gates, which the
+synchronized reset holds open. During a core reset the access registers
+clear, so the macro clocks stop, which is harmless because a macro has no
+reset. Before the synchronous reset has acted, the access is unknown and
+the macro clock with it for the first three ``core_clk`` edges. Both macro
+models ignore such an edge, and every cache is invalid after reset.
+
+Verification
+~~~~~~~~~~~~
+
+The locked testbench runs unchanged on the patched RTL and, in sign-off's
+gate-level check, on the netlist of the metal-only change. Sign-off's
+equivalence check compares that netlist with the synthesized patch (``make
+power-synth``), and its ``frozen`` check compares the layout with release
+1.1's routed DEF. A gate whose enable is tied high again is equivalent in
+function, so neither the testbench nor the equivalence check can see it. The
+own gating check (``make check-gating``) shows the gating instead: in a
+gate-level simulation of the bench workload on the ECO netlist, after reset
+has acted, each macro's clock pin rises at a ``core_clk`` edge exactly when
+that macro's ``ce_in`` was high at the falling edge before it, since the
+gate's latch takes the enable while the clock is low. The check must fail on
+release 1.1's netlist and on a netlist whose gates take each other's access
+(``make check-gating-case``).
