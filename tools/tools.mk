@@ -22,3 +22,6 @@ FOUR_STATE_SIM = $(PROJECT_DIR)/tools/sim_four_state.sh
 # the router stamps the first line of each file that it writes with this, its name and its build; the
 # committed views carry the project's own header in its place (scripts/view_header.py)
 VIEW_STAMP = generated-by:
+
+# zero-delay four-state simulation of a netlist bench: $(NETLIST_SIM) WORK_DIR TOPS FILE_LIST [PLUSARGS]
+NETLIST_SIM = $(PROJECT_DIR)/tools/netlist_sim.sh
