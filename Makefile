@@ -150,4 +150,5 @@ handoff: views
 include flow/backend.mk
 include flow/function_eco.mk
 include flow/power_eco.mk
+include flow/gating.mk
 include flow/grade.mk

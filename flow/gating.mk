@@ -1,15 +1,5 @@
-# The own gating check of the macro clock gates (release 1.4: each gate's ENA takes its macro's access net).
-# Included by the Makefile after flow/function_eco.mk, whose patched copy (eco-src) gives the testbench.
-#
-#   check-gating         the check on GATING_NETLIST, which must pass
-#   check-gating-case    the check must fail on release 1.1's netlist (every macro clock free) and on a copy
-#                        of GATING_NETLIST whose gates of GATING_SWAP take each other's access
-#   check-gating-unjudged  a missing netlist, a simulator crash, a time-out and a run that never sees reset act
-#                        must each fail
-#   gating-standin       a stand-in for the ECO's netlist until it exists: release 1.1's, each gate's ENA moved
-#                        from its tie-high cell to its macro's ce_in net
-#
-# The logs are in GATING_WORK. The check needs no layout of its own; it reads the netlists only.
+# the own gating check of release 1.4: on the workload, each macro clock rises exactly after a cycle whose
+# ce_in was high. the testbench and macro models are release 1.4's copy, which are release 1.1's
 
 GATING_NETLIST      ?= $(FLOW_WORK)/results/asap7/$(TOP)/metal_eco/6_final.v
 GATING_BASE_NETLIST ?= $(FLOW_WORK)/results/asap7/$(TOP)/function_eco/6_final.v
@@ -21,19 +11,19 @@ GATING_TIME_LIMIT   ?= 900
 # rises and the second's gives extra ones
 GATING_SWAP         ?= u_ikey0 u_iptr1
 
-CHECK_GATING = python3 scripts/check_gating.py --source $(ECO_SRC) --root $(PROJECT_DIR) --libs $(SLOW_LIBS) \
+CHECK_GATING = python3 scripts/check_gating.py --source $(POWER_SRC) --root $(PROJECT_DIR) --libs $(SLOW_LIBS) \
                  --time-limit $(GATING_TIME_LIMIT)
 # a FAIL line for a macro with wrong edges: $(call gating_wrong,MACRO,MISSING,EXTRA), each a regular expression
 gating_wrong = '^FAIL gating $(1): [0-9]+ of [0-9]+ checked edges wrong, $(2) missing, $(3) extra, '
 
 .PHONY: check-gating check-gating-case check-gating-unjudged gating-standin
 
-check-gating: eco-src scripts/check_gating.py
+check-gating: power-src scripts/check_gating.py
 	mkdir -p $(GATING_WORK)
 	$(CHECK_GATING) --simulator $(GATING_SIM) --netlist $(GATING_NETLIST) --work $(GATING_WORK)/check \
 	  > $(GATING_WORK)/check.log 2>&1; status=$$?; cat $(GATING_WORK)/check.log; exit $$status
 
-check-gating-case: eco-src scripts/check_gating.py scripts/gating_netlist.py
+check-gating-case: power-src scripts/check_gating.py scripts/gating_netlist.py
 	mkdir -p $(GATING_WORK)/case_swap
 	! $(CHECK_GATING) --simulator $(GATING_SIM) --netlist $(GATING_BASE_NETLIST) --work $(GATING_WORK)/case_free \
 	  > $(GATING_WORK)/case_free.log 2>&1
@@ -49,7 +39,7 @@ check-gating-case: eco-src scripts/check_gating.py scripts/gating_netlist.py
 	tail -n 1 $(GATING_WORK)/case_swap.log | grep '^FAIL gating: '
 
 # each case that can't be judged fails, with its own line
-check-gating-unjudged: eco-src scripts/check_gating.py
+check-gating-unjudged: power-src scripts/check_gating.py
 	mkdir -p $(GATING_WORK)/unjudged
 	! $(CHECK_GATING) --simulator $(GATING_SIM) --netlist $(GATING_WORK)/unjudged/no_such_netlist.v \
 	  --work $(GATING_WORK)/unjudged/missing > $(GATING_WORK)/unjudged/missing.log 2>&1
