@@ -450,14 +450,15 @@ hold-margins:
 	  || { cat $(MARGIN_WORK)/hold_margins.rpt; exit 1; }
 	cat $(MARGIN_WORK)/hold_margins.rpt
 
-# from a clean checkout to GDS and the views of the three releases, then the sign-off command on release 1.0,
-# release 1.1 and release 1.3 (the grade), each followed by the own checks of its database; the checks that need no layout
-# run beside them (independent-checks). SIGNOFF_ARGS passes options such as -j 8 --record
+# from a clean checkout to GDS and the views of the four releases, then the sign-off command on release 1.0,
+# release 1.1, release 1.4 and release 1.3 (the grade), each followed by the own checks of its database; the checks
+# that need no layout run beside them (independent-checks). SIGNOFF_ARGS passes options such as -j 8 --record
 SIGNOFF_ARGS ?=
 INDEPENDENT_LOG = $(PROJECT_DIR)/build/independent_checks.log
 signoff:
 	$(MAKE) ci-flow
 	$(MAKE) cts grt route finish eco views eco-src function-eco eco-views
+	$(MAKE) power-src power-synth metal-eco power-views
 	$(MAKE) grade-flow grade-views
 	rm -f $(INDEPENDENT_LOG) $(INDEPENDENT_LOG).rc
 	status=0; \
@@ -466,6 +467,8 @@ signoff:
 	$(MAKE) checks || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	signoff run $(POWER_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) power-checks power-kinds check-gating check-gating-case check-gating-unjudged || status=1; \
 	signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) grade-checks || status=1; \
 	wait; cat $(INDEPENDENT_LOG); \

@@ -29,6 +29,10 @@ step "release 1.1: sign-off lock, design and bench on the patched copy" \
 step "release 1.3: the grade's copy" make grade-src
 step "release 1.3: sign-off lock and design at 1.0 ns" \
   signoff run signoff/ipe_1ghz.toml --only lock,design -j "$threads" --out build/signoff/ci-1ghz-function
+step "release 1.4: the patched copy" make power-src
+step "release 1.4: sign-off lock, design and bench on the patched copy" \
+  signoff run signoff/ipe_power.toml --only lock,design,bench -j "$threads" --out build/signoff/ci-power-function
+step "release 1.4: wiring and power checks reject their bad cases" make route-changes-case power-kinds-case
 step "four-state reset check and its bad input" make reset-x
 step "release 1.1: four-state reset check and its bad inputs" make eco-reset-x
 step "release 1.1: the mutant harness rejects an inert mutant" make eco-mutants-case
