@@ -525,6 +525,20 @@ contents. The chip must place the real memories' layout under the macro names
 and check that their pins, size and timing match the abstract views. Every
 figure that depends on the macros' timing or power is an estimate until then.
 
+Macro clocks gated, release 1.4
+-------------------------------
+
+Release 1.4 takes the place of release 1.1 at 900 MHz. Its function, ports,
+pins, outline, cells, placement and M8 and M9 supply straps are those of
+release 1.1, and only wires and vias on M1 to M7 differ, so the chip
+floorplan takes it without change. Each macro's clock now stops in a cycle
+without an access, which brings the block's power on the bench workload from
+68.1 to 45.7 mW (specification, Release 1.4). Its hand-off views stand in
+``views/power/`` and are built by ``make power-views`` into
+``build/power/views``, with sign-off's extractor and the SDC's reference
+registers picked after the parasitics, as for release 1.3. The scan chains
+are release 1.1's, and in ``shift`` every macro clock runs as before.
+
 The 1,000 MHz grade, release 1.3
 --------------------------------
 
@@ -633,18 +647,21 @@ The test command is ``make ci``. It runs, in order:
    command on its lock, design description and testbench
 3. the grade's copy (``make grade-src``), with the sign-off command on its
    lock and design description at 1.0 ns
-4. the four-state reset check of both releases, with their failing inputs
-5. the failing inputs of the two mutant harnesses of release 1.1
-6. bench run ``random`` at seed 3 in the four-state simulator over eight
+4. the patched copy of release 1.4 (``make power-src``), with the sign-off
+   command on its lock, design description and testbench, and the failing
+   cases of the wiring and power reports
+5. the four-state reset check of both releases, with their failing inputs
+6. the failing inputs of the two mutant harnesses of release 1.1
+7. bench run ``random`` at seed 3 in the four-state simulator over eight
    scheduling seeds, with its failing input
-7. synthesis, floorplan and placement
-8. the floorplan and scan target check and its failing case
-9. the failing cases of the layout checks (``make check-cases``)
-10. equivalence of the placed netlist with the RTL
-11. the early sign-off of the constraints and taps on the placed design
-12. the clock tree stage, with the sign-off equivalence check of its
+8. synthesis, floorplan and placement
+9. the floorplan and scan target check and its failing case
+10. the failing cases of the layout checks (``make check-cases``)
+11. equivalence of the placed netlist with the RTL
+12. the early sign-off of the constraints and taps on the placed design
+13. the clock tree stage, with the sign-off equivalence check of its
     netlist, where the clock gate copies first appear
-13. the grade's synthesis, floorplan and placement, with the early sign-off
+14. the grade's synthesis, floorplan and placement, with the early sign-off
     on them (``make grade-early``)
 
 It ends with a line ``ci: N passed, N failed``. CI leaves out the tree,
@@ -655,13 +672,14 @@ signoff`` and the targets below run.
 
 ``make signoff`` rebuilds release 1.0 from a clean checkout to GDS and its
 hand-off views, then release 1.1 (``eco-src``, ``function-eco``,
-``eco-views``), then release 1.3 (``grade-flow``, ``grade-views``). It runs
-the whole sign-off on ``signoff/ipe.toml``, on ``signoff/ipe_eco.toml`` and
-on ``signoff/ipe_1ghz.toml``. ``SIGNOFF_ARGS`` passes options to all three
-(``-j 8``, ``--release`` for the release bars, ``--record`` to renew
-``runs/signoff.csv``). Each sign-off is followed by the project's own checks
-of its database (``make checks``, ``make eco-checks`` and ``make
-grade-checks``):
+``eco-views``), release 1.4 (``power-src``, ``power-synth``, ``metal-eco``,
+``power-views``) and release 1.3 (``grade-flow``, ``grade-views``). It runs
+the whole sign-off on ``signoff/ipe.toml``, ``signoff/ipe_eco.toml``,
+``signoff/ipe_power.toml`` and ``signoff/ipe_1ghz.toml``. ``SIGNOFF_ARGS``
+passes options to all four (``-j 8``, ``--release`` for the release bars,
+``--record`` to renew ``runs/signoff.csv``). Each sign-off is followed by the
+project's own checks of its database (``make checks``, ``make eco-checks``,
+``make power-checks`` and ``make grade-checks``):
 
 * skew and insertion by sink group, insertion by stage and the slew of every
   clock net
@@ -672,7 +690,12 @@ grade-checks``):
 * the scan-shift simulation
 * the Liberty views against flat timing, and the hand-off SPEF against
   sign-off's
-* for release 1.3, the views against its period (``make view-period``)
+* the slow view against the period (``make view-period``)
+
+After release 1.4's checks come its power by kind against release 1.1's
+(``make power-kinds``) and the gating check on its netlist with the check's
+failing inputs (``make check-gating``, ``check-gating-case`` and
+``check-gating-unjudged``).
 
 Beside them it runs ``make independent-checks``, with its log in
 ``build/independent_checks.log``:
@@ -725,6 +748,26 @@ Target                          Use
 ``eco-update-views``            Release 1.1: copies its abstract and Liberty views into
                                 ``views/eco/``
 ``eco-checks``                  Release 1.1: the own checks of its database
+``power-src``                   Release 1.4: release 1.1's patched copy with
+                                ``eco/macro_clock_gate.patch``
+``power-synth``                 Release 1.4: synthesis of its copy, which sign-off's
+                                equivalence check compares with the layout
+``metal-eco-plan``              Release 1.4: each macro's gate, tie-high cell and access net,
+                                and the enable's gating slack before routing
+``metal-eco``                   Release 1.4: the metal-only change on release 1.1's routed
+                                database, with the wiring report against it
+``power-views``,                Release 1.4: its views, and a copy of its abstract and
+``power-update-views``          Liberty views into ``views/power/``
+``power-checks``                Release 1.4: the own checks of its database
+``power-kinds``                 Power by kind of releases 1.1 and 1.4 from their sign-off
+                                folders, with each macro's clock-pin share
+``check-gating``                The gating check on ``GATING_NETLIST``, by default release
+                                1.4's netlist
+``check-gating-case``,          The gating check's failing inputs: release 1.1's netlist, two
+``check-gating-unjudged``       gates swapped, and a missing netlist, a crash, a time-out and
+                                a reset never seen
+``route-changes-case``,         The failing cases of the wiring and power reports
+``power-kinds-case``
 ``grade-src``                   The grade's copy of release 1.1's patched sources
 ``grade-pins``                  The grade's pin table from release 1.1's routed DEF
 ``grade-place``, ``grade-grt``, The grade's flow to placement, to global route, and to
