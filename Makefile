@@ -151,4 +151,5 @@ include flow/backend.mk
 include flow/function_eco.mk
 include flow/power_eco.mk
 include flow/gating.mk
+include flow/read_capture.mk
 include flow/grade.mk

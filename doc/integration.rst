@@ -768,6 +768,15 @@ Target                          Use
                                 a reset never seen
 ``route-changes-case``,         The failing cases of the wiring and power reports
 ``power-kinds-case``
+``check-read-capture``          Every bench run on the sources of releases 1.4 and 1.1, with a
+                                monitor in each bank pipeline: a U capture must follow a read
+                                edge of its macro, and of its pointer macro, in the cycle
+                                before, with known read data. It prints captures and faults
+                                by pipeline
+``check-read-capture-case``     The read capture check on two copies of release 1.4, with the
+                                U capture one cycle late and with an extra capture after each
+                                one. Both must fail on the monitor's line, and the second with
+                                every bench run passing
 ``grade-src``                   The grade's copy of release 1.1's patched sources
 ``grade-pins``                  The grade's pin table from release 1.1's routed DEF
 ``grade-place``, ``grade-grt``, The grade's flow to placement, to global route, and to
@@ -816,6 +825,12 @@ under that release. The others are these.
 * Run ``directed`` cannot give a stray beat to fetch IDs 0 and 7, so the same
   mutant on those entries would survive, and its fence clamp case is reached
   only through fences kept across a core reset.
+* The read capture monitor is bound by the testbench's instance paths, and
+  the pairs of pipeline and macro are listed by hand. A pipeline or macro
+  left out of the list fails the check, while a pair that names the wrong
+  macro is seen only as far as the two macros are read in different cycles.
+  Only the rising edge of ``u_clk`` counts as a capture, and cycles in scan
+  shift are not judged.
 * The failing input of ``make bench-four-state`` fails only at scheduling
   seeds 2 and 6, so a change to the bench may hide the race it stands for.
 * The testbench of release 1.1 takes about 37 s in sign-off's bench check,
