@@ -16,7 +16,8 @@ EQUIV_RUN = $(PROJECT_DIR)/tools/equiv.sh
 
 export SYNTH PNR_EXE SIM EQUIV
 
-# four-state simulation of a file list: $(FOUR_STATE_SIM) FILE_LIST TOP [PLUSARGS]
+# four-state simulation of a file list: $(FOUR_STATE_SIM) FILE_LIST TOP [PLUSARGS], with SEED and SIM_THREADS
+# from the environment
 FOUR_STATE_SIM = $(PROJECT_DIR)/tools/sim_four_state.sh
 
 # the router stamps the first line of each file that it writes with this, its name and its build; the
