@@ -648,8 +648,9 @@ The test command is ``make ci``. It runs, in order:
 3. the grade's copy (``make grade-src``), with the sign-off command on its
    lock and design description at 1.0 ns
 4. the patched copy of release 1.4 (``make power-src``), with the sign-off
-   command on its lock, design description and testbench, and the failing
-   cases of the wiring and power reports
+   command on its lock, design description and testbench, the failing
+   cases of the wiring and power reports, and the read capture check on
+   releases 1.4 and 1.1 with its failing cases
 5. the four-state reset check of both releases, with their failing inputs
 6. the failing inputs of the two mutant harnesses of release 1.1
 7. bench run ``random`` at seed 3 in the four-state simulator over eight
@@ -710,6 +711,8 @@ Beside them it runs ``make independent-checks``, with its log in
   release 1.1 (``make mutant-replay``), with its failing input
 * the hold-margin measuring run on the grade's flow (``make
   grade-hold-margins``)
+* the read capture check of releases 1.4 and 1.1 with its failing cases
+  (``make check-read-capture``)
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off runs that
 recorded them: run r08 for ``ipe``, which runs r09 and r10 reproduced within

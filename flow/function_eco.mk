@@ -98,7 +98,7 @@ ECO_SIGNOFF_CONFIG = signoff/ipe_eco.toml
 
 # checks that need none of the signed-off layouts (the grade's hold-margin run lays out its own), with a tally line
 INDEPENDENT_CHECKS = tech-check grade-hold-margins bench-four-state eco-reset-x eco-mutants eco-mutants-case eco-mutants-proof \
-                     mutant-replay mutant-replay-case
+                     mutant-replay mutant-replay-case check-read-capture check-read-capture-case
 independent-checks:
 	@passed=0; failed=0; \
 	for check in $(INDEPENDENT_CHECKS); do \
