@@ -41,3 +41,17 @@ ipe_eco,setup_slack_ns,0.05489
 ipe_eco,synth_cells,47333
 ipe_eco,timed_endpoints,46444
 ipe_eco,wire_length_um,654705
+ipe_power,bench_cycles_per_lookup,9.73
+ipe_power,cell_area_um2,8216.15
+ipe_power,core_area_um2,40413.3
+ipe_power,die_area_um2,42216.8
+ipe_power,excepted_endpoints,524
+ipe_power,exceptions,11
+ipe_power,hold_slack_ns,0.013365
+ipe_power,max_delays_ns,1.611
+ipe_power,period_ns,1.111
+ipe_power,power_mw,45.723
+ipe_power,setup_slack_ns,0.05489
+ipe_power,synth_cells,47333
+ipe_power,timed_endpoints,45208
+ipe_power,wire_length_um,654571
