@@ -1532,3 +1532,80 @@ that macro's ``ce_in`` was high at the falling edge before it, since the
 gate's latch takes the enable while the clock is low. The check must fail on
 release 1.1's netlist and on a netlist whose gates take each other's access
 (``make check-gating-case``).
+
+Results
+~~~~~~~
+
+Run r23 made the change (``make metal-eco``) and signed it off
+(``signoff run signoff/ipe_power.toml -j 8 --record``), which ended in
+``SIGNOFF PASS ipe_power: 30 passed``. The stage rerouted 31 nets: the
+twelve access nets with their new wires, the twelve tie-high nets, which lost
+theirs, and seven neighbours, with no router marker. Signal wire fell by
+134.2 um in all, on M2 to M7 only.
+
+====================================== ============== ============== ==============
+Figure                                 Release 1.1    Release 1.4    Limit
+====================================== ============== ============== ==============
+Power on the bench workload            68.09 mW       45.72 mW       56.0 mW
+Macro clock pins                       29.03 mW       6.90 mW
+Register clock tree and gates          6.36 mW        6.18 mW
+Setup slack at SS                      +54.9 ps       +54.9 ps       0 ps
+Hold slack at FF                       +13.4 ps       +13.4 ps       0 ps
+Gating setup at SS, worst              (no gating)    +371.2 ps      0 ps
+Gating hold at FF, worst               (no gating)    +152.2 ps      0 ps
+Static IR drop, worse rail             0.91 %         0.90 %         2 %
+Cells added, removed, moved, resized   175, 14, 0, 0  0, 0, 0, 0     0 each (1.4)
+Nets rerouted                          338            31             60 (1.4)
+====================================== ============== ============== ==============
+
+Release 1.1's power and IR drop are those of run r23's sign-off power and IR
+checks on its database, and its slack and ECO figures those of run r10. The gating
+slacks are the metal-only stage's timing after its own extraction. Sign-off
+times the gating checks with the rest and passes them.
+
+Each macro's clock-pin power, as ``make power-kinds`` derives it from
+sign-off's instance power, and the share of workload cycles that clocked it
+in the gating check (``make check-gating``, 21,128 cycles after reset):
+
+=============================== ============ ============== ================= ===================
+Macro                           Plan's share Gating check   Clock pin, 1.4    Share from power
+=============================== ============ ============== ================= ===================
+``u_fence0``, ``u_fence1``      92 %         78.2 % each    1.90 mW each      78.5 % each
+``u_filter0``                   15 %         18.5 %         0.57 mW           23.6 %
+``u_filter1``                   15 %         9.2 %          0.09 mW           3.9 %
+``u_ikey0``, ``u_iptr0``        72 %         53.4 % each    1.22 mW each      50.4 % each
+Other six index macros          0 %          0 %            0.00 mW           0 %
+=============================== ============ ============== ================= ===================
+
+The plan's shares hold for the steady stream of lookups. The workload also
+spends its first 3,500 cycles or so on reset, the run install over the ring
+and the first refills, with few accesses, so every share over the whole run
+is lower (design review M9), and the saving of 22.4 mW is larger than the
+estimate of 20.4 mW. The workload's filter reads fall unevenly on the two
+filter banks, twice as often on ``u_filter0`` in the gating check. The shares
+derived from power differ from the gating check's by up to 5 points on the
+filters and 3 points on ``u_ikey0``, while their sum agrees. Sign-off's
+activity run starts from its own random state, which may place the workload's
+filter partitions otherwise, but that cause was not traced. No macro is
+clocked in a cycle without an access, and the six unused index macros draw
+no clock power at all (design review M1).
+
+``make power-checks`` passed every own check on release 1.4's database:
+skew 55.7 ps, insertion 335.4 ps and the worst clock net at 54.2 ps at SS,
+an SLVT share of 3.6 %, the Liberty views within 0.35 ps at SS and 0.37 ps
+at FF, the hand-off SPEF equal to sign-off's, and a slow view period of
+1,056.17 ps against 1,111 ps. The stage margins do not apply, because the
+change has no tree-stage or global-route database of its own. The views
+take sign-off's extraction, so the insertion reads 335.4 ps against 333.7 ps
+for release 1.1 with the router's extraction.
+
+Weaknesses of release 1.4:
+
+* The twelve tie-high cells stay in the layout with nothing to drive,
+  against the requirement that every cell serves the function, because a
+  metal-only change keeps the base layers (design review M10).
+* The gating check runs the workload at zero delay only, samples ``ce_in``
+  at the falling edge (design review M8), and never drives ``scan_en``, so
+  the gate's scan enable is not exercised in it.
+* Every power figure rests on the abstract macro model, and the IR drop
+  still takes each macro's fixed figure for an access every cycle.
