@@ -717,7 +717,7 @@ Beside them it runs ``make independent-checks``, with its log in
 ``runs/signoff.csv`` holds the figures of the last whole sign-off runs that
 recorded them: run r08 for ``ipe``, which runs r09 and r10 reproduced within
 the record check's 2 %, the development run of ``ipe_eco`` that run r10
-reproduced, and run r21 for ``ipe_1ghz``.
+reproduced, run r21 for ``ipe_1ghz`` and run r23 for ``ipe_power``.
 
 The other targets are described where the Makefile, ``flow/backend.mk``,
 ``flow/function_eco.mk`` or ``flow/grade.mk`` defines them.

@@ -1538,7 +1538,9 @@ Results
 
 Run r23 made the change (``make metal-eco``) and signed it off
 (``signoff run signoff/ipe_power.toml -j 8 --record``), which ended in
-``SIGNOFF PASS ipe_power: 30 passed``. The stage rerouted 31 nets: the
+``SIGNOFF PASS ipe_power: 30 passed``. The release run r24 rebuilt it from a clean
+checkout of commit 90d4717 and gave ``SIGNOFF PASS`` with the same figures
+under the release bars. The stage rerouted 31 nets: the
 twelve access nets with their new wires, the twelve tie-high nets, which lost
 theirs, and seven neighbours, with no router marker. Signal wire fell by
 134.2 um in all, on M2 to M7 only.

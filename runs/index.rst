@@ -35,6 +35,7 @@ r20   7303263      1 GHz, trials t5 to t8       n/a        +35.8 own 0       +13
 r21   fbf418c      1 GHz, whole sign-off        58,560     +55.9     0       +12.5  n/a      0     8,294             Grade runs r17 to r21
 r22   bd3a4e1      make signoff --release, 3    58,560     +55.9     0       +12.5  n/a      0     8,294             Release 1.3
 r23   4cfd3df      Release 1.4, whole sign-off  56,586     +54.9     0       +13.4  n/a      0     8,216             Runs r23 and r24: release 1.4
+r24   90d4717      make signoff --release, 4    56,586     +54.9     0       +13.4  n/a      0     8,216             Runs r23 and r24: release 1.4
 ===== ============ ============================ ========== ========= ======= ====== ======== ===== ================= ============================
 
 "Placed" counts standard cells after placement, without taps and macros.
@@ -60,3 +61,5 @@ releases 1.0 and 1.1, rebuilt in the same run, gave the rows of r09 and r10
 again.
 Rows r23 and r24 give release 1.4, the metal-only change on release 1.1's
 routed database, and share the record "Runs r23 and r24: release 1.4".
+Releases 1.0, 1.1 and 1.3, rebuilt in run r24, gave the rows of r09, r10
+and r21 again.

@@ -129,3 +129,36 @@ simulation, so the cause of that split is not known.
 
 Not run: a gate-level simulation with delays, the gating check with
 ``scan_en`` driven, and chip-level flat timing.
+
+r24: the release run
+--------------------
+
+Run r24 built releases 1.0, 1.1, 1.4 and 1.3 with ``make signoff NUM_CORES=8
+SIGNOFF_ARGS="-j 8 --release"`` from a clean clone of commit 90d4717, with
+an empty HOME, in 5,029 s, and ``make signoff`` exited 0. The sign-off
+command ended::
+
+    SIGNOFF PASS ipe: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ipe_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS ipe_power: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS ipe_1ghz: 31 passed; not applicable: antenna, levels, faults
+
+No configuration has a row in ``tb/pending`` or ``signoff/pending``, so all
+four ran under the release bars, and ``record`` passed on each (16 of 16
+items), on ``ipe_power`` against run r23's rows. The own checks passed on
+all four databases, with the stage margins on releases 1.0 and 1.3 only.
+After release 1.4's checks, ``make power-kinds`` gave run r23's table again
+(68.091 and 45.723 mW), and the gating check passed on the ECO netlist and
+failed as it must on release 1.1's netlist, on two swapped enables and on
+each input that cannot be judged. The independent checks passed, 11 of 11,
+the read capture check on releases 1.4 and 1.1 and its cases among them.
+
+The routed DEFs, after the move of the tree and hold procs::
+
+    d13516700bf3007502708841b4fa000b  release 1.0 (md5, as in run r23 after the move)
+    117397fdd302d2ed08343d241e99269a80073128c26b1faea2751b3fe842886d  release 1.1 (sha256, as before the move)
+    fc6ae042634b8d315028e9686f6ab9cbdea6c8ccb918adb15bc76a7b597b0897  release 1.4 (sha256, as in run r23)
+    8299228bbd820a8b6fbc499b9f80a9c7  release 1.3 (md5, as in run r21)
+
+Release 1.4 gave the figures of run r23, and releases 1.0, 1.1 and 1.3 those
+of runs r09, r10 and r21.
