@@ -773,8 +773,11 @@ The ECO
 Release 1.1 leaves ``rtl/``, ``tb/``, ``constraints/`` and the base flow as
 they are. The RTL change, its constraint change and the testbench change are
 patches in ``eco/``, which ``make eco-src`` applies to a copy under
-``build/eco/src``, described by ``signoff/ipe_eco.toml``. The ECO stage
-(``make function-eco``, ``flow/function_eco.tcl``)
+``build/eco/src``, described by ``signoff/ipe_eco.toml``. The copy's design
+description is the base's, with every file under ``rtl/``, ``tb/``,
+``constraints/`` and ``sim/`` named in the copy. Writing it fails on a key of
+the base description that cannot be carried over and on a named file that the
+copy lacks. The ECO stage (``make function-eco``, ``flow/function_eco.tcl``)
 synthesizes the patched RTL and compares its registers with the routed
 database by name. Registers whose fan-in cone changed, and new registers,
 take their cone from the new netlist. Every other cell and net is left where
@@ -785,6 +788,16 @@ commit c963a3f, and the outline is fixed at 254.124 x 159.030 um. After
 commit a22228f the documents, the run records and ``make views``, which
 builds the views of both releases, changed, and no input of either layout
 did.
+
+The change is found by endpoint, where an endpoint is a flip-flop's data
+input, a clock gate's enable or a macro input. Synthesis maps unchanged logic
+differently from run to run, so each endpoint's function of the flip-flop
+outputs, macro outputs and ports is compared by simulating both synthesized
+netlists on the same 4,096 random values. An endpoint whose function differs
+or that reads a new register takes its cone from the new netlist, and so does
+every endpoint of a new register. Random values can only show a difference,
+so sign-off's equivalence check proves the final layout against the patched
+RTL's netlist afterwards.
 
 The five new flip-flops are scan flip-flops. ``install_seen`` runs on the
 core clock and is stitched into a core chain beside ``apply_seen``, the
@@ -925,8 +938,10 @@ found.
 The release 1.0 flow places the pins after global placement, so a second
 implementation would move them. The grade's floorplan therefore places
 every signal pin from a table written from release 1.1's routed DEF
-(``make grade-pins``). The first run at 1.0 ns, r12, left the pins to the
-placer and moved 570 of them.
+(``make grade-pins``), with each pin's layer, centre and size. The supply pins
+are left to the power grid. The table is not written when a pin cannot be
+read or has more than one shape, or when the DEF has no signal pins. The first
+run at 1.0 ns, r12, left the pins to the placer and moved 570 of them.
 
 Where the slack went
 ~~~~~~~~~~~~~~~~~~~~
@@ -1156,7 +1171,11 @@ Run r17 took the present grade flow (commit ae7589d, release 1.2's flow and
 settings) at the new budgets to placement and global route. The table gives
 the worst path of each class (``make grade-path-classes`` with a 200 ps
 limit). At placement the clocks are ideal. At global route the tree is built
-and the hold cells are in.
+and the hold cells are in. The classes are register to register by the pair
+of units, macro read and write, input and output ports by interface, and
+clock gate enables, each with its paths, its failing paths and its worst
+slack. A stage with no path within the limit is reported as such, and a table
+with a wrong header or a line that cannot be read fails the target.
 
 =============================== ====================== ================================= =====================================
 Class                           Placement, paths       Global route, paths within 200 ps Worst path at global route
@@ -1181,6 +1200,12 @@ Every class other than the AXI inputs keeps more than the 20 ps stage margin
 at global route. The clock class is judged by sign-off's clocks check, which
 run r15 failed on seven register clock pins at 69 to 110 ps of slew at TT
 (design review G10).
+
+``make grade-stage-report`` gives the path classes of one stage with the hold
+cells and capture clocks of the worst core-clock input paths, and the clock
+figures against their targets. A missed target is reported and does not fail
+the report. A table that is missing, empty where it must have rows, or has a
+line that cannot be read does fail it.
 
 For the 100 worst paths of each input class at global route, r17 gives the
 following. Delays are per hold cell (HB4xp67). The capture clock is the

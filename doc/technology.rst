@@ -30,8 +30,9 @@ upward (DRT-0255 on the clock nets), so it cannot stand in.
 ``make tech-check``, part of ``make signoff``, runs ``make tech`` from an
 empty work folder into ``build/tech-check`` (about seven minutes) and compares
 every file with ``tech/`` byte for byte (``scripts/check_tech.py``). A file
-that is edited by hand, added or left out fails it; ``make check-cases``
-shows the comparison failing on a hand-edited global-route hold margin
+that is edited by hand, added or left out fails it, and so does an empty or
+missing folder on either side. ``make check-cases`` shows the comparison
+failing on a hand-edited global-route hold margin
 (``tests/cases/tech_hand_edit.sed``). In run r09 the generated set-up equalled
 the committed one.
 

@@ -1,12 +1,6 @@
 #!/usr/bin/env python3
-"""Own check of the block's Liberty views against flat timing of the routed block.
-
-wrapper: writes a top module that holds the block as one cell, from the port list of the netlist view.
-compare: reads the port tables that flow/liberty_check.tcl wrote, one from flat timing and one from the
-Liberty view at each corner, and compares every port's setup and hold slack and its latest and earliest
-clock-to-output arrival. It fails when any figure differs by more than the tolerance, when a port has a
-figure on one side and none on the other, or when a table is missing or has a line it cannot read.
-"""
+"""Liberty views of the block against flat timing of the routed block: writes the wrapper top, and compares the
+port tables of the two sides."""
 import argparse
 import csv
 import re

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""The committed technology set-up equals the one that make tech generated from an empty work folder.
-
-Every file of either folder must be in the other with the same bytes; a difference prints the file and
-its first differing lines. An empty or missing folder fails.
-"""
+"""Compares the committed technology set-up with the one that make tech generated from an empty work folder."""
 import argparse
 import difflib
 import sys

@@ -1,8 +1,5 @@
 #!/bin/bash
-# Mutants of the install-bit ECO: each patch in tests/cases/eco_mutants must be caught by a run of the
-# patched bench, built as the sign-off bench step builds it, or proved equivalent by the NAME.sby beside
-# it. A mutant that survives without a passing proof, an undecided proof or a failing base run fails.
-#
+# mutants of the install-bit ECO, each caught by a bench run of its patched copy or proved equivalent
 # usage: eco_mutants.sh [--cases DIR] [--only NAME]
 #        eco_mutants.sh --proof NAME [--with PATCH]
 set -u

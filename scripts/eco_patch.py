@@ -1,12 +1,6 @@
 #!/usr/bin/env python3
-"""Compares two synthesized netlists of one design register by register and writes what a functional ECO
-must carry into the routed database, as Tcl data for flow/function_eco.tcl.
-
-An endpoint is a data input of a flip-flop, a clock gate's enable or a macro input. Its function of the
-flip-flop outputs, macro outputs and ports is compared by simulating both netlists on the same random
-values, since synthesis maps unchanged logic differently from run to run. An endpoint whose function
-differs or reads a new register, and every endpoint of a new register, gets the new netlist's cone. Random values can only show a
-difference, so the final netlist is proved against the new one afterwards."""
+"""Compares two synthesized netlists of one design endpoint by endpoint and writes the cones that a functional
+ECO must carry into the routed database, as Tcl data for flow/function_eco.tcl."""
 import argparse
 import gzip
 import random

@@ -1,10 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the design description of the patched copy of release 1.1: the base's design.json with every
-project file that the copy holds (rtl/, tb/, constraints/, sim/) named under the copy's folder.
-
-With --clock PORT=NS, a clock's period and target are set to NS (a speed grade of the same sources).
-
-Fails on a key that it does not know how to carry over, and on a named file that the copy lacks."""
+"""Writes the design description of a patched copy of release 1.1, the base's design.json with every copied
+project file named under the copy's folder."""
 import argparse
 import json
 import os

@@ -1,10 +1,6 @@
 #!/usr/bin/env python3
-"""Print the H3 hash matrix rows used by the request unit and the reference model.
-
-Row i is a 128-bit mask; hash bit i is the parity of (key & row i).
-The rows come from splitmix64 seeded with 0x4950455f48330001, two words per row,
-high word first.  Output formats: --verilog (localparam lines) or --rst (table rows).
-"""
+"""Prints the H3 hash rows of the request unit and the reference model, as Verilog localparams (--verilog) or as
+rows of an RST list table (--rst)."""
 import sys
 
 MASK = (1 << 64) - 1

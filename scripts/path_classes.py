@@ -1,8 +1,6 @@
 #!/usr/bin/env python3
-"""Sorts the worst setup path of each endpoint (flow/path_classes.tcl) into classes: register to register by
-the pair of units, macro read and write, input and output ports by interface, and clock gate enables. Prints
-the count and the worst slack of each class, worst first, with the count of failing paths beside it. A table
-with no path says so. Fails on a wrong header or a line it cannot read."""
+"""Sorts the worst setup path of each endpoint (flow/path_classes.tcl) into classes, and prints the count, the
+failing paths and the worst slack of each class."""
 import argparse
 import csv
 import sys

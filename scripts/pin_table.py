@@ -1,8 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the signal pins of a routed DEF as place_pin commands, one a pin with its layer, centre and size, so
-that a later implementation on the same outline puts every pin exactly where the DEF has it. Supply pins are
-left out (the power grid draws them). Fails on a pin it cannot read, a pin with other than one shape, and on
-a DEF without signal pins."""
+"""Writes the signal pins of a routed DEF as place_pin commands, so that a later implementation on the same
+outline puts every pin where the DEF has it."""
 import argparse
 import re
 import sys

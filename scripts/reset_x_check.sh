@@ -1,9 +1,6 @@
 #!/bin/bash
-# Four-state reset check of ipe. SIM is the four-state simulator command,
-# called as "$SIM FILE_LIST TOP", and is set by the tools make include.
-# With --bad-input the variant that leaves an input unknown is run instead,
-# and the check must then fail. --source DIR takes rtl/, sim/ and tb/ from
-# DIR instead of the project root, such as a patched copy.
+# four-state reset check of ipe, with SIM called as "$SIM FILE_LIST TOP"
+# usage: reset_x_check.sh [--bad-input] [--source DIR]
 set -u
 
 if [ -z "${SIM:-}" ]; then

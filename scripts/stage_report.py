@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Text report of one stage of the 1,000 MHz grade from the tables of flow/stage_report.tcl: path classes,
-hold cells and capture clocks of the worst core-clock input paths, and the clock figures against their
-targets. Fails on a missing table, an empty table that must have rows, or a line it cannot read. A missed
-target is reported, not failed."""
+"""Text report of one stage of the 1,000 MHz grade from the tables of flow/stage_report.tcl."""
 import argparse
 import csv
 import os

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Replace the writer's stamp on the first line of a hand-off view with the project's own header.
-
-The writer names itself and its build on the first line of each file; the committed views carry a header
-that names the make target and script instead. A file whose first line lacks the stamp is an error, so a
-changed writer cannot slip an unexpected header into the committed views.
-"""
+"""Replaces the writer's stamp on the first line of each hand-off view with the project's own header."""
 import argparse
 import sys
 from pathlib import Path

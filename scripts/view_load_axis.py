@@ -1,18 +1,6 @@
 #!/usr/bin/env python3
-"""Load axes of the clock-to-output arcs in a block's Liberty view, against the loads of its hand-off SDC.
-
-The timing model gives each output the load axis of the cell that drives it, starting at the port's own wire
-capacitance, while the SDC puts its set_load on the port as well. A port is therefore timed between two
-points of that axis, and the view interpolates across the gap.
-
-arcs: lists each output's clock-to-output arcs with the SDC's pin load and the clock slews of their tables,
-for the views session to time flat.
-insert: adds the checked load (the pin's capacitance plus the SDC's pin load) to every table of those arcs,
-with the times that the views session measured there, and writes the view again.
-check: fails when a table of such an arc lacks the checked load in its load axis.
-
-Each fails when a file is missing, when a line or a table cannot be read, or when the view has no such arc.
-"""
+"""Lists the clock-to-output arcs of a block's Liberty view, adds each output's checked load to their tables,
+and checks that every such table holds that load."""
 import argparse
 import csv
 import re
