@@ -12,10 +12,11 @@ ECO_BENCH_FILES =
 .PHONY: eco-src eco-synth function-eco eco-views eco-update-views eco-checks independent-checks mutant-replay \
         mutant-replay-case
 
-# the patched copy: sources, bench, constraints and memory models, and a design description that names them
+# the patched copy: sources, bench, constraints and memory models, and a design description that names them.
+# It depends on the block's own files, also under a grade's make call, whose RTL_FILES and SDC name its copy
 eco-src: $(ECO_SRC)/design.json
 
-$(ECO_SRC)/design.json: $(RTL_FILES) $(wildcard tb/*) $(SDC_FILES) design.json $(ECO_PATCHES) $(ECO_PLUSARGS) \
+$(ECO_SRC)/design.json: $(wildcard rtl/*.v) $(wildcard tb/*) $(wildcard constraints/*.sdc) design.json $(ECO_PATCHES) $(ECO_PLUSARGS) \
                         scripts/eco_source.py
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb constraints sim $(ECO_SRC)/

@@ -36,7 +36,9 @@ foreach inst [$block getInsts] {
 }
 puts $summary "start: [dict size $start_cells] cells"
 
-# each macro's gate, found from its clock pin back through the clock buffers
+# each macro's gate, found from its clock pin back through single-input buffers (the macro clock buffer and the
+# skew buffers of leaf balancing) to the first cell with an enable
+set walk_limit [expr {[info exists ::env(WALK_LIMIT)] ? $::env(WALK_LIMIT) : 6}]
 set changes {}
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getType] ne "BLOCK"} {
@@ -44,20 +46,32 @@ foreach macro [$block getInsts] {
   }
   set net [[$macro findITerm clk] getNet]
   set gate NULL
-  for {set depth 0} {$depth < 4} {incr depth} {
+  set walked {}
+  for {set depth 0} {$depth <= $walk_limit} {incr depth} {
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
       break
     }
     set inst [$driver getInst]
-    if {[[$inst getMaster] findMTerm ENA] ne "NULL"} {
+    set master [$inst getMaster]
+    if {[$master findMTerm ENA] ne "NULL"} {
       set gate $inst
       break
     }
-    set net [[$inst findITerm A] getNet]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {![string match BUF* [$master getName]] || [llength $inputs] != 1} {
+      utl::error FLW 976 "[$macro getName]: [$inst getName] ([$master getName]) on its clock path is not a single-input buffer"
+    }
+    lappend walked "[$inst getName] ([$master getName])"
+    set net [[lindex $inputs 0] getNet]
   }
   if {$gate eq "NULL"} {
-    utl::error FLW 970 "[$macro getName]: no clock gate within four cells of its clock pin"
+    utl::error FLW 970 "[$macro getName]: no clock gate within $walk_limit buffers of its clock pin"
   }
   set enable [$gate findITerm ENA]
   set tie_net [$enable getNet]
@@ -74,7 +88,8 @@ foreach macro [$block getInsts] {
   lassign [iterm_centre $access] access_x access_y
   lassign [iterm_centre [$macro findITerm ce_in]] pin_x pin_y
   set distance [expr {min(abs($enable_x - $access_x) + abs($enable_y - $access_y), abs($enable_x - $pin_x) + abs($enable_y - $pin_y))}]
-  lappend changes [list [$macro getName] $gate $enable $tie_net $access_net $access $distance]
+  lappend changes [list [$macro getName] $gate $enable $tie_net $access_net $access $distance \
+    [format "enable (%.3f %.3f) driver (%.3f %.3f) ce_in (%.3f %.3f)" $enable_x $enable_y $access_x $access_y $pin_x $pin_y] $walked]
 }
 if {[llength $changes] != 12} {
   utl::error FLW 973 "[llength $changes] macro clock gates found, not 12"
@@ -82,12 +97,14 @@ if {[llength $changes] != 12} {
 
 # each enable leaves its tie-high cell, which stays in place unloaded, for the net that drives ce_in
 foreach change $changes {
-  lassign $change macro gate enable tie_net access_net access distance
+  lassign $change macro gate enable tie_net access_net access distance places walked
   $enable disconnect
   $enable connect $access_net
   puts $summary [format "%-16s gate %s, tie %s on %s, access %s from %s %s, new wire about %.1f um" $macro [$gate getName] \
     [[[driver_of $tie_net] getInst] getName] [$tie_net getName] [$access_net getName] [[$access getInst] getName] \
     [[[$access getInst] getMaster] getName] $distance]
+  puts $summary "  $macro walked [llength $walked]: [expr {[llength $walked] ? [join $walked {, }] : {none}}]"
+  puts $summary "  $macro places $places"
 }
 
 set ::clock_tree_built 1
@@ -132,19 +149,38 @@ if {[info exists ::env(PLAN_ONLY)] && $::env(PLAN_ONLY) eq "1"} {
   exit
 }
 
-# only the changed nets lose their wires; the fill, the grid and every cell stay
+# only the changed nets lose their wires; the fill, the grid, every cell and every clock net's wires stay
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend clock_nets $net
+  }
+}
+puts $summary "clock nets held out of the router's repair: [llength $clock_nets]"
+# KEEP_ACCESS_WIRES=1 keeps each access net's wire and has the router add the new connection to it; otherwise
+# the access net is routed anew as a whole
+set keep_access [expr {[info exists ::env(KEEP_ACCESS_WIRES)] && $::env(KEEP_ACCESS_WIRES) eq "1"}]
 global_route -start_incremental
 foreach change $changes {
   lassign $change macro gate enable tie_net access_net
-  foreach net [list $tie_net $access_net] {
+  set nets [expr {$keep_access ? [list $tie_net] : [list $tie_net $access_net]}]
+  foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
+  if {$keep_access} {
+    $enable disconnect
+    $enable connect $access_net
+  }
 }
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS)/metal_eco_drc.rpt -verbose 1
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
 
 # the placement against the start
 set cells_added 0

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Compares a metal-only change with its start, both as routed DEF: cells, pins, die area and supply wiring
-must be unchanged, no changed net may touch a held layer or run above the top routing layer, and the rerouted
-nets must stay within a bound. Prints each rerouted net and the signal wire per layer before and after."""
+"""Compares a metal-only change with its start, both as routed DEF: cells, pins, die area, supply wiring and
+clock nets must be unchanged, no changed net may touch a held layer or run above the top routing layer, and the
+rerouted nets must stay within a bound. Prints each rerouted net and the signal wire per layer."""
 import argparse
 import re
 import sys
@@ -79,11 +79,14 @@ def read_def(path):
     for statement in statements(lines, *sections["SPECIALNETS"]):
         design["special"][statement.split()[1]] = statement
     design["nets"] = {}
+    design["clock_nets"] = set()
     for statement in statements(lines, *sections["NETS"]):
         fields = statement.split()
         if len(fields) < 2 or fields[0] != "-":
             sys.exit(f"FAIL {path}: cannot read net: {statement[:80]}")
         connections, _, routing = statement.partition("+ ROUTED")
+        if "+ USE CLOCK" in connections:
+            design["clock_nets"].add(fields[1])
         connections = connections.split("+")[0]
         design["nets"][fields[1]] = (" ".join(sorted(re.findall(r"\(\s*\S+\s+\S+\s*\)", connections))), routing)
     return design
@@ -175,6 +178,8 @@ def main():
         if routing_before == routing_after and connections_before == connections_after:
             continue
         rerouted += 1
+        if name in start["clock_nets"] | changed["clock_nets"]:
+            failures.add(f"clock net {name} changed")
         for layer in sorted((layers_before | layers_after) & held):
             failures.add(f"net {name} on {layer}")
         kind = "connections and wire" if connections_before != connections_after else "wire"
@@ -188,7 +193,7 @@ def main():
         before = totals_before.get(layer, 0) / 1000
         after = totals_after.get(layer, 0) / 1000
         print(f"{layer:6} {before:12.2f} {after:12.2f} {after - before:10.2f}")
-    print(f"nets rerouted {rerouted}, bound {args.max_nets}")
+    print(f"nets rerouted {rerouted}, bound {args.max_nets}; clock nets {len(changed['clock_nets'])}")
     if rerouted > args.max_nets:
         failures.add(f"{rerouted} nets rerouted, bound {args.max_nets}")
     print("PASS" if failures.count == 0 else f"FAIL {failures.count} faults")
