@@ -152,4 +152,5 @@ include flow/function_eco.mk
 include flow/power_eco.mk
 include flow/gating.mk
 include flow/read_capture.mk
+include flow/activity_shares.mk
 include flow/grade.mk

@@ -7,7 +7,7 @@ ACTIVITY_GATING  ?= $(PROJECT_DIR)/build/gating/check.log
 ACTIVITY_REPORTS ?= $(PROJECT_DIR)/build/power/reports
 ACTIVITY_CASES    = tests/cases/activity_shares
 
-.PHONY: activity-shares activity-shares-case
+.PHONY: activity-shares activity-shares-case activity-shares-1ghz
 
 activity-shares: scripts/activity_shares.py
 	mkdir -p $(ACTIVITY_REPORTS)
@@ -23,3 +23,9 @@ activity-shares-case: scripts/activity_shares.py
 	! python3 scripts/activity_shares.py $(ACTIVITY_CASES)/missing_macro \
 	  > $(ACTIVITY_REPORTS)/activity_shares_missing_macro.log
 	grep -q '^FAIL .*/activity.tcl: u_filter1: no clk' $(ACTIVITY_REPORTS)/activity_shares_missing_macro.log
+
+# release 1.5's sign-off activity beside its gating check
+activity-shares-1ghz:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ACTIVITY_DIR=$(PROJECT_DIR)/build/signoff/ipe_1ghz_power \
+	  ACTIVITY_GATING=$(PROJECT_DIR)/build/gating_1ghz/check.log ACTIVITY_REPORTS=$(PROJECT_DIR)/build/power_1ghz/reports \
+	  activity-shares

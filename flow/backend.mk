@@ -450,9 +450,10 @@ hold-margins:
 	  || { cat $(MARGIN_WORK)/hold_margins.rpt; exit 1; }
 	cat $(MARGIN_WORK)/hold_margins.rpt
 
-# from a clean checkout to GDS and the views of the four releases, then the sign-off command on release 1.0,
-# release 1.1, release 1.4 and release 1.3 (the grade), each followed by the own checks of its database; the checks
-# that need no layout run beside them (independent-checks). SIGNOFF_ARGS passes options such as -j 8 --record
+# from a clean checkout to GDS and the views of the five releases, then the sign-off command on release 1.0,
+# release 1.1, release 1.4, release 1.3 (the grade) and release 1.5, each followed by the own checks of its
+# database; the checks that need no layout run beside them (independent-checks). SIGNOFF_ARGS passes options
+# such as -j 8 --record
 SIGNOFF_ARGS ?=
 INDEPENDENT_LOG = $(PROJECT_DIR)/build/independent_checks.log
 signoff:
@@ -460,6 +461,7 @@ signoff:
 	$(MAKE) cts grt route finish eco views eco-src function-eco eco-views
 	$(MAKE) power-src power-synth metal-eco power-views
 	$(MAKE) grade-flow grade-views
+	$(MAKE) power-1ghz-src power-1ghz-synth metal-eco-1ghz power-1ghz-views
 	rm -f $(INDEPENDENT_LOG) $(INDEPENDENT_LOG).rc
 	status=0; \
 	{ $(MAKE) --no-print-directory independent-checks > $(INDEPENDENT_LOG) 2>&1; echo $$? > $(INDEPENDENT_LOG).rc; } & \
@@ -468,9 +470,12 @@ signoff:
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	signoff run $(POWER_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) power-checks power-kinds check-gating check-gating-case check-gating-unjudged || status=1; \
+	$(MAKE) power-checks power-kinds check-gating check-gating-case check-gating-unjudged activity-shares || status=1; \
 	signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) grade-checks || status=1; \
+	signoff run $(POWER_1GHZ_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) power-1ghz-checks power-1ghz-kinds clock-neighbours-1ghz check-gating-1ghz check-gating-1ghz-case \
+	  activity-shares-1ghz || status=1; \
 	wait; cat $(INDEPENDENT_LOG); \
 	test "$$(cat $(INDEPENDENT_LOG).rc 2>/dev/null)" = 0 || status=1; \
 	exit $$status

@@ -33,6 +33,11 @@ step "release 1.4: the patched copy" make power-src
 step "release 1.4: sign-off lock, design and bench on the patched copy" \
   signoff run signoff/ipe_power.toml --only lock,design,bench -j "$threads" --out build/signoff/ci-power-function
 step "release 1.4: wiring and power checks reject their bad cases" make route-changes-case power-kinds-case
+step "release 1.5: the patched copy of release 1.3" make power-1ghz-src
+step "release 1.5: sign-off lock, design and bench on the patched copy" \
+  signoff run signoff/ipe_1ghz_power.toml --only lock,design,bench -j "$threads" --out build/signoff/ci-1ghz-power-function
+step "release 1.5: clock-neighbour and activity-share reports reject their bad cases" \
+  make clock-neighbours-case activity-shares-case
 step "release 1.4: read capture check on releases 1.4 and 1.1, and its bad cases" make check-read-capture check-read-capture-case
 step "four-state reset check and its bad input" make reset-x
 step "release 1.1: four-state reset check and its bad inputs" make eco-reset-x
