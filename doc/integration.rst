@@ -664,18 +664,24 @@ The test command is ``make ci``. It runs, in order:
    command on its lock, design description and testbench, the failing
    cases of the wiring and power reports, and the read capture check on
    releases 1.4 and 1.1 with its failing cases
-5. the four-state reset check of both releases, with their failing inputs
-6. the failing inputs of the two mutant harnesses of release 1.1
-7. bench run ``random`` at seed 3 in the four-state simulator over eight
+5. the patched copy of release 1.5 (``make power-1ghz-src``), with the
+   sign-off command on its lock, design description and testbench, and the
+   failing cases of the clock-neighbour and activity-share reports
+6. the four-state reset check of both releases, with their failing inputs
+   (``scripts/reset_x_check.sh``; with ``--source DIR`` it takes ``rtl/``,
+   ``sim/`` and ``tb/`` from another copy, as ``make eco-reset-x`` does for
+   release 1.1's)
+7. the failing inputs of the two mutant harnesses of release 1.1
+8. bench run ``random`` at seed 3 in the four-state simulator over eight
    scheduling seeds, with its failing input
-8. synthesis, floorplan and placement
-9. the floorplan and scan target check and its failing case
-10. the failing cases of the layout checks (``make check-cases``)
-11. equivalence of the placed netlist with the RTL
-12. the early sign-off of the constraints and taps on the placed design
-13. the clock tree stage, with the sign-off equivalence check of its
+9. synthesis, floorplan and placement
+10. the floorplan and scan target check and its failing case
+11. the failing cases of the layout checks (``make check-cases``)
+12. equivalence of the placed netlist with the RTL
+13. the early sign-off of the constraints and taps on the placed design
+14. the clock tree stage, with the sign-off equivalence check of its
     netlist, where the clock gate copies first appear
-14. the grade's synthesis, floorplan and placement, with the early sign-off
+15. the grade's synthesis, floorplan and placement, with the early sign-off
     on them (``make grade-early``)
 
 It ends with a line ``ci: N passed, N failed``. CI leaves out the tree,
@@ -687,10 +693,12 @@ signoff`` and the targets below run.
 ``make signoff`` rebuilds release 1.0 from a clean checkout to GDS and its
 hand-off views, then release 1.1 (``eco-src``, ``function-eco``,
 ``eco-views``), release 1.4 (``power-src``, ``power-synth``, ``metal-eco``,
-``power-views``) and release 1.3 (``grade-flow``, ``grade-views``). It runs
-the whole sign-off on ``signoff/ipe.toml``, ``signoff/ipe_eco.toml``,
-``signoff/ipe_power.toml`` and ``signoff/ipe_1ghz.toml``. ``SIGNOFF_ARGS``
-passes options to all four (``-j 8``, ``--release`` for the release bars,
+``power-views``), release 1.3 (``grade-flow``, ``grade-views``) and release
+1.5 (``power-1ghz-src``, ``power-1ghz-synth``, ``metal-eco-1ghz``,
+``power-1ghz-views``). It runs the whole sign-off on ``signoff/ipe.toml``,
+``signoff/ipe_eco.toml``, ``signoff/ipe_power.toml``, ``signoff/ipe_1ghz.toml``
+and ``signoff/ipe_1ghz_power.toml``. ``SIGNOFF_ARGS`` passes options to all
+five (``-j 8``, ``--release`` for the release bars,
 ``--record`` to renew ``runs/signoff.csv``). Each sign-off is followed by the
 project's own checks of its database (``make checks``, ``make eco-checks``,
 ``make power-checks`` and ``make grade-checks``):
