@@ -1,15 +1,6 @@
 #!/usr/bin/env python3
-"""Rewire the enables of the macro clock gates in a copy of a flat netlist's text.
-
-Each macro wrapper clocks its macro through a clock gate, u_<macro>.u_gate.u_icg, whose ENA a tie-high
-cell (u_<macro>.u_gate.u_icg_NNNN) holds high in release 1.1. Two edits, for the gating check:
-
-  --gate      every gate's ENA moves from its tie-high net to the net on its macro's ce_in pin (the stand-in
-              for the release 1.4 metal-only ECO); the tie-high cell stays, with no load
-  --swap A B  the gates of macros A and B take each other's ENA net (a bad case); both must be gated already
-
-Only the ENA connections change; the input file is never written. With both, --gate is done first.
-"""
+"""Rewires the macro clock gates in a copy of a flat netlist: each enable to its macro's access, two enables
+swapped, or each scan enable tied low. The input file is never written."""
 import argparse
 import os
 import re
@@ -18,8 +9,9 @@ import sys
 MACROS = ["u_fence0", "u_fence1", "u_filter0", "u_filter1", "u_ikey0", "u_ikey1", "u_ikey2", "u_ikey3",
           "u_iptr0", "u_iptr1", "u_iptr2", "u_iptr3"]
 
-# a net in a pin connection: an escaped name (ends at white space) or a plain name with an optional bit
-NET = r"(\\\S+\s|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*\])?)"
+# a net in a pin connection: an escaped name (ends at white space), a plain name with an optional bit, or a
+# constant bit
+NET = r"(\\\S+\s|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*\])?|1'b[01])"
 TIE_CELL = re.compile(r"^TIEHI\w*$")
 
 
@@ -100,16 +92,33 @@ def swap(text, first, second):
     return text
 
 
+def tie_scan(text, macros):
+    for macro in macros:
+        gate = f"{macro}.u_gate.u_icg"
+        start, end, cell = instance(text, gate)
+        if not cell.startswith("ICG"):
+            raise NetlistError(f"{gate} is a {cell}, not a clock gate")
+        scan = pin_net(text[start:end], "SE", gate)
+        if scan.startswith("1'b"):
+            raise NetlistError(f"{gate}: SE is tied to {scan} already")
+        text = set_pin(text, gate, "SE", "1'b0")
+        print(f"TIED {macro} SE {scan.strip()} -> 1'b0")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--netlist", required=True, help="the netlist read (never written)")
     parser.add_argument("--out", required=True, help="the rewired copy")
-    parser.add_argument("--gate", action="store_true", help="connect every gate's ENA to its macro's ce_in net")
-    parser.add_argument("--swap", nargs=2, metavar=("A", "B"), help="swap the ENA nets of the gates of macros A and B")
+    parser.add_argument("--gate", action="store_true",
+                        help="connect every gate's ENA to its macro's ce_in net; the tie-high cell stays, unloaded")
+    parser.add_argument("--swap", nargs=2, metavar=("A", "B"),
+                        help="swap the ENA nets of the gates of macros A and B, which must be gated already")
+    parser.add_argument("--tie-scan", action="store_true", help="tie every gate's SE low")
     parser.add_argument("--macros", nargs="+", default=MACROS)
     args = parser.parse_args()
-    if not args.gate and not args.swap:
-        parser.error("give --gate, --swap or both")
+    if not (args.gate or args.swap or args.tie_scan):
+        parser.error("give --gate, --swap, --tie-scan or more than one, done in that order")
     try:
         with open(args.netlist) as handle:
             text = handle.read()
@@ -117,6 +126,8 @@ def main():
             text = gate_all(text, args.macros)
         if args.swap:
             text = swap(text, *args.swap)
+        if args.tie_scan:
+            text = tie_scan(text, args.macros)
         with open(args.out + ".tmp", "w") as handle:
             handle.write(text)
     except (OSError, NetlistError) as error:
