@@ -789,11 +789,16 @@ Target                          Use
 ``power-checks``                Release 1.4: the own checks of its database
 ``power-kinds``                 Power by kind of releases 1.1 and 1.4 from their sign-off
                                 folders, with each macro's clock-pin share
-``check-gating``                The gating check on ``GATING_NETLIST``, by default release
-                                1.4's netlist
-``check-gating-case``,          The gating check's failing inputs: release 1.1's netlist, two
-``check-gating-unjudged``       gates swapped, and a missing netlist, a crash, a time-out and
-                                a reset never seen
+``check-gating``                The gating check, its workload run and its shift stretch, on
+                                ``GATING_NETLIST`` with ``GATING_SOURCE``, by default release
+                                1.4's netlist and copy
+``check-gating-case``,          The gating check's failing inputs: the base netlist
+``check-gating-unjudged``       (``GATING_BASE_NETLIST``), two gates swapped, the scan enables
+                                tied low, and a missing netlist, a crash, a time-out, a reset
+                                never seen and a stretch without edges
+``check-gating-1ghz``,          The gating check and its failing inputs on release 1.5: its
+``check-gating-1ghz-case``      copy in ``build/power_1ghz/src``, its metal-only netlist and
+                                release 1.3's netlist as the base
 ``route-changes-case``,         The failing cases of the wiring and power reports
 ``power-kinds-case``
 ``check-read-capture``          Every bench run on the sources of releases 1.4 and 1.1, with a

@@ -1549,14 +1549,68 @@ gate-level check, on the netlist of the metal-only change. Sign-off's
 equivalence check compares that netlist with the synthesized patch (``make
 power-synth``), and its ``frozen`` check compares the layout with release
 1.1's routed DEF. A gate whose enable is tied high again is equivalent in
-function, so neither the testbench nor the equivalence check can see it. The
-own gating check (``make check-gating``) shows the gating instead: in a
-gate-level simulation of the bench workload on the ECO netlist, after reset
-has acted, each macro's clock pin rises at a ``core_clk`` edge exactly when
-that macro's ``ce_in`` was high at the falling edge before it, since the
-gate's latch takes the enable while the clock is low. The check must fail on
-release 1.1's netlist and on a netlist whose gates take each other's access
-(``make check-gating-case``).
+function, so neither the testbench nor the equivalence check can see it.
+
+The own gating check (``make check-gating``) shows the gating instead. It
+runs the bench workload twice on the netlist, in a gate-level simulation at
+zero delay from X, with cell models made from Liberty and a latch model of
+the clock gate. In each run a monitor, a second top beside the bench,
+watches every macro's ``clk`` and ``ce_in`` pins through hierarchical
+references into the netlist.
+
+In the workload run the monitor arms once the core reset pin has been low
+for three rising ``core_clk`` edges, when the synchronizer has passed the
+reset and the registers have taken it. From then on, through any later core
+reset, it judges every rising ``core_clk`` edge. Each macro's clock pin must
+rise exactly once, at the time of that edge, when the macro's ``ce_in`` was
+high at the falling edge before, and must not rise when it was low. The
+falling edge is the sampling point because the gate's latch takes the enable
+while the clock is low. Moves of ``ce_in`` while ``core_clk`` is low are
+counted for information, since only without them is the value at the falling
+edge the one that the latch holds at the rising edge.
+
+In the stretch run the monitor forces the netlist's ``scan_en`` port high a
+quarter period after the falling edge that follows the second rising
+``core_clk`` edge. It holds it for 10 rising edges and releases it a quarter
+period after the next falling edge, at 13.6 ns at 900 MHz. This lies inside
+the bench's first reset, which holds both reset pins low for 65 ns and turns
+the bench's checks on at 45 ns. At each of the 10 edges every macro's clock
+pin must rise exactly once, at the time of the edge, because the gate's scan
+enable opens it, and ``ce_in`` must stay low, because the wrapper blocks
+every access during shift. Both resets must then act again before the
+bench's checks begin. The core reset pin must be low at every shift edge and
+for at least three further rising ``core_clk`` edges, and the ring reset pin
+for at least three rising ``ring_clk`` edges, both before 45 ns. A stretch
+of 16 edges ended at 20.3 ns and the ring reset acted again only at 48.4 ns,
+so the stretch has 10 edges. The workload run is the same as without the
+stretch, so its edge counts are unchanged.
+
+Every fault below fails the check, with a line of its own:
+
+============== ==================================================================
+Run            Fault
+============== ==================================================================
+Both           A missing or extra rise, or one off the ``core_clk`` edge
+Both           A macro with no judged edge
+Both           A bench run that does not end in ``BENCH PASS``, a simulator that
+               crashes or runs out of time, or no report from the monitor
+Workload       An unknown ``clk`` or ``ce_in`` after arming. A cycle whose
+               ``ce_in`` was unknown counts as unknown, not as a wrong edge
+Stretch        An unknown ``clk``, or ``ce_in`` not low
+Stretch        A reset that has not acted again before the bench's checks begin
+Before either  A missing file or macro
+============== ==================================================================
+
+The check prints one line per macro for each run (``GATING`` and
+``STRETCH``) with its counts, a ``FAIL`` line for each fault, and a last
+line that is ``PASS gating`` or ``FAIL gating`` for both runs together. It
+exits with 0 only on a pass. It must fail on release 1.1's netlist in the
+workload run alone, on a netlist whose gates take each other's access, and
+on a netlist whose gates have their scan enable tied low, where every macro
+misses all 10 shift edges while the workload run passes (``make
+check-gating-case``). ``make check-gating-unjudged`` shows a missing
+netlist, a crash, a time-out, a reset never seen and a stretch without
+edges failing.
 
 Results
 ~~~~~~~
@@ -1631,8 +1685,9 @@ Weaknesses of release 1.4:
 * The twelve tie-high cells stay in the layout with nothing to drive,
   against the requirement that every cell serves the function, because a
   metal-only change keeps the base layers (design review M10).
-* The gating check runs the workload at zero delay only, samples ``ce_in``
-  at the falling edge (design review M8), and never drives ``scan_en``, so
-  the gate's scan enable is not exercised in it.
+* The gating check runs the workload at zero delay only and samples
+  ``ce_in`` at the falling edge (design review M8). It holds ``scan_en``
+  high only for 10 edges inside the first reset, so neither a whole scan
+  load nor a capture cycle is simulated on the gates.
 * Every power figure rests on the abstract macro model, and the IR drop
   still takes each macro's fixed figure for an access every cycle.
