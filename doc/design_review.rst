@@ -848,6 +848,85 @@ RTL simulations of the testbench and of the wrappers on both releases.
        listed as a weakness of release 1.4 (specification, Release 1.4).
      - None: a consequence of the frozen base layers.
 
+Release 1.5
+-----------
+
+Rows P1 to P5 come from a review of the plan for release 1.5 by reading,
+against release 1.3's routed database and its sign-off figures and release
+1.4's stage, make rules and gating check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - Serious
+     - Release 1.4's incremental route moved seven neighbours. On release
+       1.3 a neighbour can be a clock net: ``clock_tap_10_out`` (59.1 ps
+       against 60 ps) serves the fence channel beside both fence gates, so
+       a new enable wire runs a few tracks from it. Sign-off's frozen
+       ``clock_tree`` item compares the tree's cells, places and sinks, not
+       its wires, the stage checked cells only, and the routing comparison
+       had no rule for clock nets.
+     - The stage holds every clock net out of the router's repair, and the
+       routing comparison fails on any changed clock net. Insertion, the
+       worst clock-net slew and hold are bounded after the change by the
+       own checks on sign-off's extraction. An enable that could be routed
+       only by moving a clock wire would take the access net at the
+       ``ce_in`` side or its other copy, or be listed.
+     - ``make route-changes-case`` (a changed clock wire alone fails), the
+       routing comparison passing on releases 1.4 and 1.5, ``make
+       clock-neighbours-1ghz``, release 1.5's own clock checks and sign-off
+       ``clocks`` and ``slack`` on ``ipe_1ghz_power`` (runs r25 and r26).
+   * - P2
+     - Minor
+     - Release 1.4's stage passed its own SDC (1.111 ns), start database,
+       reports folder and GDS settings, and the gating check took its source
+       copy. Run as written on release 1.3, the gating table and WNS would
+       read about 111 ps high and release 1.4's reports would be
+       overwritten.
+     - The start database, source copy, SDC, work and reports folders, GDS
+       merge settings, gating source and net bound are variables; release
+       1.5's targets give the grade's values.
+     - The plan run's gating table at 1.0 ns (specification, Release 1.5);
+       release 1.4's routed DEF rebuilt to sha256 ``fc6ae042`` with its
+       reports in their own folder (runs r25 and r26).
+   * - P3
+     - Minor
+     - A shift stretch has no failing case: on release 1.3's netlist and on
+       the swapped-enable netlist the gates' scan enable still follows
+       ``scan_en``, so both pass it. The functional monitor would also count
+       every shift edge as extra, and shifting through the chains after
+       reset could keep the bench from BENCH PASS.
+     - The stretch has a rule of its own, runs inside the bench's initial
+       reset and ends before reset acts again, and must fail on a netlist
+       whose macro gates have their scan enable tied low.
+     - ``make check-gating-case`` and ``make check-gating-1ghz-case`` with
+       the tied-low netlist, and the stretch passing on releases 1.4 and 1.5
+       (runs r25 and r26).
+   * - P4
+     - Note
+     - The walk from a macro clock pin to its gate stopped after four
+       drivers, so a macro leaf with three skew buffers would stop the stage
+       on a correct database.
+     - The walk passes single-input buffers up to the first cell with an
+       enable, at most six, and the plan lists the cells passed.
+     - The plan run on release 1.3 (one or two buffers a macro,
+       specification, Release 1.5), and release 1.4's routed DEF unchanged.
+   * - P5
+     - Note
+     - Release 1.4's ``[power]`` table (2.5 and 1.0 mW a macro) would read
+       2.68 mW low against release 1.3's (2.78 and 1.11 mW, 26.68 mW), on
+       which the estimate rests, and the IR drop with it.
+     - ``signoff/ipe_1ghz_power.toml`` takes release 1.3's table.
+     - ``make power-1ghz-kinds``, whose macro fixed figure is 26.68 mW on
+       both releases (run r25).
+
 Changes from the plan
 ---------------------
 

@@ -1372,6 +1372,31 @@ gave the figures of run r21 again. No sign-off item was open at that run,
 so the project had no ``signoff/pending`` file, and ``tb/pending`` was not
 used.
 
+Release 1.3's hand-off figures, from the development run r21 (commit
+fbf418c, whose flow inputs release 1.3's commit keeps), until release 1.5
+replaced it as the 1,000 MHz hand-off:
+
+======================================== ===================== ======================
+Target                                   Limit                 Release 1.3 (r21)
+======================================== ===================== ======================
+Setup at SS, 0.63 V, 100 C, 5 % OCV      1.000 ns              +55.9 ps slack
+Hold at FF                               0 ps slack            +12.5 ps slack
+Port budgets, request/result/AXI/ring    500/450/610/4,000 ps  sign-off sdc passes
+Clock skew                               80 ps                 56.5 ps
+Insertion delay, latest sink             350 ps                345.9 ps
+Slew of every clock net                  60 ps                 59.1 ps, a tap net
+SLVT share of instances                  35 %                  8.0 %
+Static IR drop per rail                  2 %                   1.20 %
+Power on the bench workload              none                  76.0 mW
+Throughput on the bench workload         10 cycles/lookup      9.36
+Die area                                 42,300 um2            42,217 um2
+Placed instances                         100,000 (plan 50,000) 58,560
+Slow Liberty view's period (own)         1,000 ps              944.18 ps, +55.72 ps
+Hand-off SPEF against sign-off's (own)   10 %, 20 ps           0.00 %, 0.00 ps
+Liberty views against flat timing (own)  1 ps                  0.04 ps SS, 0.03 ps FF
+Frozen ports, pins, order, outline, M9   release 1.1's         sign-off frozen passes
+======================================== ===================== ======================
+
 Release 1.4: macro clocks gated by their access
 -----------------------------------------------
 
@@ -1665,9 +1690,11 @@ is lower (design review M9), and the saving of 22.4 mW is larger than the
 estimate of 20.4 mW. The workload's filter reads fall unevenly on the two
 filter banks, twice as often on ``u_filter0`` in the gating check. The shares
 derived from power differ from the gating check's by up to 5 points on the
-filters and 3 points on ``u_ikey0``, while their sum agrees. Sign-off's
-activity run starts from its own random state, which may place the workload's
-filter partitions otherwise, but that cause was not traced. No macro is
+filters and 3 points on ``u_ikey0``, while their sum agrees. The cause was
+traced for release 1.5 (Release 1.5, Access shares and estimate): the two
+runs are two draws of the bench's random keys, one in each simulator, and
+the draw decides the filter slots of the hot partitions. Sign-off's draw
+counts 5,046 and 842 filter cycles, exactly the shares from power. No macro is
 clocked in a cycle without an access, and the six unused index macros draw
 no clock power at all (design review M1).
 
