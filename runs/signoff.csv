@@ -27,6 +27,20 @@ ipe_1ghz,setup_slack_ns,0.055873
 ipe_1ghz,synth_cells,48292
 ipe_1ghz,timed_endpoints,46454
 ipe_1ghz,wire_length_um,671189
+ipe_1ghz_power,bench_cycles_per_lookup,9.36
+ipe_1ghz_power,cell_area_um2,8293.83
+ipe_1ghz_power,core_area_um2,40413.3
+ipe_1ghz_power,die_area_um2,42216.8
+ipe_1ghz_power,excepted_endpoints,524
+ipe_1ghz_power,exceptions,11
+ipe_1ghz_power,hold_slack_ns,0.012331
+ipe_1ghz_power,max_delays_ns,1.5
+ipe_1ghz_power,period_ns,1
+ipe_1ghz_power,power_mw,51.3217
+ipe_1ghz_power,setup_slack_ns,0.055873
+ipe_1ghz_power,synth_cells,48145
+ipe_1ghz_power,timed_endpoints,45218
+ipe_1ghz_power,wire_length_um,671083
 ipe_eco,bench_cycles_per_lookup,9.73
 ipe_eco,cell_area_um2,8216.15
 ipe_eco,core_area_um2,40413.3
