@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
-# netlist_sim.sh WORK_DIR TOPS FILE_LIST [PLUSARG...]: compiles and runs a netlist bench in the simulator, in
-# four states from X, without timing (zero delay). TOPS is a comma-separated list of root modules; the
-# simulation's output goes to standard output. NETLIST_SIM_THREADS (4) caps the simulator's threads in all:
-# beside its --threads it was seen to keep one more, and --build-threads adds more again unless it is 1.
+# netlist_sim.sh WORK_DIR TOPS FILE_LIST [PLUSARG...]: runs a netlist bench in four states from X at zero
+# delay, with the comma-separated TOPS as root modules, within NETLIST_SIM_THREADS (4) threads in all
+# (tools/README.rst, Netlist simulation)
 set -euo pipefail
 work=$1
 tops=$2
