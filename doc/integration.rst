@@ -550,6 +550,21 @@ without an access, which brings the block's power on the bench workload from
 registers picked after the parasitics, as for release 1.3. The scan chains
 are release 1.1's, and in ``shift`` every macro clock runs as before.
 
+Macro clocks gated at 1,000 MHz, release 1.5
+--------------------------------------------
+
+Release 1.5 takes the place of release 1.3 at 1,000 MHz in the same way.
+Its function, ports, pins, outline, cells, placement, clock tree wiring and
+M8 and M9 supply straps are those of release 1.3, and only signal wires and
+vias on M1 to M7 differ, so a chip that took release 1.3 takes it without
+change. Its power on the bench workload falls from 76.0 to 51.3 mW, and its
+timing, clock latency and skew are release 1.3's within 0.2 ps (run r25;
+specification, Release 1.5). Its hand-off views stand in
+``views/1ghz_power/`` and are built by ``make power-1ghz-views`` into
+``build/power_1ghz/views``, with the grade's view settings. The scan chains
+are release 1.3's, and in ``shift`` every macro clock runs as before, which
+the gating check's shift stretch shows on the netlist.
+
 The 1,000 MHz grade, release 1.3
 --------------------------------
 
@@ -701,7 +716,7 @@ and ``signoff/ipe_1ghz_power.toml``. ``SIGNOFF_ARGS`` passes options to all
 five (``-j 8``, ``--release`` for the release bars,
 ``--record`` to renew ``runs/signoff.csv``). Each sign-off is followed by the
 project's own checks of its database (``make checks``, ``make eco-checks``,
-``make power-checks`` and ``make grade-checks``):
+``make power-checks``, ``make grade-checks`` and ``make power-1ghz-checks``):
 
 * skew and insertion by sink group, insertion by stage and the slew of every
   clock net
@@ -715,9 +730,15 @@ project's own checks of its database (``make checks``, ``make eco-checks``,
 * the slow view against the period (``make view-period``)
 
 After release 1.4's checks come its power by kind against release 1.1's
-(``make power-kinds``) and the gating check on its netlist with the check's
+(``make power-kinds``), the gating check on its netlist with the check's
 failing inputs (``make check-gating``, ``check-gating-case`` and
-``check-gating-unjudged``).
+``check-gating-unjudged``) and the access shares of sign-off's activity
+(``make activity-shares``). After release 1.5's checks (``make
+power-1ghz-checks``) come its power by kind against release 1.3's (``make
+power-1ghz-kinds``), the clock nets near its new wires before and after
+(``make clock-neighbours-1ghz``), its gating check with the failing inputs
+(``make check-gating-1ghz`` and ``check-gating-1ghz-case``) and its access
+shares (``make activity-shares-1ghz``).
 
 Beside them it runs ``make independent-checks``, with its log in
 ``build/independent_checks.log``:
@@ -864,6 +885,20 @@ under that release. The others are these.
   macro is seen only as far as the two macros are read in different cycles.
   Only the rising edge of ``u_clk`` counts as a capture, and cycles in scan
   shift are not judged.
+* The metal-only stage holds the clock nets out of the router's repair by
+  marking them dont-touch for the route. Release 1.5's stage moved no clock
+  net, and neither did two trial calls without the mark (run r25), so no run
+  has shown what the mark prevents. The routing comparison, which fails on
+  any changed clock net, stays the guard.
+* The clock-neighbour table takes the box from each enable to the nearer end
+  of its access net, not the routed wire, and 0.5 um around it.
+* The activity-share report reads sign-off's activity file, whose format is
+  the sign-off command's own; a change to it fails the report's reading.
+* The gating check's shift stretch runs in a simulation of its own, forces
+  ``scan_en`` for 10 edges early in the first reset, and reads the bench's
+  reset and check-start signals by name, so a bench whose reset timing
+  changed fails it. Two of its fault kinds, an unknown macro clock and a
+  ``ce_in`` that is not low, have no failing input.
 * The failing input of ``make bench-four-state`` fails only at scheduling
   seeds 2 and 6, so a change to the bench may hide the race it stands for.
 * The testbench of release 1.1 takes about 37 s in sign-off's bench check,

@@ -1718,3 +1718,297 @@ Weaknesses of release 1.4:
   load nor a capture cycle is simulated on the gates.
 * Every power figure rests on the abstract macro model, and the IR drop
   still takes each macro's fixed figure for an access every cycle.
+
+Release 1.5: the 1,000 MHz grade with gated macro clocks
+--------------------------------------------------------
+
+Release 1.3, the 1,000 MHz hand-off, still runs all twelve macro clocks
+free. Release 1.5 makes release 1.4's change on it: each macro clock gate
+takes the macro's access as its enable, as a metal-only change on release
+1.3's routed database. Release 1.5 replaces release 1.3 as the 1,000 MHz
+hand-off. Release 1.3 keeps rebuilding to its database, and release 1.4
+stays the 900 MHz hand-off.
+
+The RTL change is release 1.4's ``eco/macro_clock_gate.patch``, unchanged.
+``make power-1ghz-src`` applies it to a copy of release 1.3's sources
+(release 1.1's patched copy with ``grade/constraints.patch``) under
+``build/power_1ghz/src``, and ``make power-1ghz-synth`` synthesizes that copy
+at 1.0 ns. ``signoff/ipe_1ghz_power.toml`` describes release 1.5, with the
+grade's limits (1.0 ns and the requirements' port budgets) and a power goal
+of 56.0 mW on the bench workload. Its ``[power]`` table is release 1.3's,
+2.78 mW for each ``fakeram_256x128`` and 1.11 mW for each
+``fakeram7_256x32``, 26.68 mW in all (design review P5).
+
+One stage for two releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/metal_eco.tcl`` and ``flow/power_eco.mk`` serve both releases. The
+start database, the source copy, the SDC, the work and reports folders, the
+GDS merge's settings (those of the work folder's flow), the scan chain
+report, the sign-off folder, the committed views and the rerouted-net bound
+are variables with release 1.4's values as defaults. The ``power-1ghz-*``,
+``metal-eco-1ghz-plan`` and ``metal-eco-1ghz`` targets run the same rules in
+the grade's work folder with release 1.3's database, the grade's 1.0 ns SDC
+and ``build/power_1ghz`` (design review P2). The gating check takes its
+source copy, netlists and work folder from variables in the same way
+(``make check-gating-1ghz``).
+
+The stage differs between the releases in one setting. Release 1.4 routes
+each access net anew as a whole. Release 1.5 keeps the access net's wire and
+has the router add the enable's connection to it (``KEEP_ACCESS_WIRES=1``),
+for the reason given under Results. Release 1.4 keeps its own setting, so
+that it rebuilds to its routed DEF.
+
+Power of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-kinds`` on release 1.3's sign-off power (run r21's database,
+sign-off folder of run r25's build) sorts its 76.04 mW as follows. A
+free-running macro clock pin costs 2.690 mW at 1,000 MHz, 32.28 mW for the
+twelve.
+
+==================== ========= ==========================================================
+Kind                 Power     Note
+==================== ========= ==========================================================
+Macro fixed figure   26.68 mW  Eight 2.78 mW and four 1.11 mW macros
+Macro clock pins     32.28 mW  Twelve free-running clock pins at 2.690 mW
+Macro data pins      0.20 mW
+Macro leakage        1.55 mW
+Register clock tree  6.56 mW
+Clock gates          0.73 mW
+Registers            4.95 mW
+Hold cells           0.11 mW
+Logic                2.99 mW
+Total                76.04 mW  Sign-off's ``power_mw``
+==================== ========= ==========================================================
+
+Access shares and estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro's share of cycles with ``ce_in`` high is read from the activity
+of release 1.3's sign-off power run (``scripts/activity_shares.py``): the
+bench workload, 1,856 lookups in 20,948 cycles at 1.0 ns, reset, install and
+warm-up included. The estimate for release 1.5 is each macro's clock-pin
+power scaled by its share.
+
+=============================== ============ =================== ====================
+Macros                          Share (1.3)  Clock pins, 1.3     Clock pins, 1.5
+                                                                 (estimate)
+=============================== ============ =================== ====================
+``u_fence0``, ``u_fence1``      80.2 % each  5.38 mW             4.32 mW
+``u_filter0``                   26.2 %       2.69 mW             0.71 mW
+``u_filter1``                   1.9 %        2.69 mW             0.05 mW
+``u_ikey0``, ``u_iptr0``        51.3 % each  5.38 mW             2.76 mW
+Other six index macros          0 %          16.14 mW            0.00 mW
+Total                                        32.28 mW            7.83 mW
+=============================== ============ =================== ====================
+
+The estimate saves 24.4 mW, so release 1.5 should give about 51.6 mW against
+the goal of 56.0 mW. The gated clocks also stop the macro clock buffers
+below each gate, which saves a little more. Every figure rests on the
+abstract macro model and is an estimate. The IR drop still takes each
+macro's fixed figure, so it should stay at or below release 1.3's.
+
+The filter split differs from release 1.4's gating check (18.5 and 9.2 %)
+because the bench draws its keys from ``$urandom`` with its own seed, and the
+simulator that sign-off's power uses and the one that the gating check uses
+give different streams from the same seed. The draw decides which filter
+slots the workload's hot partitions take (slots 0 to 3 in ``u_filter0``, 4
+to 7 in ``u_filter1``). A sweep of the bench seed from 2 to 6 moved the split
+between 28.0/0.0 and 14.5/13.4 % with the sum near 28 %. The start state of
+the simulation does not move it (four start seeds gave the same counts).
+The power goal is measured on the bench workload in the draw of sign-off's
+simulator.
+
+The gates and their enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make metal-eco-1ghz-plan`` finds each gate by query on release 1.3's
+database. From the macro's clock pin it passes single-input buffers up to
+the first cell with an enable, at most six (design review P4), checks that
+the gate's enable is the only load of a tie-high cell, and takes the driver
+of ``ce_in``. Release 1.3's macro clock path is that of release 1.1: tap,
+gate, the macro clock buffer (BUFx12f), and for three macros a skew buffer
+(BUFx16f) that leaf balancing added. Each gate is ``u_<macro>.u_gate.u_icg``.
+With the connection made and every net estimated from placement, timed at
+1.0 ns with the grade's SDC (run r25):
+
+================ ================= ========================= =========== =========== ===========
+Macro            Buffers passed    Access driver (tie-high)  New wire    Gating      Gating
+                                                             (um)        setup, SS   hold, FF
+================ ================= ========================= =========== =========== ===========
+``u_fence0``     skew, macro       ``rebuffer2399``          2.1         +450.0 ps   +176.4 ps
+                                   (``u_icg_8911``)
+``u_fence1``     skew, macro       ``rebuffer8493``          2.8         +431.5 ps   +170.0 ps
+                                   (``u_icg_8910``)
+``u_filter0``    macro             ``rebuffer8491``          2.7         +416.1 ps   +186.9 ps
+                                   (``u_icg_8913``)
+``u_filter1``    macro             ``rebuffer8192``          2.9         +306.2 ps   +224.6 ps
+                                   (``u_icg_8912``)
+``u_ikey0``      macro             ``rebuffer8562``          3.2         +371.9 ps   +174.7 ps
+                                   (``u_icg_8906``)
+``u_ikey1``      macro             ``rebuffer3040``          3.7         +459.7 ps   +158.8 ps
+                                   (``u_icg_8905``)
+``u_ikey2``      macro             ``rebuffer3038``          3.4         +509.6 ps   +153.2 ps
+                                   (``u_icg_8900``)
+``u_ikey3``      macro             ``rebuffer3035``          2.0         +473.8 ps   +169.8 ps
+                                   (``u_icg_8901``)
+``u_iptr0``      macro             ``hold11983``             1.9         +310.1 ps   +169.2 ps
+                                   (``u_icg_8893``)
+``u_iptr1``      skew, macro       ``hold_macro11894``       0.8         +425.7 ps   +165.0 ps
+                                   (``u_icg_8891``)
+``u_iptr2``      macro             ``hold_macro11907``       2.3         +419.9 ps   +157.8 ps
+                                   (``u_icg_8885``)
+``u_iptr3``      macro             ``rebuffer2398``          1.5         +533.6 ps   +123.9 ps
+                                   (``u_icg_8887``)
+================ ================= ========================= =========== =========== ===========
+
+The new wire is the distance from the enable to the nearer of the access
+driver and the macro's ``ce_in`` pin. The worst gating setup, +306.2 ps, is
+about 65 ps below release 1.4's +371.2 ps, about what the 111 ps shorter
+period takes less release 1.3's different placement. Gating hold does not
+depend on the period.
+
+Clock nets near the new wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-neighbours-1ghz`` (``scripts/clock_neighbours.py``) lists the
+clock nets with wire within 0.5 um of the box from each enable to the nearer
+end of its access net, with the slew from release 1.3's own checks.
+``clock_tap_10_out`` (59.1 ps against 60 ps) lies near the new wires of both
+fences and both filters (design review P1). Release 1.3's latest sink is
+``u_pipe_ikey3.a_data[20]`` at 345.9 ps.
+
+============== ============================================================ ====================
+Macro          Clock nets within 0.5 um (slew at SS)                        Of them, taps
+============== ============================================================ ====================
+``u_fence0``   3 (8.5 to 59.1 ps)                                           ``clock_tap_10_out``
+``u_fence1``   4 (8.5 to 59.1 ps)                                           ``clock_tap_10_out``
+``u_filter0``  2 (25.1, 59.1 ps)                                            ``clock_tap_10_out``
+``u_filter1``  2 (24.9, 59.1 ps)                                            ``clock_tap_10_out``
+``u_ikey0``    3 (21.4 to 36.5 ps)                                          ``clock_tap_14_out``
+``u_ikey1``    2 (24.9, 36.5 ps)                                            ``clock_tap_14_out``
+``u_ikey2``    4 (11.0 to 40.9 ps)                                          ``clock_tap_26_out``
+``u_ikey3``    2 (24.9, 31.9 ps)                                            ``clock_tap_26_out``
+``u_iptr0``    10 (11.9 to 51.0 ps)                                         ``clock_tap_12_out``
+``u_iptr1``    2 (8.5, 21.3 ps)
+``u_iptr2``    7 (10.6 to 39.1 ps)                                          ``clock_tap_19_out``
+``u_iptr3``    3 (16.1 to 39.1 ps)                                          ``clock_tap_19_out``
+============== ============================================================ ====================
+
+What changes and what is held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only signal wires and vias on M1 to M7 may change. Every cell (the tie-high
+cells too, which stay in place unloaded), the fill, the pins, the supply
+wiring and the M8 and M9 grid are held, and so is every clock net's wire:
+the stage marks the clock nets dont-touch for the route and clears the mark
+afterwards. ``scripts/route_changes.py`` compares the routed DEF with release
+1.3's and fails on a changed cell, pin, die area or supply wire, a changed
+net on M8 or M9, a signal wire above M7, any changed clock net, or more
+rerouted nets than the bound. If an enable missed its gating check, or could
+be routed only by moving a clock wire, it would take the access net at the
+``ce_in`` side or the other copy of a split access net and be routed again;
+otherwise the miss would be listed.
+
+================================ ============== ==================================================
+Figure                           Estimate       Basis
+================================ ============== ==================================================
+Cells added, removed, moved,     0              The change is in wires and vias only
+resized
+Nets rerouted                    At most 60     As release 1.4: the twelve access nets, the
+                                                twelve tie-high nets and up to about one
+                                                neighbour for each changed net
+Clock nets changed               0              Held out of the route
+Setup and hold slack             Within 5 ps    The access nets gain a few microns of wire and
+                                 of release 1.3 one pin each
+================================ ============== ==================================================
+
+Results
+~~~~~~~
+
+Run r25 built release 1.5 on the working tree. The first call of the stage
+routed each access net anew as release 1.4 does, and rerouted 94 nets
+against the bound of 60, with no clock net changed and no router marker
+left. 67 of the 70 neighbours lay along the access net of ``u_ikey2``,
+which runs 74.9 um from its driver ``rebuffer3038`` in the middle of the
+core up to the macro row, so that routing it anew as a whole moved the nets
+across its whole length. The enable needs only a few microns at the
+``ce_in`` end. With ``KEEP_ACCESS_WIRES=1`` the access nets keep their
+wires and gain 0.6 to 3.4 um each, the tie-high nets lose theirs, and one
+neighbour moves (``_040523_``, within 0.03 um of its length). The router
+ended without markers and the stage with no cell changed:
+
+====================================== ============== ============== ==============
+Figure                                 Release 1.3    Release 1.5    Limit
+====================================== ============== ============== ==============
+Power on the bench workload            76.04 mW       51.32 mW       56.0 mW
+Macro clock pins                       32.28 mW       7.83 mW
+Register clock tree and gates          7.29 mW        7.09 mW
+Setup slack at SS                      +55.9 ps       +55.9 ps       0 ps
+Hold slack at FF                       +12.5 ps       +12.3 ps       0 ps
+Gating setup at SS, worst              (no gating)    +291.2 ps      0 ps
+Gating hold at FF, worst               (no gating)    +124.2 ps      0 ps
+Static IR drop, worse rail             1.20 %         1.19 %         2 %
+Clock skew at SS (sign-off)            52.5 ps        52.5 ps
+Latest sink at SS (own)                345.9 ps       345.9 ps       350 ps
+Worst clock-net slew at SS (own)       59.1 ps        59.1 ps        60 ps
+Cells added, removed, moved, resized   (new layout)   0, 0, 0, 0     0 each
+Nets rerouted                          (new layout)   25             60
+Clock nets changed                     (new layout)   0              0
+====================================== ============== ============== ==============
+
+Release 1.3's figures are those of its sign-off on the same database in the
+development build (power, IR drop, skew) and of run r21 (slack), and its
+own clock figures those of its own checks. Release 1.5's are run r25's:
+sign-off (``signoff run signoff/ipe_1ghz_power.toml -j 8 --record``), which
+passed every check but ``lock``, since ``tb/README.rst`` had been edited in
+the working tree; the lock passed on its own once it was restored. The
+gating slacks are the stage's timing after its own extraction, and sign-off
+times the gating checks with the rest. ``make clock-neighbours-1ghz`` gives
+the slew of every clock net near a new wire unchanged within 0.1 ps, and
+``make power-1ghz-kinds`` the fixed figure of 26.68 mW on both releases
+(design review P5).
+
+Each macro's clock-pin power against its share of cycles:
+
+=============================== ============== ============== ============== ==============
+Macro                           Share, 1.3     Clock pin,     Share from     Gating check
+                                activity       1.5            power          (21,395 cycles)
+=============================== ============== ============== ============== ==============
+``u_fence0``, ``u_fence1``      80.2 % each    2.16 mW each   80.2 % each    77.2 % each
+``u_filter0``                   26.2 %         0.71 mW        26.2 %         18.3 %
+``u_filter1``                   1.9 %          0.05 mW        1.9 %          9.1 %
+``u_ikey0``, ``u_iptr0``        51.3 % each    1.39 mW each   51.3 % each    52.8 % each
+Other six index macros          0 %            0.00 mW        0 %            0 %
+=============================== ============== ============== ============== ==============
+
+The saving of 24.7 mW is the estimate's 24.4 mW and a little more from the
+macro clock buffers. The shares from power match the estimate's exactly,
+since both come from the same draw of sign-off's simulator. The gating
+check's simulator draws the same workload at 1.0 and 1.111 ns (its counts
+equal release 1.4's), while sign-off's simulator gives another split at
+1.0 ns (26.2 and 1.9 %) than at 1.111 ns (23.6 and 3.9 %): its draw also
+depends on the period.
+
+``make power-1ghz-checks`` passed every own check of release 1.3 on release
+1.5's database: skew 56.5 ps against 80 ps, the latest sink at 345.9 ps
+against 350 ps, every clock net within 59.1 ps against 60 ps, an SLVT share
+of 8.0 %, the Liberty views within 0.01 ps of flat timing at SS and FF, the
+hand-off SPEF equal to sign-off's, and a slow view period of 944.18 ps
+against 1,000 ps. The stage margins do not apply, as for release 1.4. ``make
+check-gating-1ghz`` passed with the shift stretch, and ``make
+check-gating-1ghz-case`` saw release 1.3's netlist, the swapped enables and
+the tied-low scan enables fail.
+
+Weaknesses of release 1.5:
+
+* Release 1.3's small clock margins stand unchanged: the latest sink is
+  4.1 ps inside 350 ps and ``clock_tap_10_out`` 0.9 ps inside 60 ps. The
+  change holds them only because no clock wire moved.
+* Hold at FF fell by 0.1 ps to +12.3 ps; the path was not traced.
+* The twelve tie-high cells stay unloaded, as in release 1.4.
+* The gating check runs at zero delay, and its shift stretch covers 10
+  edges in the first reset only.
+* Every power figure rests on the abstract macro model, and the IR drop
+  still takes each macro's fixed figure for an access every cycle.

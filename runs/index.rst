@@ -36,6 +36,8 @@ r21   fbf418c      1 GHz, whole sign-off        58,560     +55.9     0       +12
 r22   bd3a4e1      make signoff --release, 3    58,560     +55.9     0       +12.5  n/a      0     8,294             Release 1.3
 r23   4cfd3df      Release 1.4, whole sign-off  56,586     +54.9     0       +13.4  n/a      0     8,216             Runs r23 and r24: release 1.4
 r24   90d4717      make signoff --release, 4    56,586     +54.9     0       +13.4  n/a      0     8,216             Runs r23 and r24: release 1.4
+r25   8814df6      Release 1.5, whole sign-off  58,560     +55.9     0       +12.3  n/a      0     8,294             Runs r25 and r26: release 1.5
+r26   8814df6      make signoff --release, 5    58,560     +55.9     0       +12.3  n/a      0     8,294             Runs r25 and r26: release 1.5
 ===== ============ ============================ ========== ========= ======= ====== ======== ===== ================= ============================
 
 "Placed" counts standard cells after placement, without taps and macros.
@@ -63,3 +65,7 @@ Rows r23 and r24 give release 1.4, the metal-only change on release 1.1's
 routed database, and share the record "Runs r23 and r24: release 1.4".
 Releases 1.0, 1.1 and 1.3, rebuilt in run r24, gave the rows of r09, r10
 and r21 again.
+Rows r25 and r26 give release 1.5, the metal-only change on release 1.3's
+routed database, and share the record "Runs r25 and r26: release 1.5".
+Releases 1.0, 1.1, 1.4 and 1.3, rebuilt in run r26, gave the rows of r09,
+r10, r24 and r21 again.
