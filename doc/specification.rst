@@ -1896,6 +1896,17 @@ Macro          Clock nets within 0.5 um (slew at SS)                        Of t
 ``u_iptr3``    3 (16.1 to 39.1 ps)                                          ``clock_tap_19_out``
 ============== ============================================================ ====================
 
+.. image:: images/ipe_1ghz_power_fences.png
+   :alt: the fence channel's top after the change, with the new enable wires and clock_tap_10_out
+
+The picture is the top of the fence channel between ``u_fence0`` and
+``u_fence1`` in release 1.5's routed layout of run r25, 28 um wide and 9 um
+high, with the signal, clock and supply wires hidden. The new enable wires
+of the two fence gates are drawn in yellow and the wire of
+``clock_tap_10_out`` in cyan; the tap net runs along the row of the two
+gates to both ends, a few tracks from each new wire, and kept its wire
+(``make power-1ghz-picture``).
+
 What changes and what is held
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -180,3 +180,22 @@ metal-eco-1ghz-plan: power-1ghz-src
 
 metal-eco-1ghz: power-1ghz-src
 	$(POWER_1GHZ_MAKE) metal-eco
+
+# the new enable wires of the two fence gates (yellow) beside the tap net of the fence channel (cyan), drawn from
+# release 1.5's routed DEF for the specification (Release 1.5, Clock nets near the new wires)
+CHANGE_PICTURE = $(PROJECT_DIR)/build/power_1ghz/picture
+CHANGE_PICTURE_AREA = 62 153 90 162
+CHANGE_PICTURE_DEF = $(GRADE_WORK)/results/asap7/$(TOP)/metal_eco/6_final.def
+.PHONY: power-1ghz-picture
+power-1ghz-picture: flow/change_picture.tcl scripts/change_overlay.py
+	$(IMAGEMAGICK)
+	mkdir -p $(CHANGE_PICTURE) doc/images
+	DEF=$(CHANGE_PICTURE_DEF) IMAGE=$(CHANGE_PICTURE)/fences.png AREA="$(CHANGE_PICTURE_AREA)" RESOLUTION=0.01 \
+	LEFS="$(CELL_LEFS) $(MACRO_LEFS)" QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/change_picture.tcl \
+	  > $(CHANGE_PICTURE)/picture.log 2>&1 || { tail -20 $(CHANGE_PICTURE)/picture.log; exit 1; }
+	python3 scripts/change_overlay.py $(GRADE_WORK)/results/asap7/$(TOP)/eco/6_final.def $(CHANGE_PICTURE_DEF) \
+	  --area $(CHANGE_PICTURE_AREA) --resolution 0.01 --clock-nets clock_tap_10_out > $(CHANGE_PICTURE)/overlay.mvg
+	convert $(CHANGE_PICTURE)/fences.png -draw "$$(cat $(CHANGE_PICTURE)/overlay.mvg)" -resize 800x \
+	  -font DejaVu-Sans-Bold -pointsize 16 -fill black -draw "text 40,150 'u_fence0'" -draw "text 680,150 'u_fence1'" \
+	  -fill '#00e0ff' -draw "text 240,140 'clock_tap_10_out'" -fill '#ffe000' \
+	  -draw "text 250,18 'new enable wires, at both ends'" -colors 64 -strip doc/images/ipe_1ghz_power_fences.png
