@@ -1737,7 +1737,10 @@ at 1.0 ns. ``signoff/ipe_1ghz_power.toml`` describes release 1.5, with the
 grade's limits (1.0 ns and the requirements' port budgets) and a power goal
 of 56.0 mW on the bench workload. Its ``[power]`` table is release 1.3's,
 2.78 mW for each ``fakeram_256x128`` and 1.11 mW for each
-``fakeram7_256x32``, 26.68 mW in all (design review P5).
+``fakeram7_256x32``, 26.68 mW in all (design review P5). The patched copy's
+RTL, testbench and memory models are those of release 1.4's copy; only the
+constraints differ. Release 1.4's review rows M4 to M10 therefore stand for
+release 1.5, and release 1.4's read capture check covers its RTL.
 
 One stage for two releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1976,7 +1979,10 @@ sign-off (``signoff run signoff/ipe_1ghz_power.toml -j 8 --record``), which
 passed every check but ``lock``, since ``tb/README.rst`` had been edited in
 the working tree; the lock passed on its own once it was restored. The
 gating slacks are the stage's timing after its own extraction, and sign-off
-times the gating checks with the rest. ``make clock-neighbours-1ghz`` gives
+times the gating checks with the rest. Sign-off's ``bench`` check ran the
+locked testbench on the patched RTL and its ``gatesim`` check on the ECO
+netlist, and its ``equiv`` check compared that netlist with the resynthesized
+copy; all passed. ``make clock-neighbours-1ghz`` gives
 the slew of every clock net near a new wire unchanged within 0.1 ps, and
 ``make power-1ghz-kinds`` the fixed figure of 26.68 mW on both releases
 (design review P5).
