@@ -152,10 +152,53 @@ gating check's 3,906 and 1,953. Four start seeds of sign-off's simulator
 left the counts unchanged; bench seeds 2 to 6 moved the split between
 28.0/0.0 and 14.5/13.4 % with the sum near 28 %. The split differs because
 the two simulators draw different keys from the same bench seed, and the
-draw decides which filter slots the hot partitions take. Sign-off's own
-activity file of release 1.4 was not kept, so release 1.4's split is
-compared through release 1.1's activity and the rerun; for release 1.5 the
-file was read directly.
+draw decides which filter slots the hot partitions take. In run r25 sign-off's
+activity file of release 1.4 was not at hand, so release 1.4's split was
+compared through release 1.1's activity and the rerun. In run r26 ``make
+activity-shares`` read release 1.4's own activity: 5,046 and 842 filter
+cycles, as the rerun gave. For release 1.5 the file was read directly in
+both runs (5,496 and 392 cycles).
 
 Not run: a gate-level simulation with delays, chip-level flat timing, and
 a trace of the hold path that lost 0.1 ps.
+
+r26: the release run
+--------------------
+
+Run r26 built releases 1.0, 1.1, 1.4, 1.3 and 1.5 with ``make signoff
+NUM_CORES=8 SIGNOFF_ARGS="-j 8 --release"`` from a clean clone of commit
+8814df6, with an empty HOME, in 7,167 s, and ``make signoff`` exited 0. The
+sign-off command ended::
+
+    SIGNOFF PASS ipe: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ipe_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS ipe_power: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS ipe_1ghz: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS ipe_1ghz_power: 31 passed; not applicable: antenna, levels, faults
+
+No configuration has a row in ``tb/pending`` or ``signoff/pending``, so all
+five ran under the release bars, and ``record`` passed on each (16 of 16
+items), on ``ipe_1ghz_power`` against run r25's rows. Release 1.5 gave run
+r25's figures: 51.322 mW, setup +55.87 ps, hold +12.33 ps, IR drop 1.187 %,
+no cell added, removed, resized or moved, and 25 nets rerouted. The own
+checks passed on all five databases, with the stage margins on releases 1.0
+and 1.3 only. After release 1.5's checks, ``make power-1ghz-kinds`` gave
+76.039 and 51.322 mW, ``make clock-neighbours-1ghz`` the latest sink at
+345.9 ps before and after, and the gating check passed on both ECO netlists
+with the shift stretch (21,128 and 21,395 edges, 10 shift edges) and failed
+as it must on each start's netlist, on two swapped enables and on the
+tied-low scan enables. The independent checks passed, 11 of 11.
+
+The routed DEFs::
+
+    d13516700bf3007502708841b4fa000b  release 1.0 (md5, as in runs r23 and r24)
+    117397fdd302d2ed08343d241e99269a80073128c26b1faea2751b3fe842886d  release 1.1 (sha256, as in run r24)
+    fc6ae042634b8d315028e9686f6ab9cbdea6c8ccb918adb15bc76a7b597b0897  release 1.4 (sha256, as in run r24)
+    8299228bbd820a8b6fbc499b9f80a9c7  release 1.3 (md5, as in runs r21 and r24)
+    439f84afd5d89a13d2c8caf69b792b66d7a7c021834d960d9f380a3fc9fcc27d  release 1.5 (sha256, as in run r25)
+
+Releases 1.0, 1.1, 1.4 and 1.3 gave the figures of runs r09, r10, r24 and
+r21 again. The commits after 8814df6 change documents, run records, one
+comment in ``tools/`` and the picture target, none of which the build
+reads.
+
