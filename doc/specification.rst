@@ -1944,7 +1944,7 @@ Results
 Run r25 built release 1.5 on the working tree, and the release run r26
 rebuilt it from a clean checkout of commit 8814df6 to the same routed DEF
 and figures, with ``SIGNOFF PASS`` under the release bars
-(``runs/r26_release_1_5.rst``). The first call of the stage
+(record "Runs r25 and r26: release 1.5"). The first call of the stage
 routed each access net anew as release 1.4 does, and rerouted 94 nets
 against the bound of 60, with no clock net changed and no router marker
 left. 67 of the 70 neighbours lay along the access net of ``u_ikey2``,
