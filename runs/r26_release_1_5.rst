@@ -202,3 +202,9 @@ r21 again. The commits after 8814df6 change documents, run records, one
 comment in ``tools/`` and the picture target, none of which the build
 reads.
 
+CI (``.ci/run``, which calls ``make ci``) on a clean clone of commit 287e03f,
+whose build inputs are those of 8814df6, with an empty HOME, ended ``ci: 25
+passed, 0 failed`` in 778 s, within 20 minutes. Its three steps for release
+1.5 (the patched copy, sign-off's lock, design and bench on it, and the
+failing cases of the clock-neighbour and activity-share reports) took 28 s.
+
