@@ -75,7 +75,7 @@ reset does at the ports.
 ============== =============== ================================ =================================
 Pin            Clock running   Minimum low time                 Released
 ============== =============== ================================ =================================
-``core_rst_n`` both            5 ``ring_clk`` periods (50 ns)   third ``core_clk`` edge after the
+``core_rst_n`` both            5 ``ring_clk`` periods (50 ns)   fourth ``core_clk`` edge after the
                                                                 rise
 ``ring_rst_n`` both            5 ``ring_clk`` periods (50 ns)   third ``ring_clk`` edge after the
                                                                 rise
@@ -100,9 +100,10 @@ Fourth ``core_clk`` edge after  The block's ports are quiet. From here the port
 the fall                        may enter reset, and must drop every read that
                                 the block has issued.
 ``core_rst_n`` rises            The port must be out of reset, with no beat of an
-                                earlier read left in flight, before the third
-                                ``core_clk`` edge after the rise, when the block
-                                accepts requests again.
+                                earlier read left in flight, before the fourth
+                                ``core_clk`` edge after the rise, the first edge
+                                at which the block can accept a request or a
+                                beat.
 =============================== ==================================================
 
 Ring

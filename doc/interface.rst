@@ -59,6 +59,7 @@ Requests and results
 --------------------
 
 A request is accepted when ``req_valid`` and ``req_ready`` are both high.
+``req_valid`` may fall again before the request is accepted.
 ``req_ready`` is low in core reset and while an apply is in progress, and
 otherwise high while the two-entry request buffer has room. Every accepted
 request produces exactly one result with its tag. Results leave in
@@ -155,9 +156,10 @@ Ring
 
 The ring carries frames of four bytes, sent on consecutive ``ring_clk``
 cycles with ``ring_in_valid`` high. A cycle with ``ring_in_valid`` low ends
-any partial frame, and the next valid byte starts a new frame. The node
-forwards every byte one ``ring_clk`` cycle later on ``ring_out_valid`` and
-``ring_out_data``.
+any partial frame, and the next valid byte starts a new frame. A write takes
+effect with byte 3, so a write frame that ends earlier changes nothing. The
+node forwards every byte one ``ring_clk`` cycle later on ``ring_out_valid``
+and ``ring_out_data``.
 
 ====== =================================================================
 Byte   Content
@@ -167,7 +169,8 @@ Byte   Content
        unchanged.
 1      Bit 7 set for a write, bits 6:0 the register address
 2      Write data. In an answered read the node replaces it with the
-       register value.
+       register value, which is 8'h00 for APPLY, STATUS_CLEAR and an
+       unknown address.
 3      Response. In an answered frame the node replaces it with 8'h01 for
        an accepted access, 8'h03 for a refused write, and 8'h05 for an
        unknown address.
@@ -178,7 +181,8 @@ The node forwards nothing while ring reset is in effect.
 Ring registers
 ~~~~~~~~~~~~~~
 
-All registers are eight bits. Staging registers read back what was written.
+All registers are eight bits. Staging registers read back what was written to
+their fields, and every bit outside a field reads as 0.
 
 =========== ================== ===================================================================
 Address     Name               Function
@@ -193,17 +197,24 @@ Address     Name               Function
 0x18-0x1B   INDEX_BASE         The same layout
 0x20        APPLY              Any write starts an apply
 0x21        STATUS             Read only: bit 0 APPLY_BUSY, bit 1 CORE_RESET, bit 2 REFUSED,
-                               bit 3 FENCE_FAIL, bit 4 STRAY_BEAT, bit 5 INSTALL_BUSY (release 1.1)
+                               bit 3 FENCE_FAIL, bit 4 STRAY_BEAT, bit 5 INSTALL_BUSY
+                               (release 1.1). A write is refused.
 0x22        STATUS_CLEAR       A write of 1 clears the matching sticky bit 2, 3 or 4
 =========== ================== ===================================================================
 
 APPLY_BUSY is set from the APPLY write until the core has copied the
-staging registers. While it is set, writes to the staging registers and to
+staging registers. When INSTALL_BUSY is clear at the APPLY write,
+APPLY_BUSY reads clear within six ``ring_clk`` cycles after byte 3 of the
+APPLY frame. While it is set, writes to the staging registers and to
 APPLY are refused: they do not change anything, the response byte is
 8'h03, and the sticky REFUSED bit is set. APPLY is also refused while
 CORE_RESET is set. CORE_RESET follows the core domain's reset state.
 FENCE_FAIL is set when the fence fetch of an apply fails, and STRAY_BEAT
-when a stray AXI beat is dropped.
+when a stray AXI beat is dropped. STRAY_BEAT is set within 160 ``core_clk``
+cycles and four ``ring_clk`` cycles after the stray beat is accepted. A core
+reset may lose a FENCE_FAIL or STRAY_BEAT event of the last 160 ``core_clk``
+cycles and two ``ring_clk`` cycles before ``core_rst_n`` falls, and a stray
+beat accepted on the first three edges after it.
 
 INSTALL_BUSY (release 1.1) is set by an accepted APPLY write and clears when
 the core has installed that apply: the order list is in force and, for an
@@ -306,19 +317,21 @@ Event                        Effect
                              CORE_RESET is set, and stays 0 after the reset
                              until the next accepted APPLY, whether or not the
                              last apply had been copied.
-``core_rst_n`` rises         From the third rising edge of ``core_clk`` after
-                             the rise the core accepts requests again. With an
-                             empty order list every lookup is not-found. A
-                             slot named in an order list before a descriptor
-                             is applied to it searches partition 0 and index
-                             block 0 at address 0, so it finds only keys
-                             stored there.
+``core_rst_n`` rises         ``req_ready`` and ``axi_rready`` are first high
+                             at the fourth rising edge of ``core_clk`` after
+                             the rise, where the core can accept a request
+                             again. With an empty order list every lookup is
+                             not-found. A slot named in an order list before
+                             a descriptor is applied to it searches partition
+                             0 and index block 0 at address 0, so it finds
+                             only keys stored there.
 ``ring_rst_n`` falls         From the fourth rising edge of ``ring_clk`` after
                              the fall the node forwards nothing. The staging
-                             and status registers reset. The core keeps its run
-                             table and caches, lookups go on, and an apply
-                             already copied by the core completes. An apply not
-                             yet copied is dropped. INSTALL_BUSY resets to 0
+                             registers and the sticky status bits reset to
+                             0. The core keeps its run table and caches,
+                             lookups go on, and an apply already copied by
+                             the core completes. An apply not yet copied is
+                             dropped. INSTALL_BUSY resets to 0
                              in every phase of an install. The core clears its
                              apply and install toggles while it sees the ring
                              reset, so an install that completes later leaves
@@ -327,7 +340,9 @@ Event                        Effect
                              is copied once that install is done, and
                              INSTALL_BUSY then clears at its own install.
 ``ring_rst_n`` rises         From the third rising edge of ``ring_clk`` after
-                             the rise the node forwards frames again.
+                             the rise the node forwards frames again. The
+                             first valid byte taken on or after that edge
+                             starts a frame.
 ============================ ==================================================
 
 Each reset pin must be held low for at least five ``ring_clk`` periods

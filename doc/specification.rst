@@ -196,10 +196,14 @@ and the fence map must keep the two fence banks balanced.
 
 The uncontended latency of such a lookup is about 118 cycles. Of these, 112
 are the 28 search steps (three fence searches, three filter probes and seven
-index steps) and the rest are intake, hash and result. With ``CONTEXTS`` keys
-in flight the rate cannot be better than 118 / ``CONTEXTS`` cycles per lookup,
-which is 7.4 at 16 contexts and 9.8 at 12. Below about 12 contexts the rate is
-therefore bound by latency rather than by the banks.
+index steps) and the rest are intake, hash and result. A context is held
+only from its allocation until its result is taken, which on the workload
+run at 8 contexts is 112.2 to 113.6 cycles on average over seeds 1 to 4
+(run r27). With ``CONTEXTS`` keys in flight the rate cannot be better than
+the cycles that a context is held divided by ``CONTEXTS``: about 112 /
+``CONTEXTS`` cycles per lookup, which is 14.0 at 8 contexts, 9.3 at 12 and
+7.0 at 16. Below about 12 contexts the rate is therefore bound by latency
+rather than by the banks.
 
 The testbench's workload run measures the rate for a sustained stream of
 third-run hits after the caches are warm and prints it as ``FIGURE
@@ -243,8 +247,8 @@ No port accepts a transfer while the logic behind it is in reset.
 core reset, and the ring node forwards nothing in ring reset. The two
 synchronizer stages and the synchronous reset of the port registers take
 three edges, so the ports are quiet from the fourth rising edge of the
-domain's clock after the pin falls. The core accepts requests again from the
-third edge after the pin rises. The exact
+domain's clock after the pin falls. The core can accept a request again from
+the fourth edge after the pin rises. The exact
 cycles are given in the interface chapter under Resets.
 
 ======================= ======================================================

@@ -38,6 +38,7 @@ r23   4cfd3df      Release 1.4, whole sign-off  56,586     +54.9     0       +13
 r24   90d4717      make signoff --release, 4    56,586     +54.9     0       +13.4  n/a      0     8,216             Runs r23 and r24: release 1.4
 r25   8814df6      Release 1.5, whole sign-off  58,560     +55.9     0       +12.3  n/a      0     8,294             Runs r25 and r26: release 1.5
 r26   8814df6      make signoff --release, 5    58,560     +55.9     0       +12.3  n/a      0     8,294             Runs r25 and r26: release 1.5
+r27   f64290d      bench workload, 8 ctx, hold  n/a        n/a       n/a     n/a    n/a      n/a   n/a               Context hold at 8 contexts
 ===== ============ ============================ ========== ========= ======= ====== ======== ===== ================= ============================
 
 "Placed" counts standard cells after placement, without taps and macros.
@@ -69,3 +70,5 @@ Rows r25 and r26 give release 1.5, the metal-only change on release 1.3's
 routed database, and share the record "Runs r25 and r26: release 1.5".
 Releases 1.0, 1.1, 1.4 and 1.3, rebuilt in run r26, gave the rows of r09,
 r10, r24 and r21 again.
+Row r27 measures the cycles that a context is held on the bench's workload
+run at 8 contexts, for the rate floor of the specification.
