@@ -91,7 +91,7 @@ SIGNOFF_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/$(TOP)/parasitics
 SCAN_SIM ?= $(PROJECT_DIR)/tools/scan_sim.sh
 
 .PHONY: cts equiv-cts grt route finish eco views update-views check-liberty compare-spef reference-registers tables checks \
-        power-groups ir-map check-cases hold-margins tech-check signoff view-period view-period-case
+        power-groups ir-map check-cases stage-margins tech-check signoff view-period view-period-case
 
 # clock tree, then setup and hold repair against the built tree
 cts: $(RESULTS)/4_cts.odb
@@ -349,8 +349,9 @@ tables: $(VIEWS)/$(TOP).gds flow/final_tables.tcl flow/timing_tables.tcl flow/cl
 # the project's own checks on the final database
 # insertion budget at SS by stage, ps: pin to tap, tap to gate, gate to register (2 ps are kept in reserve)
 CLOCK_STAGE_BUDGET ?= 228 10 110
+# (the stage margins are judged by make stage-margins, on a flow without post-route repair)
 checks: tables flow/liberty_check.tcl scripts/check_liberty.py scripts/check_clock_tree.py scripts/check_clock_stages.py scripts/check_vt_share.py \
-        scripts/check_floorplan.py scripts/check_correlation.py scripts/check_stage_margin.py scripts/check_scan_shift.py \
+        scripts/check_floorplan.py scripts/check_correlation.py scripts/check_scan_shift.py \
         scripts/compare_spef.py
 	status=0; \
 	python3 scripts/check_clock_tree.py $(CHECKS)/clock_sinks.csv || status=1; \
@@ -361,9 +362,7 @@ checks: tables flow/liberty_check.tcl scripts/check_liberty.py scripts/check_clo
 	python3 scripts/check_correlation.py $(CHECKS)/global_route_paths.csv $(CHECKS)/worst_paths.csv || status=1; \
 	if [ "$(STAGE_MARGINS)" = 1 ]; then \
 	  python3 scripts/check_block_margins.py --generated tech/margins.tcl $(BLOCK_MARGINS) || status=1; \
-	  python3 scripts/check_stage_margin.py --margins tech/margins.tcl $(BLOCK_MARGINS) --extracted $(CHECKS)/endpoints.csv \
-	    --stage cts=$(STAGE_REPORTS)/4_cts_endpoints.csv --stage grt=$(STAGE_REPORTS)/5_1_grt_endpoints.csv || status=1; \
-	else echo "NOT RUN stage margins: no stage databases behind $(FINAL_RESULTS)"; fi; \
+	else echo "NOT RUN block margins: no stage databases behind $(FINAL_RESULTS)"; fi; \
 	python3 scripts/check_scan_shift.py --netlist $(VIEWS)/$(TOP).v --chains $(SCAN_CHAINS_REPORT) \
 	  --work $(CHECKS)/scan --libs $(SLOW_LIBS) --simulator $(SCAN_SIM) || status=1; \
 	$(MAKE) --no-print-directory check-liberty || status=1; \
@@ -431,24 +430,43 @@ check-cases:
 	grep '^FAIL hold at cts' $(CHECKS)/cases/stage_margin_hold.log
 	grep '^FAIL hold at grt' $(CHECKS)/cases/stage_margin_hold.log
 	! grep '^FAIL setup' $(CHECKS)/cases/stage_margin_hold.log
+	! python3 scripts/stage_margins.py --margins tech/margins.tcl --allowance $(MARGIN_ALLOWANCE) \
+	  --extracted tests/cases/stage_margin_bad/extracted.csv --stage cts=tests/cases/stage_margin_bad/cts.csv \
+	  > $(CHECKS)/cases/stage_margins_setup.log
+	grep '^FAIL setup at cts: [0-9]* ps needed, 45 ps in use' $(CHECKS)/cases/stage_margins_setup.log
+	! grep '^FAIL hold' $(CHECKS)/cases/stage_margins_setup.log
+	! python3 scripts/stage_margins.py --margins tech/margins.tcl --allowance $(MARGIN_ALLOWANCE) \
+	  --extracted tests/cases/stage_margin_bad_hold/extracted.csv --stage cts=tests/cases/stage_margin_bad_hold/cts.csv \
+	  --stage grt=tests/cases/stage_margin_bad_hold/grt.csv > $(CHECKS)/cases/stage_margins_hold.log
+	grep '^FAIL hold at cts: [0-9]* ps needed, 14 ps in use' $(CHECKS)/cases/stage_margins_hold.log
+	grep '^FAIL hold at grt: [0-9]* ps needed, 18 ps in use' $(CHECKS)/cases/stage_margins_hold.log
+	! grep '^FAIL setup' $(CHECKS)/cases/stage_margins_hold.log
 	! python3 scripts/check_scan_shift.py --netlist tests/cases/scan_broken/ipe.v \
 	  --chains tests/cases/scan_broken/scan_chains.rpt --work $(CHECKS)/cases/scan --libs $(SLOW_LIBS) \
 	  --simulator $(SCAN_SIM)
 
-# hold slack of every endpoint at the tree stage, at global route and extracted, from a flow of its own
-# without hold repair before routing and in the ECO; the allowance is argued in the technology chapter.
-# the ECO there must never read the sign-off parasitics of the main flow, which belong to another layout
+# the measuring run of the stage margins: the flow in a work folder of its own with hold left unrepaired before
+# routing and no post-route repair (no ECO round), its routed database timed on sign-off's extraction. The
+# stage-margin check (scripts/check_stage_margin.py) fails when an endpoint that met a stage's setup or hold
+# margin fails after extraction; the measurement (scripts/stage_margins.py) fails when the margin that it
+# measures exceeds the one in use. The allowance is argued in the technology chapter
 MARGIN_WORK = $(PROJECT_DIR)/build/flow-margins
-HOLD_MARGIN_ALLOWANCE = 7
-hold-margins:
-	$(MAKE) FLOW_WORK=$(MARGIN_WORK) HOLD_REPAIR=0 SIGNOFF_SPEF_DIR=$(MARGIN_WORK)/no-signoff-parasitics \
-	  BASE_VIEWS_ONLY=1 synth floorplan place cts grt route finish eco views tables
-	python3 scripts/hold_margins.py --allowance $(HOLD_MARGIN_ALLOWANCE) \
-	  --extracted $(MARGIN_WORK)/checks/endpoints.csv \
-	  --stage cts=$(MARGIN_WORK)/reports/asap7/$(TOP)/base/4_cts_endpoints.csv \
-	  --stage grt=$(MARGIN_WORK)/reports/asap7/$(TOP)/base/5_1_grt_endpoints.csv > $(MARGIN_WORK)/hold_margins.rpt \
-	  || { cat $(MARGIN_WORK)/hold_margins.rpt; exit 1; }
-	cat $(MARGIN_WORK)/hold_margins.rpt
+MARGIN_ALLOWANCE = 7
+MARGIN_STAGES = --stage cts=$(MARGIN_WORK)/reports/asap7/$(TOP)/base/4_cts_endpoints.csv \
+  --stage grt=$(MARGIN_WORK)/reports/asap7/$(TOP)/base/5_1_grt_endpoints.csv
+stage-margins:
+	$(MAKE) FLOW_WORK=$(MARGIN_WORK) HOLD_REPAIR=0 FINAL_RESULTS=$(MARGIN_WORK)/results/asap7/$(TOP)/base \
+	  VIEW_EXTRACTION=matched BASE_VIEWS_ONLY=1 synth floorplan place cts grt route finish views tables
+	status=0; \
+	python3 scripts/check_stage_margin.py --margins tech/margins.tcl $(BLOCK_MARGINS) \
+	  --extracted $(MARGIN_WORK)/checks/endpoints.csv $(MARGIN_STAGES) > $(MARGIN_WORK)/stage_margin_check.rpt \
+	  || status=1; \
+	cat $(MARGIN_WORK)/stage_margin_check.rpt; \
+	python3 scripts/stage_margins.py --margins tech/margins.tcl $(BLOCK_MARGINS) --allowance $(MARGIN_ALLOWANCE) \
+	  --extracted $(MARGIN_WORK)/checks/endpoints.csv $(MARGIN_STAGES) > $(MARGIN_WORK)/stage_margins.rpt \
+	  || status=1; \
+	cat $(MARGIN_WORK)/stage_margins.rpt; \
+	exit $$status
 
 # from a clean checkout to GDS and the views of the five releases, then the sign-off command on release 1.0,
 # release 1.1, release 1.4, release 1.3 (the grade) and release 1.5, each followed by the own checks of its

@@ -97,17 +97,23 @@ eco-checks: eco-views
 
 ECO_SIGNOFF_CONFIG = signoff/ipe_eco.toml
 
-# checks that need none of the signed-off layouts (the grade's hold-margin run lays out its own), with a tally line
-INDEPENDENT_CHECKS = tech-check grade-hold-margins bench-four-state eco-reset-x eco-mutants eco-mutants-case eco-mutants-proof \
-                     mutant-replay mutant-replay-case check-read-capture check-read-capture-case
+# checks that need none of the signed-off layouts (the two stage-margin runs lay out their own), with a tally
+# line. A check with a row make:CHECK in signoff/pending is a listed miss: its failure is printed and counted
+# apart, and it fails the tally if it passes, since its row must then go
+INDEPENDENT_CHECKS = tech-check stage-margins grade-stage-margins bench-four-state eco-reset-x eco-mutants eco-mutants-case \
+                     eco-mutants-proof mutant-replay mutant-replay-case check-read-capture check-read-capture-case
 independent-checks:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; missed=0; \
 	for check in $(INDEPENDENT_CHECKS); do \
 	  echo "== $$check"; \
-	  if $(MAKE) --no-print-directory NUM_CORES=4 $$check; then passed=$$((passed + 1)); echo "-- $$check: passed"; \
+	  listed=$$(grep -s "^make:$$check[[:space:]]" signoff/pending); \
+	  if $(MAKE) --no-print-directory NUM_CORES=4 $$check; then \
+	    if [ -n "$$listed" ]; then failed=$$((failed + 1)); echo "-- $$check: FAILED, passes but is listed in signoff/pending"; \
+	    else passed=$$((passed + 1)); echo "-- $$check: passed"; fi; \
+	  elif [ -n "$$listed" ]; then missed=$$((missed + 1)); echo "-- $$check: failed, a listed miss (signoff/pending)"; \
 	  else failed=$$((failed + 1)); echo "-- $$check: FAILED"; fi; \
 	done; \
-	echo "independent checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+	echo "independent checks: $$passed passed, $$failed failed, $$missed listed misses"; test $$failed -eq 0
 
 # the survivors of the sign-off mutant draws, each replayed on the patched copy against the patched bench
 mutant-replay: eco-src

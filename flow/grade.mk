@@ -10,7 +10,7 @@ GRADE_PERIOD_NS = 1.0
 GRADE_SIGNOFF_CONFIG = signoff/ipe_1ghz.toml
 
 .PHONY: grade-pins grade-src grade-flow grade-place grade-early grade-grt grade-views grade-checks grade-update-views \
-        grade-path-classes grade-stage-report grade-stage-report-case grade-hold-margins grade-picture \
+        grade-path-classes grade-stage-report grade-stage-report-case grade-stage-margins grade-picture \
         grade-trial-signoff
 
 # release 1.1's patched copy with the grade's constraints, and a design description that names it
@@ -162,10 +162,10 @@ grade-update-views: grade-views
 grade-checks: grade-views
 	$(GRADE_MAKE) checks
 
-# the hold margins measured again on the grade's flow, in a work folder of its own (technology chapter)
+# the stage margins judged and measured on the grade's flow, in a work folder of its own (technology chapter)
 GRADE_MARGIN_WORK = $(PROJECT_DIR)/build/flow_1ghz-margins
-grade-hold-margins: grade-src
-	$(GRADE_MAKE) MARGIN_WORK=$(GRADE_MARGIN_WORK) hold-margins
+grade-stage-margins: grade-src
+	$(GRADE_MAKE) MARGIN_WORK=$(GRADE_MARGIN_WORK) stage-margins
 
 # the routed layout of the grade, scaled down for the README
 grade-picture: grade-src
