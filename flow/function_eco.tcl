@@ -15,10 +15,13 @@ source $::env(PROJECT_DIR)/flow/clock_cells.tcl
 reserve_clock_cells
 
 # release 1.1 changes the next state of apply_seen, the run table state, the copy clock gate's enable and
-# ring read data bit 5, and adds five registers. scripts/eco_patch.py finds them by comparing the two
+# ring read data bit 5, and adds five registers; releases 1.6 and 1.7 change the staging clock gates' enables,
+# REFUSED and two bits of the ring's output register. scripts/eco_patch.py finds them by comparing the two
 # synthesized netlists; here their old cones are removed and the new ones built, with every other cell locked
 source $::env(ECO_DATA)
 set summary [open $::env(REPORTS)/function_eco.rpt w]
+# the prefix of the new cells and nets, which differs from an earlier ECO's on the same database
+set eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco_"}]
 
 proc microns {value} {
   return [expr {$value / 1000.0}]
@@ -201,9 +204,9 @@ foreach name [lsort [dict keys $removed]] {
 set eco_net [dict create]
 proc new_net {name} {
   if {![dict exists $::eco_net $name]} {
-    set net [odb::dbNet_create [ord::get_db_block] "eco_$name"]
+    set net [odb::dbNet_create [ord::get_db_block] "$::eco_prefix$name"]
     if {$net eq "NULL"} {
-      utl::error FLW 984 "net eco_$name exists already"
+      utl::error FLW 984 "net $::eco_prefix$name exists already"
     }
     dict set ::eco_net $name $net
   }
@@ -261,7 +264,10 @@ proc cone_net {name} {
 set added {}
 foreach cell $eco_cells {
   lassign $cell name master connections
-  set inst [odb::dbInst_create $block [find_master $master] "eco_$name"]
+  set inst [odb::dbInst_create $block [find_master $master] "$eco_prefix$name"]
+  if {$inst eq "NULL"} {
+    utl::error FLW 990 "instance $eco_prefix$name exists already"
+  }
   foreach {pin net} $connections {
     [find_iterm $inst $pin] connect [cone_net $net]
   }

@@ -204,6 +204,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True, help="Liberty files with the cells' functions")
     parser.add_argument("--tcl", required=True, help="the data for the ECO stage")
+    parser.add_argument("--rounds", type=int, default=1,
+                        help=f"rounds of {PATTERNS} random patterns, each from its own seed")
     args = parser.parse_args()
 
     outputs = read_directions(args.lef)
@@ -226,11 +228,20 @@ def main():
             patterns[leaf] = generator.getrandbits(PATTERNS)
         return patterns[leaf]
 
-    generator = random.Random(1)
-    old_values = old.simulate(functions, leaf_value)
-    new_values = new.simulate(functions, leaf_value)
     old_endpoints = old.endpoints()
     new_endpoints = new.endpoints()
+    differing = set()
+    for round_index in range(args.rounds):
+        patterns.clear()
+        generator = random.Random(1 + round_index)
+        old_values = old.simulate(functions, leaf_value)
+        new_values = new.simulate(functions, leaf_value)
+        for key, net in new_endpoints.items():
+            if key[0] == "port":
+                if old_values[old_endpoints[key]] != new_values[net]:
+                    sys.exit(f"FAIL output port {key[1]} changed its function, which this ECO does not handle")
+            elif key in old_endpoints and old_values[old_endpoints[key]] != new_values[net]:
+                differing.add(key)
 
     # a rare condition, such as one register address, can escape the random values, but a function that
     # reads a new register has changed
@@ -242,14 +253,12 @@ def main():
     changed = []
     for key, net in sorted(new_endpoints.items(), key=lambda item: str(item[0])):
         if key[0] == "port":
-            if old_values[old_endpoints[key]] != new_values[net]:
-                sys.exit(f"FAIL output port {key[1]} changed its function, which this ECO does not handle")
             continue
         if key[0] in added:
             changed.append((key, net))
         elif key not in old_endpoints:
             sys.exit(f"FAIL {key}: a new pin on an existing register")
-        elif old_values[old_endpoints[key]] != new_values[net] or reads_new_register(net):
+        elif key in differing or reads_new_register(net):
             changed.append((key, net))
 
     cells, leaves = set(), {}
