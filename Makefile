@@ -150,6 +150,7 @@ handoff: views
 include flow/backend.mk
 include flow/function_eco.mk
 include flow/power_eco.mk
+include flow/fix_eco.mk
 include flow/gating.mk
 include flow/read_capture.mk
 include flow/activity_shares.mk

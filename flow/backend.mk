@@ -468,18 +468,19 @@ stage-margins:
 	cat $(MARGIN_WORK)/stage_margins.rpt; \
 	exit $$status
 
-# from a clean checkout to GDS and the views of the five releases, then the sign-off command on release 1.0,
-# release 1.1, release 1.4, release 1.3 (the grade) and release 1.5, each followed by the own checks of its
-# database; the checks that need no layout run beside them (independent-checks). SIGNOFF_ARGS passes options
-# such as -j 8 --record
+# from a clean checkout to GDS: releases 1.0, 1.1 and 1.3 (the grade) with their views, the databases of releases
+# 1.4 and 1.5 that the hand-offs start from, and the hand-offs, release 1.6 at 900 MHz and release 1.7 at
+# 1,000 MHz, with their views. Then the sign-off command on releases 1.0, 1.1, 1.6, 1.3 and 1.7, each followed by
+# the own checks of its database; the checks that need no layout run beside them (independent-checks).
+# SIGNOFF_ARGS passes options such as -j 8 --record
 SIGNOFF_ARGS ?=
 INDEPENDENT_LOG = $(PROJECT_DIR)/build/independent_checks.log
 signoff:
 	$(MAKE) ci-flow
 	$(MAKE) cts grt route finish eco views eco-src function-eco eco-views
-	$(MAKE) power-src power-synth metal-eco power-views
+	$(MAKE) power-src power-synth metal-eco fix-src fix-synth fix-eco fix-views
 	$(MAKE) grade-flow grade-views
-	$(MAKE) power-1ghz-src power-1ghz-synth metal-eco-1ghz power-1ghz-views
+	$(MAKE) power-1ghz-src power-1ghz-synth metal-eco-1ghz fix-1ghz-src fix-1ghz-synth fix-eco-1ghz fix-1ghz-views
 	rm -f $(INDEPENDENT_LOG) $(INDEPENDENT_LOG).rc
 	status=0; \
 	{ $(MAKE) --no-print-directory independent-checks > $(INDEPENDENT_LOG) 2>&1; echo $$? > $(INDEPENDENT_LOG).rc; } & \
@@ -487,13 +488,12 @@ signoff:
 	$(MAKE) checks || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
-	signoff run $(POWER_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) power-checks power-kinds check-gating check-gating-case check-gating-unjudged activity-shares || status=1; \
+	signoff run $(FIX_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) fix-checks power-kinds check-gating check-gating-case check-gating-unjudged activity-shares || status=1; \
 	signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) grade-checks || status=1; \
 	signoff run $(POWER_1GHZ_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) power-1ghz-checks power-1ghz-kinds clock-neighbours-1ghz check-gating-1ghz check-gating-1ghz-case \
-	  activity-shares-1ghz || status=1; \
+	$(MAKE) fix-1ghz-checks power-1ghz-kinds check-gating-1ghz check-gating-1ghz-case activity-shares-1ghz || status=1; \
 	wait; cat $(INDEPENDENT_LOG); \
 	test "$$(cat $(INDEPENDENT_LOG).rc 2>/dev/null)" = 0 || status=1; \
 	exit $$status

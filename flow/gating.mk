@@ -1,10 +1,10 @@
 # the own gating check: on the workload each macro clock rises exactly after a cycle whose ce_in was high, and
-# with scan_en held high early in the first reset at every core_clk edge. the defaults are release 1.4's; the
-# testbench and macro models come from the source copy, which for release 1.4 are release 1.1's
+# with scan_en held high early in the first reset at every core_clk edge. the defaults are those of release 1.6,
+# the hand-off at 900 MHz; the testbench and macro models come from its source copy
 
-GATING_SOURCE        ?= $(POWER_SRC)
-GATING_SOURCE_TARGET ?= power-src
-GATING_NETLIST       ?= $(FLOW_WORK)/results/asap7/$(TOP)/metal_eco/6_final.v
+GATING_SOURCE        ?= $(FIX_SRC)
+GATING_SOURCE_TARGET ?= fix-src
+GATING_NETLIST       ?= $(FLOW_WORK)/results/asap7/$(TOP)/fix_eco/6_final.v
 GATING_BASE_NETLIST  ?= $(FLOW_WORK)/results/asap7/$(TOP)/function_eco/6_final.v
 GATING_WORK          ?= $(PROJECT_DIR)/build/gating
 GATING_STANDIN        = $(GATING_WORK)/standin/6_final.v
@@ -15,9 +15,9 @@ GATING_STRETCH_EDGES ?= 10
 # rises and the second's gives extra ones
 GATING_SWAP          ?= u_ikey0 u_iptr1
 
-# release 1.5: release 1.3's netlist with the same change
-GATING_1GHZ = GATING_SOURCE=$(PROJECT_DIR)/build/power_1ghz/src GATING_SOURCE_TARGET= \
-  GATING_NETLIST=$(GRADE_WORK)/results/asap7/$(TOP)/metal_eco/6_final.v \
+# release 1.7, the hand-off at 1,000 MHz, against release 1.3's netlist
+GATING_1GHZ = GATING_SOURCE=$(PROJECT_DIR)/build/fix_1ghz/src GATING_SOURCE_TARGET= \
+  GATING_NETLIST=$(GRADE_WORK)/results/asap7/$(TOP)/fix_eco/6_final.v \
   GATING_BASE_NETLIST=$(GRADE_WORK)/results/asap7/$(TOP)/eco/6_final.v GATING_WORK=$(PROJECT_DIR)/build/gating_1ghz
 
 CHECK_GATING = python3 scripts/check_gating.py --source $(GATING_SOURCE) --root $(PROJECT_DIR) --libs $(SLOW_LIBS) \
@@ -85,8 +85,8 @@ $(GATING_STANDIN): $(GATING_BASE_NETLIST) scripts/gating_netlist.py
 	python3 scripts/gating_netlist.py --gate --netlist $(GATING_BASE_NETLIST) --out $@ > $(@D)/gating_netlist.log
 	cat $(@D)/gating_netlist.log
 
-check-gating-1ghz: power-1ghz-src
+check-gating-1ghz: fix-1ghz-src
 	$(MAKE) --no-print-directory check-gating $(GATING_1GHZ)
 
-check-gating-1ghz-case: power-1ghz-src
+check-gating-1ghz-case: fix-1ghz-src
 	$(MAKE) --no-print-directory check-gating-case $(GATING_1GHZ)

@@ -28,7 +28,7 @@ ipe_1ghz,synth_cells,48292
 ipe_1ghz,timed_endpoints,46454
 ipe_1ghz,wire_length_um,671189
 ipe_1ghz_power,bench_cycles_per_lookup,9.36
-ipe_1ghz_power,cell_area_um2,8293.83
+ipe_1ghz_power,cell_area_um2,8299.15
 ipe_1ghz_power,core_area_um2,40413.3
 ipe_1ghz_power,die_area_um2,42216.8
 ipe_1ghz_power,excepted_endpoints,524
@@ -36,11 +36,11 @@ ipe_1ghz_power,exceptions,11
 ipe_1ghz_power,hold_slack_ns,0.012331
 ipe_1ghz_power,max_delays_ns,1.5
 ipe_1ghz_power,period_ns,1
-ipe_1ghz_power,power_mw,51.3217
+ipe_1ghz_power,power_mw,51.3218
 ipe_1ghz_power,setup_slack_ns,0.055873
-ipe_1ghz_power,synth_cells,48145
+ipe_1ghz_power,synth_cells,48214
 ipe_1ghz_power,timed_endpoints,45218
-ipe_1ghz_power,wire_length_um,671083
+ipe_1ghz_power,wire_length_um,671704
 ipe_eco,bench_cycles_per_lookup,9.73
 ipe_eco,cell_area_um2,8216.15
 ipe_eco,core_area_um2,40413.3
@@ -56,7 +56,7 @@ ipe_eco,synth_cells,47333
 ipe_eco,timed_endpoints,46444
 ipe_eco,wire_length_um,654705
 ipe_power,bench_cycles_per_lookup,9.73
-ipe_power,cell_area_um2,8216.15
+ipe_power,cell_area_um2,8221.25
 ipe_power,core_area_um2,40413.3
 ipe_power,die_area_um2,42216.8
 ipe_power,excepted_endpoints,524
@@ -64,8 +64,8 @@ ipe_power,exceptions,11
 ipe_power,hold_slack_ns,0.013365
 ipe_power,max_delays_ns,1.611
 ipe_power,period_ns,1.111
-ipe_power,power_mw,45.723
-ipe_power,setup_slack_ns,0.05489
-ipe_power,synth_cells,47333
+ipe_power,power_mw,45.7231
+ipe_power,setup_slack_ns,0.054888
+ipe_power,synth_cells,47369
 ipe_power,timed_endpoints,45208
-ipe_power,wire_length_um,654571
+ipe_power,wire_length_um,655133

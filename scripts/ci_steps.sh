@@ -29,15 +29,16 @@ step "release 1.1: sign-off lock, design and bench on the patched copy" \
 step "release 1.3: the grade's copy" make grade-src
 step "release 1.3: sign-off lock and design at 1.0 ns" \
   signoff run signoff/ipe_1ghz.toml --only lock,design -j "$threads" --out build/signoff/ci-1ghz-function
-step "release 1.4: the patched copy" make power-src
-step "release 1.4: sign-off lock, design and bench on the patched copy" \
+step "release 1.6: the patched copy of release 1.4" make fix-src
+step "release 1.6: sign-off lock, design and bench on the patched copy" \
   signoff run signoff/ipe_power.toml --only lock,design,bench -j "$threads" --out build/signoff/ci-power-function
-step "release 1.4: wiring and power checks reject their bad cases" make route-changes-case power-kinds-case
-step "release 1.5: the patched copy of release 1.3" make power-1ghz-src
-step "release 1.5: sign-off lock, design and bench on the patched copy" \
+step "releases 1.4 and 1.5: wiring and power checks reject their bad cases" make route-changes-case power-kinds-case
+step "release 1.7: the patched copy of release 1.5" make fix-1ghz-src
+step "release 1.7: sign-off lock, design and bench on the patched copy" \
   signoff run signoff/ipe_1ghz_power.toml --only lock,design,bench -j "$threads" --out build/signoff/ci-1ghz-power-function
-step "release 1.5: clock-neighbour and activity-share reports reject their bad cases" \
-  make clock-neighbours-case activity-shares-case
+step "releases 1.6 and 1.7: the bench case of the mend fails on the RTL of releases 1.4 and 1.5" \
+  make fix-bench-case fix-1ghz-bench-case
+step "activity-share report rejects its bad cases" make activity-shares-case
 step "release 1.4: read capture check on releases 1.4 and 1.1, and its bad cases" make check-read-capture check-read-capture-case
 step "four-state reset check and its bad input" make reset-x
 step "release 1.1: four-state reset check and its bad inputs" make eco-reset-x

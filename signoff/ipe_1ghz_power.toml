@@ -1,33 +1,33 @@
-# release 1.5: release 1.3's sources with each macro clock gated by the macro's access (make power-1ghz-src),
-# made as a metal-only ECO on the routed database of release 1.3
+# release 1.7: release 1.5's patched copy with APPLY_BUSY masked by the core's reset state (make fix-1ghz-src),
+# made as a functional ECO on the routed database of release 1.5
 include = "signoff/ipe_1ghz_power.limits.toml"
 name = "ipe_1ghz_power"
-design = "build/power_1ghz/src/design.json"
+design = "build/fix_1ghz/src/design.json"
 patience = 2
 
 [files]
-synth = "build/power_1ghz/synth/ipe.v"
-def = "build/flow_1ghz/results/asap7/ipe/metal_eco/6_final.def"
-gds = "build/flow_1ghz/results/asap7/ipe/metal_eco/6_final.gds"
+synth = "build/fix_1ghz/synth/ipe.v"
+def = "build/flow_1ghz/results/asap7/ipe/fix_eco/6_final.def"
+gds = "build/flow_1ghz/results/asap7/ipe/fix_eco/6_final.gds"
 
 # scan_en is held here and left free in the layout flow
 [[mode]]
 name = "func"
-sdc = ["build/power_1ghz/src/constraints/ipe_func.sdc"]
+sdc = ["build/fix_1ghz/src/constraints/ipe_func.sdc"]
 vars = { SCAN_EN = "0" }
 
 [[mode]]
 name = "shift"
-sdc = ["build/power_1ghz/src/constraints/ipe_shift.sdc"]
+sdc = ["build/fix_1ghz/src/constraints/ipe_shift.sdc"]
 vars = { SCAN_EN = "1" }
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["build/power_1ghz/src/sim/fakeram_256x128.v"]
+model = ["build/fix_1ghz/src/sim/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["build/power_1ghz/src/sim/fakeram7_256x32.v"]
+model = ["build/fix_1ghz/src/sim/fakeram7_256x32.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -116,34 +116,47 @@ reason = "the refill tracker counts the beats of every burst it requested, so th
 
 # release 1.3's routed database is the start: only wires and vias on M1 to M7 may change
 [frozen]
-start = "build/flow_1ghz/results/asap7/ipe/eco/6_final.def"
-keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M8", "M9"]
-reason = "release 1.5 reconnects each macro clock gate's enable from its tie-high cell to the macro's access net, and changes no cell, fill, clock wire or supply wire"
+start = "build/flow_1ghz/results/asap7/ipe/metal_eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  # the old fan-in cones of the staging clock gates' enables, REFUSED and bits 0 and 1 of the ring's output
+  # register, which the new cones replace (flow/function_eco.tcl), named as its report lists them
+  "_050573_", "_050600_", "_050601_", "_050602_", "_050606_", "_050609_", "_050611_", "_050613_",
+  "_050615_", "_050617_", "_050619_", "_050621_", "_050623_", "_050625_", "_050627_", "_050629_",
+  "_050631_", "_050633_", "_050635_", "_050637_", "_050638_", "_050641_", "_050642_", "_050644_",
+  "_052322_", "_052323_", "_052324_", "_052325_", "_052326_", "_052327_", "_052328_", "_052329_",
+  "_052330_", "_052331_", "_052332_", "_052333_", "_052334_", "_052335_", "_052336_", "_052337_",
+  "_052338_", "_052339_", "_052343_", "_052344_", "_052345_", "_052346_", "_052347_", "_052348_",
+  "_052349_", "_052350_", "_052351_", "_052352_", "_052357_", "_052358_", "_052359_", "_052360_",
+  "_052361_", "_052364_", "_052365_", "_052366_", "_052367_", "_052368_", "_052369_", "_052371_",
+  "_052372_", "_052373_", "_052374_", "_052375_", "_052376_", "_052377_", "_052378_", "_052379_",
+  "_052380_", "_052381_", "_052382_", "_052389_", "_052390_", "_084921_",
+]
+reason = "release 1.7 replaces the fan-in cones of the registers and clock gate enables whose next state the mend of APPLY_BUSY changes, and adds no register"
 
-# the committed hand-off views of release 1.5 (views/1ghz_power/) equal the ones that make power-1ghz-views has
+# the committed hand-off views of release 1.7 (views/1ghz_power/) equal the ones that make fix-1ghz-views has
 # just written
 [[rebuilt]]
 committed = "views/1ghz_power/ipe.lef"
-built = "build/power_1ghz/views/ipe.lef"
+built = "build/fix_1ghz/views/ipe.lef"
 
 [[rebuilt]]
 committed = "views/1ghz_power/ipe_slow.lib"
-built = "build/power_1ghz/views/ipe_slow.lib"
+built = "build/fix_1ghz/views/ipe_slow.lib"
 
 [[rebuilt]]
 committed = "views/1ghz_power/ipe_fast.lib"
-built = "build/power_1ghz/views/ipe_fast.lib"
+built = "build/fix_1ghz/views/ipe_fast.lib"
 
-# the metal-only change's own targets: no cell changes, and the rerouted nets within the specification's
-# estimate (Release 1.5)
+# the ECO's own targets: bounds from the estimates in the specification (Release 1.6, The ECO), and slack no
+# more than 5 ps below release 1.5's
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 250
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 200
 
 [[goal]]
 figure = "cells_resized"
@@ -155,4 +168,12 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 500
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0509
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0073
