@@ -4,8 +4,9 @@ Design review
 Rows R1 to R21 are the faults found in review of the plan of ``ipe`` before
 design work, and rows S1 to S5 those found in the second review. Rows C1 to
 C9, in their own table below, come from the review of the clock tree as
-built, rows E1 to E6 from the review of release 1.1, and rows G1 onward from
-the reviews of the 1,000 MHz grade (releases 1.2 and 1.3). Every row
+built, rows E1 to E6 from the review of release 1.1, rows G1 onward from
+the reviews of the 1,000 MHz grade (releases 1.2 and 1.3), rows M and P from
+those of releases 1.4 and 1.5, and rows Q from releases 1.6 and 1.7. Every row
 gives the failing case, its severity, the fix, and the test or run that
 covers it. Bench runs are runs of the testbench ``ipe_tb`` selected with
 ``+test=NAME``.
@@ -926,6 +927,81 @@ against release 1.3's routed database and its sign-off figures and release
      - ``signoff/ipe_1ghz_power.toml`` takes release 1.3's table.
      - ``make power-1ghz-kinds``, whose macro fixed figure is 26.68 mW on
        both releases (run r25).
+
+Releases 1.6 and 1.7
+--------------------
+
+Rows Q1 to Q3 are faults found in releases 1.0 to 1.5 and in the flow's
+stage margins, and rows Q4 and Q5 faults met while making releases 1.6 and
+1.7 (specification, Release 1.6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Q1
+     - Serious
+     - After an odd number of applies, APPLY_BUSY read 1 for one
+       ``ring_clk`` cycle at the start of a core reset, because the cleared
+       acknowledge and the reset state reach the ring on one edge and
+       ``apply_request`` clears an edge later. A staging write whose byte 3
+       passed in that cycle was answered 8'h03, was not written and set
+       REFUSED. Releases 1.0 to 1.5.
+     - ``apply_busy`` is masked by ``core_in_reset``. No other bit that one
+       domain derives from the other's toggle has the fault.
+     - The case in the ``core_reset`` run (``eco/core_reset_busy_tb.patch``),
+       which fails on the RTL of releases 1.4 and 1.5 (``make
+       fix-bench-case``, ``make fix-1ghz-bench-case``) and passes in
+       sign-off's ``bench`` check on releases 1.6 and 1.7, with sign-off's
+       ``equiv`` on their ECO netlists (run r28).
+   * - Q2
+     - Major
+     - The stage-margin check read endpoint slacks of the final database,
+       after the ECO round had repaired setup and hold on extracted
+       parasitics, so it passed whenever final timing passed. The measuring
+       run exited 0 whatever it measured and measured hold only.
+     - ``make stage-margins`` and ``make grade-stage-margins`` lay out the
+       flow without hold repair before routing and without post-route
+       repair, and judge every endpoint that met a stage's setup or hold
+       margin against sign-off's extraction. The measurement fails where
+       the margin it measures exceeds the one in use. Both scripts fail on
+       their bad cases, and the misses stand in ``signoff/pending``.
+     - ``make check-cases``; run r28: at 900 MHz no endpoint that met a
+       margin fails, and the hold margins measured are 16 and 23 ps against
+       14 and 18 ps; at 1,000 MHz one endpoint that met 14 ps at the tree
+       stage fails hold after extraction.
+   * - Q3
+     - Major
+     - ``tech/margins.tcl`` writes setup margins of 110, 90 and 70 ps for
+       synthesis, the floorplan and placement, and no stage applies them.
+     - None: applying them would change the builds of the frozen releases
+       1.0, 1.1 and 1.3, on which the hand-offs are made. The technology
+       chapter says which stage applies which margin, and the miss stands
+       in ``signoff/pending``.
+     - The technology chapter, Stage margins (the hooks that read the file).
+   * - Q4
+     - Minor
+     - One round of 4,096 random values found 4 of the 26 endpoints that
+       the mend changes, because a staging gate's enable changes only for
+       one address, one frame byte and the reset state together. The ECO
+       would have left 22 endpoints with their old function.
+     - ``scripts/eco_patch.py --rounds``; releases 1.6 and 1.7 take 64
+       rounds. Release 1.1 keeps one, and its data are unchanged.
+     - The 26 endpoints, as the analysis of the RTL gives them, and
+       sign-off's ``equiv`` on releases 1.6 and 1.7 (run r28).
+   * - Q5
+     - Minor
+     - The ECO stage named its new cells and nets ``eco_`` after their
+       synthesized names, which release 1.1's cells on the same database
+       already carry, so the stage stopped on release 1.4's database.
+     - The prefix is a setting (``ECO_PREFIX``); releases 1.6 and 1.7 use
+       ``fix_`` and release 1.1 keeps ``eco_``.
+     - ``make fix-eco`` and ``make fix-eco-1ghz`` (run r28).
 
 Changes from the plan
 ---------------------

@@ -350,7 +350,8 @@ views and the SDC. A view whose first line lacks the stamp stops the target,
 so that a changed writer cannot bring an unexpected header into the committed
 views.
 
-The hand-off is release 1.1. ``make views`` also builds the same views from
+The hand-offs are release 1.6 at 900 MHz and release 1.7 at 1,000 MHz
+(Releases 1.6 and 1.7, below). ``make views`` also builds the same views from
 the database of the functional ECO (``make eco-views`` alone), with the patched constraints, into
 ``build/eco/views``, and its abstract and Liberty views are committed in
 ``views/eco/``, which the rebuilt check of ``signoff/ipe_eco.toml`` compares.
@@ -545,8 +546,8 @@ pins, outline, cells, placement and M8 and M9 supply straps are those of
 release 1.1, and only wires and vias on M1 to M7 differ, so the chip
 floorplan takes it without change. Each macro's clock now stops in a cycle
 without an access, which brings the block's power on the bench workload from
-68.1 to 45.7 mW (specification, Release 1.4). Its hand-off views stand in
-``views/power/`` and are built by ``make power-views`` into
+68.1 to 45.7 mW (specification, Release 1.4). Its hand-off views stood in
+``views/power/`` at its commit, 90d4717, built by ``make power-views`` into
 ``build/power/views``, with sign-off's extractor and the SDC's reference
 registers picked after the parasitics, as for release 1.3. The scan chains
 are release 1.1's, and in ``shift`` every macro clock runs as before.
@@ -560,11 +561,29 @@ M8 and M9 supply straps are those of release 1.3, and only signal wires and
 vias on M1 to M7 differ, so a chip that took release 1.3 takes it without
 change. Its power on the bench workload falls from 76.0 to 51.3 mW, and its
 timing, clock latency and skew are release 1.3's within 0.2 ps (run r25;
-specification, Release 1.5). Its hand-off views stand in
-``views/1ghz_power/`` and are built by ``make power-1ghz-views`` into
+specification, Release 1.5). Its hand-off views stood in
+``views/1ghz_power/`` at its commit, 8814df6, built by ``make power-1ghz-views`` into
 ``build/power_1ghz/views``, with the grade's view settings. The scan chains
 are release 1.3's, and in ``shift`` every macro clock runs as before, which
 the gating check's shift stretch shows on the netlist.
+
+APPLY_BUSY mended, releases 1.6 and 1.7
+---------------------------------------
+
+Releases 1.6 and 1.7 take the place of releases 1.4 and 1.5. Each mends
+APPLY_BUSY at the start of a core reset (interface chapter, Ring registers)
+as a functional ECO on the routed database before it: 1.6 on release 1.4,
+1.7 on release 1.5. Ports, pins, outline, clock tree and the placement of
+every start cell are unchanged; the ring node's logic gains new cones in
+place of 78 to 82 cells, with their nets routed again (specification,
+Release 1.6). The chip takes either without a floorplan change. The
+Liberty views are written anew from each database, and their figures move
+slightly from those of releases 1.4 and 1.5. Release
+1.6's hand-off views stand in ``views/power/``, built by ``make fix-views``
+into ``build/fix/views``, and release 1.7's in ``views/1ghz_power/``, built
+by ``make fix-1ghz-views`` into ``build/fix_1ghz/views``, with the grade's
+view settings. The scan chains are those of releases 1.4 and 1.5, since no
+register was added.
 
 The 1,000 MHz grade, release 1.3
 --------------------------------
@@ -676,13 +695,15 @@ The test command is ``make ci``. It runs, in order:
    command on its lock, design description and testbench
 3. the grade's copy (``make grade-src``), with the sign-off command on its
    lock and design description at 1.0 ns
-4. the patched copy of release 1.4 (``make power-src``), with the sign-off
-   command on its lock, design description and testbench, the failing
-   cases of the wiring and power reports, and the read capture check on
+4. the patched copy of release 1.6 (``make fix-src``), with the sign-off
+   command on its lock, design description and testbench, and the failing
+   cases of the wiring and power reports
+5. the patched copy of release 1.7 (``make fix-1ghz-src``), with the
+   sign-off command on its lock, design description and testbench, the
+   bench case of the two releases' mend failing on the RTL of releases 1.4
+   and 1.5 (``make fix-bench-case``, ``fix-1ghz-bench-case``), the failing
+   cases of the activity-share report, and the read capture check on
    releases 1.4 and 1.1 with its failing cases
-5. the patched copy of release 1.5 (``make power-1ghz-src``), with the
-   sign-off command on its lock, design description and testbench, and the
-   failing cases of the clock-neighbour and activity-share reports
 6. the four-state reset check of both releases, with their failing inputs
    (``scripts/reset_x_check.sh``; with ``--source DIR`` it takes ``rtl/``,
    ``sim/`` and ``tb/`` from another copy, as ``make eco-reset-x`` does for
@@ -708,38 +729,46 @@ signoff`` and the targets below run.
 
 ``make signoff`` rebuilds release 1.0 from a clean checkout to GDS and its
 hand-off views, then release 1.1 (``eco-src``, ``function-eco``,
-``eco-views``), release 1.4 (``power-src``, ``power-synth``, ``metal-eco``,
-``power-views``), release 1.3 (``grade-flow``, ``grade-views``) and release
-1.5 (``power-1ghz-src``, ``power-1ghz-synth``, ``metal-eco-1ghz``,
-``power-1ghz-views``). It runs the whole sign-off on ``signoff/ipe.toml``,
-``signoff/ipe_eco.toml``, ``signoff/ipe_power.toml``, ``signoff/ipe_1ghz.toml``
-and ``signoff/ipe_1ghz_power.toml``. ``SIGNOFF_ARGS`` passes options to all
-five (``-j 8``, ``--release`` for the release bars,
-``--record`` to renew ``runs/signoff.csv``). Each sign-off is followed by the
-project's own checks of its database (``make checks``, ``make eco-checks``,
-``make power-checks``, ``make grade-checks`` and ``make power-1ghz-checks``):
+``eco-views``), release 1.4's database (``power-src``, ``power-synth``,
+``metal-eco``), release 1.6 (``fix-src``, ``fix-synth``, ``fix-eco``,
+``fix-views``), release 1.3 (``grade-flow``, ``grade-views``), release 1.5's
+database (``power-1ghz-src``, ``power-1ghz-synth``, ``metal-eco-1ghz``) and
+release 1.7 (``fix-1ghz-src``, ``fix-1ghz-synth``, ``fix-eco-1ghz``,
+``fix-1ghz-views``). It runs the whole sign-off on ``signoff/ipe.toml``,
+``signoff/ipe_eco.toml``, ``signoff/ipe_power.toml`` (release 1.6),
+``signoff/ipe_1ghz.toml`` and ``signoff/ipe_1ghz_power.toml`` (release
+1.7). ``SIGNOFF_ARGS`` passes options to all five (``-j 8``, ``--release``
+for the release bars, ``--record`` to renew ``runs/signoff.csv``). Each
+sign-off is followed by the project's own checks of its database (``make
+checks``, ``make eco-checks``, ``make fix-checks``, ``make grade-checks`` and
+``make fix-1ghz-checks``):
 
 * skew and insertion by sink group, insertion by stage and the slew of every
   clock net
 * the SLVT share, and no clock-only cell on a data net
-* global-route correlation
-* setup and hold stage margins, on releases 1.0 and 1.3 only, since the
-  functional ECO of release 1.1 has no stage databases of its own
+* global-route correlation, whose median and 95th percentile are the two
+  correlation figures of the requirements
+* the block's own stage margins against the generated ones, on releases 1.0
+  and 1.3 (the stage margins themselves are judged by the measuring runs
+  below)
 * the scan-shift simulation
 * the Liberty views against flat timing, and the hand-off SPEF against
   sign-off's
 * the slow view against the period (``make view-period``)
 
-After release 1.4's checks come its power by kind against release 1.1's
+After release 1.6's checks come its power by kind against release 1.1's
 (``make power-kinds``), the gating check on its netlist with the check's
 failing inputs (``make check-gating``, ``check-gating-case`` and
 ``check-gating-unjudged``) and the access shares of sign-off's activity
-(``make activity-shares``). After release 1.5's checks (``make
-power-1ghz-checks``) come its power by kind against release 1.3's (``make
-power-1ghz-kinds``), the clock nets near its new wires before and after
-(``make clock-neighbours-1ghz``), its gating check with the failing inputs
-(``make check-gating-1ghz`` and ``check-gating-1ghz-case``) and its access
-shares (``make activity-shares-1ghz``).
+(``make activity-shares``). After release 1.7's checks (``make
+fix-1ghz-checks``) come its power by kind against release 1.3's (``make
+power-1ghz-kinds``), its gating check with the failing inputs (``make
+check-gating-1ghz`` and ``check-gating-1ghz-case``) and its access shares
+(``make activity-shares-1ghz``). The views, own checks and clock-neighbour
+report of releases 1.4 and 1.5 (``power-views``, ``power-checks``,
+``power-1ghz-views``, ``power-1ghz-checks``, ``clock-neighbours-1ghz``)
+stay in the tree outside ``make signoff`` and CI; they run at the commits of
+those releases, 90d4717 and 8814df6.
 
 Beside them it runs ``make independent-checks``, with its log in
 ``build/independent_checks.log``:
@@ -756,15 +785,19 @@ Beside them it runs ``make independent-checks``, with its log in
   undecided proof or a failing run of the unmutated copy fails the target.
 * the replay of release 1.0's surviving mutants against the testbench of
   release 1.1 (``make mutant-replay``), with its failing input
-* the hold-margin measuring run on the grade's flow (``make
-  grade-hold-margins``)
+* the stage-margin measuring runs of the 900 MHz and 1,000 MHz flows
+  (``make stage-margins``, ``make grade-stage-margins``). Both fail, and
+  both are listed misses: a check with a row ``make:CHECK`` in
+  ``signoff/pending`` is counted apart as a listed miss, and fails the tally
+  if it passes
 * the read capture check of releases 1.4 and 1.1 with its failing cases
   (``make check-read-capture``)
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off runs that
 recorded them: run r08 for ``ipe``, which runs r09 and r10 reproduced within
 the record check's 2 %, the development run of ``ipe_eco`` that run r10
-reproduced, run r21 for ``ipe_1ghz`` and run r23 for ``ipe_power``.
+reproduced, run r21 for ``ipe_1ghz``, and run r28 for ``ipe_power`` (release
+1.6) and ``ipe_1ghz_power`` (release 1.7).
 
 The other targets are described where the Makefile, ``flow/backend.mk``,
 ``flow/function_eco.mk`` or ``flow/grade.mk`` defines them.
@@ -782,8 +815,10 @@ Target                          Use
 ``reference-registers``         Clock arrival at the reference registers (Clocks)
 ``view-period``,                The slow Liberty view's minimum period and the flat setup
 ``view-period-case``            slack with the hand-off SPEF, against ``VIEW_PERIOD_PS``
-``hold-margins``                The measuring run behind the hold margins, in a work folder
-                                of its own
+``stage-margins``               The measuring run of the stage margins, in a work folder of
+                                its own: the flow without hold repair before routing and
+                                without post-route repair, the stage-margin check and the
+                                margins measured against those in use
 ``power-groups``                Power by group at SS
 ``ir-map``                      Sign-off's static drop by rail and bin, with the current by
                                 kind of instance, for one sign-off output folder
@@ -807,20 +842,32 @@ Target                          Use
 ``metal-eco``                   Release 1.4: the metal-only change on release 1.1's routed
                                 database, with the wiring report against it
 ``power-views``,                Release 1.4: its views, and a copy of its abstract and
-``power-update-views``          Liberty views into ``views/power/``
-``power-checks``                Release 1.4: the own checks of its database
-``power-kinds``                 Power by kind of releases 1.1 and 1.4 from their sign-off
+``power-update-views``          Liberty views into ``views/power/``; at commit 90d4717 only,
+                                since ``views/power/`` now holds release 1.6's
+``power-checks``                Release 1.4: the own checks of its database, at commit 90d4717
+``power-kinds``                 Power by kind of releases 1.1 and 1.6 from their sign-off
                                 folders, with each macro's clock-pin share
 ``check-gating``                The gating check, its workload run and its shift stretch, on
                                 ``GATING_NETLIST`` with ``GATING_SOURCE``, by default release
-                                1.4's netlist and copy
+                                1.6's netlist and copy
 ``check-gating-case``,          The gating check's failing inputs: the base netlist
 ``check-gating-unjudged``       (``GATING_BASE_NETLIST``), two gates swapped, the scan enables
                                 tied low, and a missing netlist, a crash, a time-out, a reset
                                 never seen and a stretch without edges
-``check-gating-1ghz``,          The gating check and its failing inputs on release 1.5: its
-``check-gating-1ghz-case``      copy in ``build/power_1ghz/src``, its metal-only netlist and
-                                release 1.3's netlist as the base
+``check-gating-1ghz``,          The gating check and its failing inputs on release 1.7: its
+``check-gating-1ghz-case``      copy in ``build/fix_1ghz/src``, its netlist and release 1.3's
+                                netlist as the base
+``fix-src``, ``fix-synth``,     Release 1.6: release 1.4's patched copy with
+``fix-eco``                     ``eco/core_reset_busy.patch`` and its bench case, its
+                                synthesis, and the functional ECO on release 1.4's routed
+                                database
+``fix-views``,                  Release 1.6: its views, a copy of its abstract and Liberty
+``fix-update-views``,           views into ``views/power/``, and its own checks
+``fix-checks``
+``fix-bench-case``              The bench case of the mend on the patched bench with the RTL
+                                of the start, which must fail
+``fix-1ghz-*``,                 Release 1.7: the same targets on release 1.5, in
+``fix-eco-1ghz``                ``build/fix_1ghz`` and the grade's work folder
 ``route-changes-case``,         The failing cases of the wiring and power reports
 ``power-kinds-case``
 ``check-read-capture``          Every bench run on the sources of releases 1.4 and 1.1, with a
@@ -850,7 +897,7 @@ Target                          Use
 ``grade-trial-signoff``         Sign-off on a trial's own folder. A trial is
                                 ``GRADE_TRIAL=NAME GRADE_TRIAL_SETTINGS="..."`` on any grade
                                 target, in ``build/flow_1ghz-NAME``
-``grade-hold-margins``          The hold-margin measuring run on the grade's flow
+``grade-stage-margins``         The stage-margin measuring run on the grade's flow
 ``grade-picture``               Picture of the grade's routed layout
 ``grade-do-TARGET``             Any flow target on the grade's work folder,
                                 ``build/flow_1ghz``
@@ -960,3 +1007,19 @@ under that release. The others are these.
   The interface chapter gives firmware the procedure.
 * The AR address register reloads in every idle cycle, which costs a little
   clock power.
+* The stage margins are missed: on the 1,000 MHz flow one endpoint that met
+  the tree stage's hold margin fails after extraction, the hold margins
+  measured on both flows exceed those in use, and synthesis, the floorplan
+  and placement apply no margin (``signoff/pending``; technology chapter,
+  Stage margins). The measuring runs judge the flows with hold left
+  unrepaired before routing, so they do not time the hand-offs' own stage
+  databases.
+* ``make independent-checks`` passes with a listed miss, whatever made the
+  listed target fail: a new failure of the same target, other than the one
+  its row describes, is seen only in the log.
+* The ECO stage finds the changed endpoints by random values; releases 1.6
+  and 1.7 take 64 rounds, and sign-off's equivalence check is the guard
+  against an endpoint that they miss.
+* Releases 1.0, 1.1 and 1.3 keep the fault that releases 1.6 and 1.7 mend:
+  APPLY_BUSY can read 1, and a staging write be refused, in one ring cycle
+  at the start of a core reset (specification, Release 1.6).

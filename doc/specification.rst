@@ -847,7 +847,7 @@ Slew of every clock net                    60 ps             54.6 ps (own, SS, e
 SLVT share of instances                    35 %              3.6 %                              r10   a22228f
 Static IR drop per rail                    2 %               0.91 % (sign-off)                  r10   a22228f
 GR against extracted delay, 1,000 paths    5 % / 10 %        0.75 % / 6.10 % (median / 95th)    r10   a22228f
-Endpoints passing at the stage margins     none fail later   0 of 23,224 fail (release 1.0)     r10   a22228f
+Endpoints passing at the stage margins     none fail later   met at 900 MHz (Release 1.6)       r28   b537c85
 Liberty views against flat timing          1 ps (own)        0.46 ps at SS, 0.46 ps at FF       r10   a22228f
 Throughput, third-run hits, warm caches    10 cycles/lookup  9.73 (bench workload)              r10   a22228f
 Die area                                   42,300 um2        42,217 um2 (sign-off)              r10   a22228f
@@ -1074,8 +1074,10 @@ cause was not traced.
 Margins
 ~~~~~~~
 
-The setup margins are judged on the grade's database by the own
-stage-margin check, and the global-route correlation by the own checks. The
+The setup margins were judged on the grade's final database by the own
+stage-margin check, after the ECO round had repaired it, where a miss cannot
+show (Release 1.6, Stage margins); the global-route correlation is judged by
+the own checks. The
 hold margins at the tree stage and at global route were measured again by
 ``make grade-hold-margins`` (run r13-margins, the grade's flow with hold left
 unrepaired before routing, timed on the matched extraction). Endpoints with
@@ -1419,9 +1421,9 @@ database, and it replaces release 1.1 as the 900 MHz hand-off. Release 1.1
 keeps rebuilding to its database, and release 1.3 keeps free-running macro
 clocks. The RTL change is ``eco/macro_clock_gate.patch``, which ``make
 power-src`` applies to a copy of release 1.1's patched sources under
-``build/power/src``. ``signoff/ipe_power.toml`` describes release 1.4, with
-the block's limits at 900 MHz and a power goal of 56.0 mW on the bench
-workload.
+``build/power/src``. ``signoff/ipe_power.toml`` described release 1.4 at
+its commit, with the block's limits at 900 MHz and a power goal of 56.0 mW
+on the bench workload; it describes release 1.6 now (Release 1.6).
 
 Power of release 1.1
 ~~~~~~~~~~~~~~~~~~~~
@@ -1737,8 +1739,8 @@ The RTL change is release 1.4's ``eco/macro_clock_gate.patch``, unchanged.
 ``make power-1ghz-src`` applies it to a copy of release 1.3's sources
 (release 1.1's patched copy with ``grade/constraints.patch``) under
 ``build/power_1ghz/src``, and ``make power-1ghz-synth`` synthesizes that copy
-at 1.0 ns. ``signoff/ipe_1ghz_power.toml`` describes release 1.5, with the
-grade's limits (1.0 ns and the requirements' port budgets) and a power goal
+at 1.0 ns. ``signoff/ipe_1ghz_power.toml`` described release 1.5 at its
+commit, and describes release 1.7 now, with the grade's limits (1.0 ns and the requirements' port budgets) and a power goal
 of 56.0 mW on the bench workload. Its ``[power]`` table is release 1.3's,
 2.78 mW for each ``fakeram_256x128`` and 1.11 mW for each
 ``fakeram7_256x32``, 26.68 mW in all (design review P5). The patched copy's
@@ -2036,3 +2038,187 @@ Weaknesses of release 1.5:
   edges in the first reset only.
 * Every power figure rests on the abstract macro model, and the IR drop
   still takes each macro's fixed figure for an access every cycle.
+
+Release 1.6: APPLY_BUSY at the start of a core reset
+----------------------------------------------------
+
+In releases 1.0 to 1.5, STATUS bit 0 (APPLY_BUSY) can read 1 for one
+``ring_clk`` cycle at the start of a core reset, and a staging write in that
+cycle is refused. The interface chapter (Ring registers, Resets) allows
+neither: with no apply waiting, APPLY_BUSY reads 0 throughout a core reset
+and staging writes are accepted. Releases 1.6 and 1.7 mend it on the two
+hand-offs, as a functional ECO on the routed database of each: release 1.6
+on release 1.4 at 900 MHz, release 1.7 on release 1.5 at 1,000 MHz. They
+replace releases 1.4 and 1.5 as the hand-offs. Releases 1.4 and 1.5 keep
+rebuilding to their databases, on which the two are made. Releases 1.0, 1.1
+and 1.3 stay frozen and keep the fault; a chip that uses release 1.0 must
+not rely on a staging write or on APPLY_BUSY in the first ring cycles of a
+core reset.
+
+The fault and the mend
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node computes ``apply_busy = apply_request ^ apply_acknowledge``.
+After an odd number of accepted APPLY writes since the last core reset,
+both toggles stand at 1 once the apply is copied. At a core reset the core
+clears ``apply_seen`` one ``core_clk`` cycle after its synchronized reset
+falls. Both cross to the ring in the same two-flop synchronizer and mostly
+arrive on the same ``ring_clk`` edge, so ``apply_acknowledge`` falls in the
+cycle in which ``core_in_reset`` rises, while the node clears
+``apply_request`` only at the next edge. For that cycle the exclusive OR is
+1: a STATUS read shows 8'h03 where 8'h02 is due, and a staging write whose
+byte 3 passes then is answered 8'h03, is not written and sets REFUSED.
+
+The mend is ``eco/core_reset_busy.patch``: ``apply_busy`` is masked by the
+reset state, ``(apply_request ^ apply_acknowledge) && !core_in_reset``. The
+refusal of APPLY itself is unchanged, since APPLY is refused during a core
+reset anyway. The same cause was looked for in every bit that one domain
+derives from a toggle of the other:
+
+* INSTALL_BUSY in the ring node is already masked by ``core_in_reset``.
+* FENCE_FAIL and STRAY_BEAT are set from their toggles only while
+  ``core_in_reset`` is low, and the core clears those toggles a cycle after
+  its reset state, so they reach the ring with it or after it.
+* In the core, the apply copy is gated by ``ring_alive``, which falls a
+  whole ``ring_clk`` period before the ring's reset clears
+  ``apply_request``, and ``install_seen`` is cleared while ``ring_alive`` is
+  low.
+
+No other bit has the fault, so the patch changes ``ipe_ring`` alone.
+
+The bench case
+~~~~~~~~~~~~~~
+
+``eco/core_reset_busy_tb.patch`` adds a case to the ``core_reset`` run of the
+patched testbench, after its resets around request and AR transfers. With
+the apply of the last reload installed (one apply since the core reset, an
+odd count) it sends a write to ORDER_COUNT, whose byte 3 passes the node,
+or a read of STATUS, whose byte 2 passes it, about 0 to 9 ``ring_clk``
+cycles after ``core_rst_n`` falls, and requires the answer 8'h01, APPLY_BUSY
+0 and REFUSED clear. Four rounds move the fall by 0.23 ``ring_clk`` cycles
+each, so that the reset state and the cleared acknowledge meet the ring's
+edges at four phases; at 1,000 MHz the two clocks keep one phase, and a
+single round at one offset missed the fault there. ``make fix-bench-case``
+and ``make fix-1ghz-bench-case`` run the case on the patched bench with the
+RTL of releases 1.4 and 1.5 and must see it fail: it reported 10 and
+9 errors at seed 1 (run r28). Sign-off's ``bench`` check runs it on
+the mended RTL with the other eleven runs.
+
+The ECO
+~~~~~~~
+
+``make fix-src`` applies the two patches to a copy of release 1.4's sources
+under ``build/fix/src``, and ``make fix-1ghz-src`` to a copy of release 1.5's
+under ``build/fix_1ghz/src``; ``signoff/ipe_power.toml`` and
+``signoff/ipe_1ghz_power.toml`` now describe releases 1.6 and 1.7. The stage
+is release 1.1's (``flow/function_eco.tcl``, Release 1.1, The ECO), on the
+routed database of release 1.4 or 1.5, with the new cells and nets named
+``fix_`` so that they do not meet those of release 1.1 (``eco_``).
+
+The staging clock gates' enables change only when a write frame's byte 3 to
+their own address meets the reset state and an odd apply count, about one
+value in 16,000. One round of 4,096 random values found 4 of the changed
+endpoints, so ``scripts/eco_patch.py`` takes 64 rounds, each from its own
+seed. They find 26 in both releases: the 23 staging clock gates' enables,
+REFUSED, and bits 0 and 1 of the ring's output register (the STATUS bit and
+the response byte's 8'h03). The analysis of the RTL gives the same 26, and
+sign-off's equivalence check proves the final netlist against the mended
+RTL's. Release 1.1's data from the script are unchanged with one round.
+
+=================================== ============ ================================================
+Figure                              Estimate     Basis
+=================================== ============ ================================================
+Cells added                         250          The new cones (158 and 159 cells) and repair
+Cells removed                       200          The old cones of the 26 endpoints
+Cells moved or resized              0            Every start cell is locked
+Nets rerouted                       500          The cones' nets and their leaves
+Setup and hold slack                5 ps below   The ring domain runs at 10 ns; the cones are
+                                    the start's  off every core path
+=================================== ============ ================================================
+
+Results
+~~~~~~~
+
+Run r28 built both releases on the working tree, whose build inputs commit
+b537c85 holds, and signed each off (``signoff run signoff/ipe_power.toml -j 8
+--record`` and the same on ``signoff/ipe_1ghz_power.toml``): ``SIGNOFF
+PASS`` on both, with sign-off's ``bench`` check on the mended RTL, its
+``gatesim`` check on the ECO netlist, its ``equiv`` check of that netlist
+against the mended RTL's and its ``frozen`` check against the start's
+ports, pins, pin order, outline, placement and clock tree, all passing. The
+router ended without markers in both stages.
+
+====================================== ============== ============== ============== ============== ==============
+Figure                                 Release 1.4    Release 1.6    Release 1.5    Release 1.7    Limit
+====================================== ============== ============== ============== ============== ==============
+Setup slack at SS (sign-off)           +54.9 ps       +54.9 ps       +55.9 ps       +55.9 ps       0 ps
+Hold slack at FF (sign-off)            +13.4 ps       +13.4 ps       +12.3 ps       +12.3 ps       0 ps
+Power on the bench workload            45.7 mW        45.7 mW        51.32 mW       51.32 mW       56.0 mW
+Static IR drop, worse rail             0.90 %         0.90 %         1.19 %         1.19 %         2 %
+Clock skew at SS (own)                 55.7 ps        55.7 ps        56.5 ps        56.5 ps        80 ps
+Latest sink at SS (own)                335.4 ps       335.4 ps       345.9 ps       345.9 ps       350 ps
+Worst clock-net slew at SS (own)       54.2 ps        54.3 ps        59.1 ps        59.1 ps        60 ps
+GR correlation, median / 95th pct      (not read)     2.36 / 8.55 %  (not read)     1.92 / 8.38 %  5 / 10 %
+Cells added, removed                   0, 0           158, 82        0, 0           159, 78        250, 200
+Cells moved, resized                   0, 0           0, 0           0, 0           0, 0           0
+Nets rerouted (sign-off)               31             359            25             371            500
+====================================== ============== ============== ============== ============== ==============
+
+Releases 1.4's and 1.5's figures are those of runs r24 and r26. The skew,
+latest sink, slew and correlation come from ``make fix-checks`` and ``make
+fix-1ghz-checks``, which passed every own check of releases 1.4 and 1.5 on
+the new databases: SLVT shares of 3.6 and 8.0 %, the Liberty views within
+0.37 and 0.04 ps of flat timing, the hand-off SPEF equal to sign-off's, and
+slow view periods of 1,056.17 and 944.18 ps. ``make check-gating`` and
+``make check-gating-1ghz`` passed on the two netlists, with the shift
+stretch. Setup and hold slack are the starts' to within 0.1 ps; the new
+cones sit in the ring domain, whose paths run at 10 ns.
+
+Stage margins
+~~~~~~~~~~~~~
+
+The hand-offs' stage databases are those of the flows that laid out their
+starts: the 900 MHz flow of release 1.0 and the grade's flow of release
+1.3. Run r28 ran ``make stage-margins`` and ``make grade-stage-margins`` on
+them (technology chapter, Stage margins), at 4 threads each:
+
+=============================================== ================ ================
+Figure                                          900 MHz flow     1,000 MHz flow
+=============================================== ================ ================
+Endpoints timed at the tree stage and extracted 23,224           23,239
+Setup: met 45 ps at the tree stage, then fail   0                0
+Setup: met 20 ps at global route, then fail     0                0
+Hold: met 14 ps at the tree stage, then fail    0 of 21,986      1 of 22,052
+Hold: met 18 ps at global route, then fail      0 of 21,813      0 of 21,964
+Hold margin measured at the tree stage          16 ps            22 ps
+Hold margin measured at global route            23 ps            14 ps
+Setup margins measured (both stages)            7 ps             7 ps
+=============================================== ================ ================
+
+The measured margin is the largest stage slack of an endpoint that fails
+after extraction, rounded up, plus the 7 ps allowance; with no such
+endpoint it is the allowance alone. At 1,000 MHz the scan input of
+``u_runs.order[21]`` had +14.5 ps of hold at the tree stage and -6.3 ps
+after extraction, so the requirement that no endpoint which meets its
+clock-tree-stage margin fails after extraction is missed there. At 900 MHz
+the requirement holds, but the measured hold margins (16 and 23 ps) exceed
+the 14 and 18 ps in use. The setup margins in use hold with room at both
+grades. Both runs fail, and both stand in ``signoff/pending``. Run
+r13-margins had measured 28 and 25 ps on the grade's flow of that time;
+raising the grade's margins cost setup slack and 6,300 hold cells (Release
+1.2, Margins), and raising either flow's would change the frozen releases
+1.0, 1.1 and 1.3 on which the hand-offs are made.
+
+Weaknesses of releases 1.6 and 1.7:
+
+* The stage-margin misses above; the hand-offs meet sign-off hold only
+  through the ECO round of their starts.
+* The 64 rounds of random values can still miss an endpoint whose change
+  needs more specific values; sign-off's equivalence check is the guard,
+  and it passed.
+* The bench case runs at seed 1 in ``make fix-bench-case``, and in the
+  sign-off's bench at the seeds that the command chooses; its four phases
+  are a sample of the crossing's, not all of them.
+* The weaknesses of releases 1.4 and 1.5 stand: release 1.3's small clock
+  margins in release 1.7, the unloaded tie-high cells, and a gating check at
+  zero delay.
