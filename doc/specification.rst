@@ -2146,7 +2146,10 @@ PASS`` on both, with sign-off's ``bench`` check on the mended RTL, its
 ``gatesim`` check on the ECO netlist, its ``equiv`` check of that netlist
 against the mended RTL's and its ``frozen`` check against the start's
 ports, pins, pin order, outline, placement and clock tree, all passing. The
-router ended without markers in both stages.
+router ended without markers in both stages. The release run r29 rebuilt
+both from a clean checkout of commit b537c85 to the same routed DEFs and
+sign-off figures, with ``SIGNOFF PASS`` under the release bars (record "Runs
+r28 and r29: releases 1.6 and 1.7").
 
 ====================================== ============== ============== ============== ============== ==============
 Figure                                 Release 1.4    Release 1.6    Release 1.5    Release 1.7    Limit

@@ -39,6 +39,9 @@ r24   90d4717      make signoff --release, 4    56,586     +54.9     0       +13
 r25   8814df6      Release 1.5, whole sign-off  58,560     +55.9     0       +12.3  n/a      0     8,294             Runs r25 and r26: release 1.5
 r26   8814df6      make signoff --release, 5    58,560     +55.9     0       +12.3  n/a      0     8,294             Runs r25 and r26: release 1.5
 r27   f64290d      bench workload, 8 ctx, hold  n/a        n/a       n/a     n/a    n/a      n/a   n/a               Context hold at 8 contexts
+r28   b537c85      Releases 1.6, 1.7, sign-off  56,662     +54.9     0       +13.4  n/a      0     8,221             Runs r28 and r29: 1.6, 1.7
+r28m  b537c85      stage-margin runs, 2 flows   n/a        n/a       n/a     n/a    n/a      n/a   n/a               Runs r28 and r29: 1.6, 1.7
+r29   b537c85      make signoff --release, 5    56,662     +54.9     0       +13.4  n/a      0     8,221             Runs r28 and r29: 1.6, 1.7
 ===== ============ ============================ ========== ========= ======= ====== ======== ===== ================= ============================
 
 "Placed" counts standard cells after placement, without taps and macros.
@@ -72,3 +75,10 @@ Releases 1.0, 1.1, 1.4 and 1.3, rebuilt in run r26, gave the rows of r09,
 r10, r24 and r21 again.
 Row r27 measures the cycles that a context is held on the bench's workload
 run at 8 contexts, for the rate floor of the specification.
+Rows r28 and r29 give releases 1.6 and 1.7, the functional ECO on the routed
+databases of releases 1.4 and 1.5, and share the record "Runs r28 and r29:
+releases 1.6 and 1.7"; the figures of r28 are release 1.6's (release 1.7:
+58,641 placed, +55.9 ps, +12.3 ps, 8,299 um2). Row r28m is the pair of
+stage-margin measuring runs. Releases 1.0, 1.1, 1.3, 1.6 and 1.7, rebuilt
+in run r29 with the databases of releases 1.4 and 1.5, gave the rows of
+r09, r10, r21 and r28 again.
